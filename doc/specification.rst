@@ -1,0 +1,387 @@
+gaspeite-esc specification
+==========================
+
+gaspeite-esc is a slave controller for a ring of servo drives. Frames from the
+master enter port 0 on the west edge, pass through the processing core and
+leave on port 1 at the east edge. While a frame passes, the core maps each
+datagram's logical addresses through programmable windows into a 64 KB process
+memory and reads or writes process data in the frame. Frames coming back on
+port 1 (north) are forwarded unprocessed to port 0 (south), with their FCS
+checked. A local microcontroller reaches the memory and the registers over
+SPI.
+
+The chip is one level, ``gaspeite_esc``, laid out flat in IHP SG13G2. The pad
+ring and the scan-out multiplexers sit in ``gaspeite_esc``. All logic sits in
+``esc_core``.
+
+Frame format
+------------
+
+Frames follow the EtherCAT format: a 14-byte Ethernet header with EtherType
+0x88A4, a 2-byte EtherCAT header whose type field (bits 15:12) is 1, then
+datagrams. Each datagram has a 10-byte header, its data and a 2-byte working
+counter. Multi-byte fields are little-endian.
+
+============  ======  ===================================================
+field         bytes   use
+============  ======  ===================================================
+command       0       0x0A LRD, 0x0B LWR, 0x0C LRW; others pass unchanged
+index         1       unused
+address       2-5     32-bit logical address D
+length        6-7     bits 10:0 data length, bit 15 another datagram follows
+interrupt     8-9     unused
+============  ======  ===================================================
+
+A frame with another EtherType (a VLAN tag included) or another EtherCAT type
+passes unchanged, apart from its FCS, which is regenerated as described below.
+Only LRD, LWR and LRW touch the memory. The datagram list ends at the first
+datagram whose bit 15 of length is 0. Bytes after it pass unchanged.
+
+On the wire each port carries one frame per burst of ``valid``, from the
+destination address to the FCS, as 16-bit beats with the earlier byte in bits
+7:0. A frame of odd length ends with a filler byte in bits 15:8 of its last
+beat. The filler byte is forwarded unchanged and is not part of the frame.
+Frames are at least 64 bytes and at most 1,518 bytes long. The master leaves
+at least six idle beats between frames, and every receive side accepts gaps
+down to four idle beats.
+
+Core words
+~~~~~~~~~~
+
+Inside the core a frame is a sequence of 64-bit words aligned to the frame:
+word w holds frame bytes 8w to 8w+7, byte i in bits 8i+7:8i. A word carries
+these flags with it.
+
+=============  =====  ==========================================================
+flag           bits   meaning
+=============  =====  ==========================================================
+``sof``        1      first word of a frame
+``eof``        1      last word of a frame
+``beats``      3      beats in the word, 1 to 4 (0 only in a cut marker)
+``odd``        1      the last beat holds one frame byte and a filler byte
+``fcs``        8      byte i of the word is one of the four FCS bytes
+``fcs_ok``     1      the received FCS was good; valid on every word with an
+                      FCS byte, and on the end word
+``cut``        1      the frame was cut; valid on the end word
+=============  =====  ==========================================================
+
+A receive port finds the true end of each frame from the CRC-32 residue at
+both candidate ends (even length, and odd length with a filler byte). A frame
+that matches at neither is taken as even and bad. It releases a word into the
+core only once three more beats or the frame end have arrived, so the FCS
+bytes are marked when the word is released.
+
+Clocks and resets
+-----------------
+
+===============================  ==========================  ===========  ===========================================
+clock                            source                      period       users
+===============================  ==========================  ===========  ===========================================
+``clk_core``                     pad                         10 ns        frame pipeline, crossbar, banks, registers
+``p0_rx_clk``, ``p1_rx_clk``     pads, from the neighbours   16 ns        receive capture, receive buffer write side
+``tx_ref_clk``                   pad                         16 ns        both transmit sides
+``p0_tx_clk``, ``p1_tx_clk``     ``tx_ref_clk`` on the pads  16 ns        forwarded transmit clocks
+``spi_sclk``                     pad                         50 ns min    SPI shift logic
+===============================  ==========================  ===========  ===========================================
+
+All clocks are asynchronous to each other. In scan shift (``scan_en`` = 1,
+``test_mode`` = 1) every clock pad runs at 40 ns.
+
+``rst_n`` resets every domain. Bits of the ``CONTROL`` register reset one
+domain alone.
+
+=========  ===========================================================================
+bit        what it holds in reset
+=========  ===========================================================================
+``PIPE``   the frame pipeline in ``clk_core`` (parser, windows, crossbar, bank
+           wrappers, rewrite, return path) and the core side of all four buffers;
+           not the registers or the SPI bridge
+``P0_RX``  port 0 receive logic and both sides of its receive buffer
+``P1_RX``  port 1 receive logic and both sides of its receive buffer
+``P0_TX``  port 0 transmit logic and both sides of its transmit buffer
+``P1_TX``  port 1 transmit logic and both sides of its transmit buffer
+=========  ===========================================================================
+
+Each reset asserts asynchronously and is released through a two-flop
+synchronizer in its own domain. A buffer is reset as a whole. Each side of a
+buffer is held until its own reset is released and it has seen, through a
+synchronizer, that the other side is running. While the logic behind a port is
+in reset, the port accepts nothing:
+
+* a receive port discards beats, and after release discards until the first
+  beat of the next frame;
+* a transmit side holds ``valid`` low, and after release discards words until
+  the next frame start;
+* the SPI port reports not-ready in its status byte and ignores the
+  transaction (see SPI).
+
+A reset of ``P0_RX`` or ``P1_RX`` in mid-frame cuts that frame (see Errors).
+A reset of ``PIPE`` in mid-frame ends nothing cleanly: the transmit sides run
+dry and end their frames (see Errors), and the receive sides discard until the
+next frame start after release.
+
+With ``test_mode`` = 1 every reset synchronizer is bypassed and ``rst_n``
+drives the resets directly.
+
+``spi_cs_n`` high clears the SPI bit counter and shift register directly,
+with no synchronizer, because ``spi_sclk`` is stopped and low while
+``spi_cs_n`` is high. The SPI hand-off registers are reset by ``rst_n``
+alone, so a write whose last bit arrives just before ``spi_cs_n`` rises still
+completes.
+
+Pipeline
+--------
+
+Words enter the core from the port 0 receive buffer no closer than six cycles
+apart. Line rate is one word every 6.4 cycles, so the buffer never grows.
+Cycle numbers count from C, the cycle in which the word's compare result is
+registered.
+
+========  ===========  =======================================================
+stage     cycle        work
+========  ===========  =======================================================
+ingress   before C     buffer read, pacing, parse, compare
+request   C+1+j        arbitration and request multiplexer, registered at the
+                       crossbar
+access    C+2+j        the request crosses to the bank, which samples it
+capture   C+3+j        read data registered beside the bank
+merge     C+4+j        bank select, byte rotation and masked merge into the word
+rewrite   C+8 onwards  working counter, FCS, error marking
+egress    fixed        port 1 transmit buffer write
+========  ===========  =======================================================
+
+Here j is the request's rank among the word's requests to the same bank (0 to
+3). A lone request is merged at C+4, and the fourth request to one bank at
+C+7, so read data is merged within 7 cycles of the compare even with
+contention. Every word reaches rewrite at C+8 whatever its hits, and every
+word and cut marker takes the same number of cycles from buffer read to
+egress, which makes the forwarding delay constant. A word's accesses fall in
+C+2 to C+5 and the next word's start at C+8, so each bank is free for at
+least two cycles in six. The SPI host has the lowest priority and uses those
+cycles.
+
+The return path takes words from the port 1 receive buffer and writes them to
+the port 0 transmit buffer after a fixed number of cycles, unchanged.
+
+Memory map and hits
+-------------------
+
+A byte address A[15:0] selects bank A[5:3], row A[15:6] and byte A[2:0], so
+consecutive 64-bit words lie in consecutive banks.
+
+A window covers logical bytes from its start L for its length, from its
+start bit in the first byte to its stop bit in the last byte (both inclusive;
+with a length of one byte, bits start to stop). A window with length 0 or
+with its enable bit clear takes no part. A window is a read window or a write
+window. It takes part when its direction suits the command: read windows for
+LRD, write windows for LWR, both kinds for LRW.
+
+A frame byte f of a datagram with logical address D whose data starts at
+frame byte s has logical address D + f - s, and a window of logical start L and
+physical start P maps it to physical byte P - L + D + f - s (16 bits, wrapping
+at 64 KB). The parser supplies D - s for each word. Only the datagram's data
+bytes take part, never header, working counter or FCS bytes. The data bytes
+of one frame word belong to one datagram, since a working counter and the next
+header put 12 bytes between two datagrams' data.
+
+A window hits a word when at least one bit of the word's data bytes lies in
+the window. The compare serves the first four hitting windows in window order,
+one to each hit lane. A lane's bits lie in at most two physical 64-bit words,
+which are adjacent and so lie in different banks: half 0 is the physical word
+of the lane's first byte, half 1 the next physical word. A lane issues one
+request for each half that holds at least one of its bits. No bank then gets
+more than four requests for one word. Windows beyond the fourth that hit a
+word are dropped for that word, are not counted in the working counter, and
+increment ``HIT_DROP``.
+
+Requests to one bank are served in lane order, so a later lane sees an
+earlier lane's write. Where write windows overlap on one memory bit, the
+highest lane's write is the last and stays. Where read hits overlap on one
+frame bit, the highest lane's read data is merged: the compare clears from
+each read lane's merge mask every bit that a higher read lane also covers, so
+each frame bit has one source whatever order the banks return in. A read and
+a write of one memory bit in one word follow lane order. Within one cycle a
+lane is served before the SPI host.
+
+A write lane writes the frame's received bits into memory, with the macro's
+bit write mask. A read lane overwrites the frame's bits with memory bits.
+
+Working counter
+~~~~~~~~~~~~~~~
+
+The working counter changes once per datagram, as EtherCAT defines. LRD adds
+1 if any bit was read, LWR adds 1 if any bit was written, and LRW adds 1 for a
+read, 2 for a write and 3 for both, however many hits the datagram had. The
+counter wraps at 16 bits. Commands other than LRD, LWR and LRW leave it
+unchanged.
+
+Window table and commit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Window registers written over SPI go to a shadow table. A write to
+``COMMIT`` with bit 0 set makes a commit pending. At the next port 0 frame
+start (the core's read of a ``sof`` word from the port 0 buffer) a pending
+commit copies the whole shadow table to the active table before that word is
+compared, and clears the pending state. Any write to the shadow table while a
+commit is pending cancels it, so the active table never holds a half-written
+update. ``STATUS`` shows whether a commit is pending.
+
+Frames and errors
+-----------------
+
+The rewrite regenerates the FCS of every frame on the processed path over the
+bytes it sends. The regenerated FCS is inverted when the received FCS was bad
+or the frame was cut, so the frame stays bad downstream. The return path
+forwards every byte, FCS included, unchanged.
+
+A frame is cut when
+
+* its receive side overflows its buffer,
+* its receive side enters reset in mid-frame,
+* no word arrives for 14 core cycles in mid-frame (a stopped receive clock), or
+* a frame start arrives while the core is in mid-frame.
+
+A cut frame blocks its remaining hits and ends at once: the core sends a last
+word of two beats that holds the inverted regenerated FCS of the bytes sent so
+far. Writes made before the cut are not undone. A cut frame pulses no sync.
+After a cut the core discards words up to the next frame start.
+
+Each transmitted frame starts a fixed time after its first word reached the
+core. Between a receive clock and ``tx_ref_clk`` at 100 ppm either way, a
+1,518-byte frame drifts by about 2.5 ns. A transmit side keeps at least four
+idle beats between frames, and delays the next frame's start by one beat when
+it would otherwise leave fewer. For frames received with at least five idle
+beats before them, the forwarding delay varies by no more than 32 ns. A
+transmit buffer that runs dry in mid-frame ends the frame at once (``valid``
+falls) and counts it.
+
+``sync_out`` is high for ``SYNC_LENGTH`` core cycles after a processed frame
+that had at least one served write hit ends with a good FCS and no cut. A new
+trigger while the pulse is high restarts the count. ``SYNC_LENGTH`` = 0
+disables the pulse.
+
+Counters are 16 bits, saturate at 0xFFFF, are reset by ``rst_n`` and are
+cleared by any write to their low byte.
+
+SPI
+---
+
+SPI runs in mode 0 up to 20 MHz, most significant bit first. ``spi_sclk`` is
+low while ``spi_cs_n`` is high. MOSI is sampled on the rising edge. MISO
+changes after the rising edge, which leaves the whole period for the output
+pad, and is 0 while ``spi_cs_n`` is high.
+
+A transaction is a command byte, a 16-bit address (high byte first), a
+turnaround byte for reads, then data bytes with auto-increment (wrapping at
+0xFFFF).
+
+=======  ===========  ============================================
+command  name         data
+=======  ===========  ============================================
+0x02     WRITE_MEM    each byte written to memory (one byte mask)
+0x03     READ_MEM     each byte read from memory
+0x82     WRITE_REG    each byte written to a register byte
+0x83     READ_REG     each byte read from a register byte
+=======  ===========  ============================================
+
+Any other command is ignored to the end of the transaction. While the command
+byte is shifted in, MISO shifts out the status byte.
+
+====  ==========================================================================
+bit   meaning
+====  ==========================================================================
+7:2   0b101001
+1     memory ready: ``PIPE`` was out of reset at the start of the transaction
+0     ready: the port accepts this transaction
+====  ==========================================================================
+
+The port accepts a transaction only if ``rst_n`` was high at its first rising
+``spi_sclk`` edge and stays high to its end. After any assertion of ``rst_n``
+the port ignores every bit, and reports not-ready, until ``spi_cs_n`` has been
+high after the release. A refused transaction writes nothing and reads
+0x00. A memory command while ``PIPE`` is in reset writes nothing and reads
+0x00.
+
+Each data byte is handed to the core when its last bit is sampled, and the
+core completes it before the next byte's last bit. A read byte is requested
+when the previous byte (or the address) is complete, and is shifted out from
+the next rising edge after the turnaround or previous data byte. An SPI access
+and a frame access to one 64-bit word in one cycle are served frame first;
+otherwise they are served in the order they reach the bank.
+
+Registers
+---------
+
+Registers are bytes at SPI register addresses. Multi-byte fields are
+little-endian. Unlisted addresses read 0x00 and ignore writes.
+
+=============  =======  ======  ========  ===============================================
+address        name     bytes   access    content
+=============  =======  ======  ========  ===============================================
+0x0000         ID       4       RO        0x47534331
+0x0004         CONTROL  1       RW        bit 0 PIPE, 1 P0_RX, 2 P1_RX, 3 P0_TX, 4 P1_TX
+                                          (1 holds the domain in reset); reset 0x00
+0x0005         STATUS   1       RO        bit 0 commit pending, bits 5:1 domain resets
+                                          as in CONTROL, bit 6 number of windows is 8
+0x0006         COMMIT   1       WO        bit 0 = 1 makes a commit pending; reads 0x00
+0x0008         SYNC_LENGTH  2   RW        core cycles of the sync pulse; reset 100
+0x0010         FRAMES_P0   2    RO/clr    frames received on port 0
+0x0012         FRAMES_P1   2    RO/clr    frames received on port 1
+0x0014         FCS_ERR_P0  2    RO/clr    port 0 frames with a bad FCS
+0x0016         FCS_ERR_P1  2    RO/clr    port 1 frames with a bad FCS
+0x0018         CUT_P0      2    RO/clr    port 0 frames cut
+0x001A         CUT_P1      2    RO/clr    port 1 frames cut
+0x001C         DG_OVERRUN  2    RO/clr    datagrams running past the frame end
+0x001E         HIT_DROP    2    RO/clr    words with more than four hitting windows
+0x0020         DRY_P0      2    RO/clr    port 0 transmit frames ended dry
+0x0022         DRY_P1      2    RO/clr    port 1 transmit frames ended dry
+0x0100+16n     WINDOWn     16   RW        shadow window n
+0x0200+16n     ACTIVEn     16   RO        active window n
+=============  =======  ======  ========  ===============================================
+
+Each window entry, for n from 0 to ``NUM_WINDOWS`` - 1:
+
+======  =====  =========================================
+offset  bytes  field
+======  =====  =========================================
+0       4      logical start L
+4       2      length in bytes
+6       2      physical start P
+8       1      start bit (bits 2:0)
+9       1      stop bit (bits 2:0)
+10      1      bit 0 enable, bit 1 write window
+11      5      reserved, read 0x00
+======  =====  =========================================
+
+The whole table resets to 0.
+
+Pads
+----
+
+Each side has 24 pads at about 99 um pitch. Each port group has its clock pad
+in its middle. Inputs use ``sg13g2_IOPadIn``, outputs
+``sg13g2_IOPadOut30mA`` (about 4.1 ns into 10 pF at the slow corner).
+
+=====  ================================================================================  ==========================
+side   signals                                                                           supplies
+=====  ================================================================================  ==========================
+west   ``p0_rx_data[15:0]``, ``p0_rx_valid``, ``p0_rx_clk``, ``clk_core``, ``rst_n``     VDD, VSS, IOVDD, IOVSS
+south  ``p0_tx_data[15:0]``, ``p0_tx_valid``, ``p0_tx_clk``, ``tx_ref_clk``, ``sync_out``  VDD, VSS, IOVDD, IOVSS
+east   ``p1_tx_data[15:0]``, ``p1_tx_valid``, ``p1_tx_clk``, ``scan_en``, ``test_mode``   VDD, VSS, IOVDD, IOVSS
+north  ``p1_rx_data[15:0]``, ``p1_rx_valid``, ``p1_rx_clk``, ``spi_sclk``, ``spi_cs_n``,  VDD, VSS
+       ``spi_mosi``, ``spi_miso``
+=====  ================================================================================  ==========================
+
+Each side carries its two core supply pads; the 8 core and 6 I/O supply pads
+make 96 pads with the 82 signal pads. ``tx_ref_clk`` sits at the east end of
+the south side, nearest both transmit groups.
+
+Test
+----
+
+Every flop is a scan flop. Sixteen chains, each of one clock domain, take scan
+in from ``p0_rx_data[7:0]`` and ``p1_rx_data[7:0]`` and drive scan out on
+``p0_tx_data[7:0]`` and ``p1_tx_data[7:0]`` when ``test_mode`` is 1. No chain
+ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1``, with
+their test enable on ``scan_en``. Each bank clock is gated by its accesses.
+The SRAMs are not scanned and their BIST ports are tied off.

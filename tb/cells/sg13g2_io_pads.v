@@ -1,0 +1,57 @@
+module sg13g2_IOPadIn (
+    inout  iovdd,
+    inout  iovss,
+    inout  vdd,
+    inout  vss,
+    inout  pad,
+    output p2c
+);
+
+  assign p2c = pad;
+
+endmodule
+
+module sg13g2_IOPadOut30mA (
+    inout iovdd,
+    inout iovss,
+    inout vdd,
+    inout vss,
+    inout pad,
+    input c2p
+);
+
+  assign pad = c2p;
+
+endmodule
+
+module sg13g2_IOPadVdd (
+    inout iovdd,
+    inout iovss,
+    inout vdd,
+    inout vss
+);
+endmodule
+
+module sg13g2_IOPadVss (
+    inout iovdd,
+    inout iovss,
+    inout vdd,
+    inout vss
+);
+endmodule
+
+module sg13g2_IOPadIOVdd (
+    inout iovdd,
+    inout iovss,
+    inout vdd,
+    inout vss
+);
+endmodule
+
+module sg13g2_IOPadIOVss (
+    inout iovdd,
+    inout iovss,
+    inout vdd,
+    inout vss
+);
+endmodule
