@@ -272,3 +272,13 @@ port                             dir  meaning
 ``sync_pulse``                   in   from ``esc_rewrite``
 ``sync_out``                     out  registered
 ===============================  ===  ====================================================
+
+Instance names
+--------------
+
+``gaspeite_esc`` holds ``esc_core`` as ``u_core``. ``esc_core`` names its
+units ``u_rx0``, ``u_rx1``, ``u_tx0``, ``u_tx1``, ``u_ingress``, ``u_parser``,
+``u_windows``, ``u_xbar``, ``u_bank0`` to ``u_bank7``, ``u_rewrite``,
+``u_return``, ``u_spi`` and ``u_regs``. ``esc_bank`` holds ``esc_sram`` as
+``u_sram``, which holds the macro as ``u_macro``, and its clock gate as
+``u_clock_gate``. Layout scripts find units by these names.
