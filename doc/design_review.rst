@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the requirements and the plan. Each fault below was shown with
+a failing case, fixed in the plan, and is covered by the test or run named in
+the last column. Test names are testbench runs (``+test=NAME``) unless they
+name a flow stage or a sign-off check.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An LWR of 8 bytes whose data spans two frame words gives two write
+       hits. Counting each hit adds 4 to the working counter where EtherCAT
+       adds 1.
+     - high
+     - The counter changes once per datagram: LRD +1 on any read, LWR +1 on
+       any write, LRW +1, +2 or +3.
+     - ``random``, ``fourhits``: every command with 1 to 4 hits a word over
+       several words, against the model
+   * - R2
+     - Data of the first datagram starts at frame byte 26 (2 mod 8). With the
+       physical start equal to the logical start mod 8, word 4 still spans two
+       physical words, and a single hit overwrote the wrong bytes.
+     - high
+     - A window gives two halves unless P - L + D - s is a multiple of 8. The
+       parser supplies D - s and the compare always forms both halves.
+     - ``random`` with every offset of D - s and P - L modulo 8; split hits
+       in ``workload``
+   * - R3
+     - The SPI reset was released through a synchronizer on ``spi_sclk``,
+       which only runs inside a transaction, so command bits 7 and 6 were
+       lost. ``spi_cs_n`` rising 25 ns after the last bit cleared the
+       hand-off before the core had taken it.
+     - high
+     - ``spi_cs_n`` clears only the bit counter and shift register, directly.
+       The hand-off registers are reset by ``rst_n`` alone.
+     - ``spi``: 20 MHz, a single-byte write with ``spi_cs_n`` rising half a
+       period after the last edge, the first transaction after reset
+   * - R4
+     - Overlapping read hits merged in bank-return order. Lanes 0 and 1 in
+       bank 3 and lane 2 in bank 5 all cover byte 5, and lane 1 overwrote
+       lane 2.
+     - medium
+     - The compare clears each read lane's merge mask where a higher read lane
+       covers the bit.
+     - ``random`` and ``fourhits``: overlapping read windows in the same and
+       in different banks
+   * - R5
+     - Back-to-back 1,518-byte frames at 100 ppm either way drift 2.45 ns a
+       frame. With a six-beat transmit gap the delay moved 34 ns after 14
+       frames, and the transmit buffer later overflowed.
+     - medium
+     - Each frame starts a fixed time after its first word reached the core.
+       Transmit gaps may be one beat shorter than received ones, and receive
+       accepts gaps down to four beats.
+     - ``workload``: receive clocks 100 ppm fast and slow, back-to-back long
+       frames, delay varying by at most 32 ns
+   * - R6
+     - A physical start changed from 0x10F8 to 0x2000 byte by byte took effect
+       as 0x1000 at a frame start between the two SPI bytes.
+     - medium
+     - Shadow table and an explicit commit, applied at the next port 0 frame
+       start.
+     - ``commit``: the table rewritten over SPI during back-to-back frames
+   * - R7
+     - A 79-byte frame arrives as 40 beats. With whole beats assumed the FCS
+       was looked for at bytes 76 to 79, and the frame was counted bad and
+       destroyed at the first node.
+     - high
+     - Odd frames end with a filler byte in bits 15:8 of the last beat. The
+       receive port finds the end from the FCS residue at both candidate ends.
+     - ``errors``: odd and even lengths from 64 to 1,518 bytes, good and bad
+       FCS, both directions
+   * - R8
+     - After a ``P0_RX`` reset in word 30 the parser stayed inside an LWR and
+       wrote the next frame's header into memory. A stopped receive clock
+       left a word waiting, and a released transmit side started mid-datagram.
+     - high
+     - A cut (receive reset, or no word for 14 core cycles in mid-frame) ends
+       the frame with an inverted FCS and blocks its hits. Every word carries
+       frame start and end flags. A released transmit side waits for the next
+       frame start, and a dry transmit buffer ends the frame.
+     - ``resets``: each domain's reset alone in mid-frame with an access in
+       the first cycle after release; ``rxstop``: a receive clock stopped and
+       restarted in mid-frame
+   * - R9
+     - No output pad's Liberty limit reaches the 10 pF board load (2.10 pF at
+       16 mA, 2.63 pF at 30 mA), so capacitance and slew failed on all 38
+       outputs.
+     - high
+     - ``sg13g2_IOPadOut30mA`` outputs, each outside pin listed as a macro
+       pin and held to its tables' range (30 pF).
+     - sign-off ``electrical`` and ``slack`` on every output at every corner
+   * - R10
+     - The banks' Metal4 supply stripes run east-west on the east and west
+       pairs, parallel to horizontal Metal5, so those four banks stayed
+       unconnected.
+     - medium
+     - North-south TopMetal1 straps with stacked vias to Metal4 over the east
+       and west banks, one inside each 39 um supply band.
+     - sign-off ``grid``, ``ir`` and ``lvs``; the floorplan check of strap
+       reach
+   * - R11
+     - Request and read-data registers alone are 1,640 flops, request flops
+       beside the pins need hold cells, and each 64-bit CRC update is about
+       1,400 XOR gates. The cell table pushed the window count to its floor.
+     - medium
+     - Request registers at the crossbar, so the long wire covers hold. The
+       table was re-based to about 35,600 cells at 8 windows, and the count is
+       set from trial synthesis.
+     - first synthesis: cells by unit against the table, ``NUM_WINDOWS``
+       chosen in 6 to 12
+
+Second review
+-------------
+
+A second reading of the plan raised four more cases. The plan was changed for
+each before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An LRW with windows 0 and 1 reading logical bytes 0 to 9 and 10 to 19,
+       and windows 2 and 3 writing them, with D - s + P - L giving a word
+       boundary inside the data. Windows 0 and 2 split, giving six halves. With
+       four hits a word, the second half of window 2 and all of window 3 were
+       dropped, while the working counter still rose by 3.
+     - high
+     - Hits are counted per window. Each of the four lanes carries both halves
+       of its window, which always lie in adjacent and so different banks. No
+       bank gets more than four requests a word, so the C+7 bound holds.
+     - ``fourhits``: the case as stated, every byte read and written
+   * - S2
+     - A transmit gap one beat shorter than the received one, at several nodes
+       in a row, takes a six-beat gap down to three beats at the fourth node,
+       below what a receiver accepts.
+     - medium
+     - Every transmit side keeps at least four idle beats and delays the next
+       frame's start by one beat when needed.
+     - ``gaps``: received gaps of four beats, every transmitted gap checked
+       to be four beats or more
+   * - S3
+     - A pending commit applied at a frame start that fell inside the host's
+       update of the next table, activating a window with the new logical
+       start and the old physical start.
+     - medium
+     - Any shadow-table write cancels a pending commit, and ``STATUS`` shows
+       the pending state.
+     - ``commit``: a shadow write while a commit is pending
+   * - S4
+     - An SPI memory write that starts during reset and spans its release was
+       reported as refused but still wrote its data byte. A reset pulse inside
+       a burst did the same.
+     - medium
+     - After any ``rst_n`` assertion the SPI port ignores every bit and
+       reports not-ready until ``spi_cs_n`` has been high after the release.
+     - ``spi``: a reset ending in each transaction phase, and a reset pulse
+       inside a burst

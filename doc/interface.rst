@@ -1,0 +1,91 @@
+Interface
+=========
+
+This chapter gives what is seen at the pins of ``gaspeite_esc`` and in its
+registers. Frame format, core words, hit rules, the SPI protocol and the
+register map are in the specification chapter. This chapter adds the pin
+timing and the outcome wherever two requests can meet on one address or
+resource.
+
+Pins
+----
+
+=====================  ===  =======  ==============  ==========================================
+pin                    dir  side     clock           timing at the pin
+=====================  ===  =======  ==============  ==========================================
+``clk_core``           in   west     own             10 ns
+``rst_n``              in   west     none            asynchronous, active low
+``p0_rx_clk``          in   west     own             16 ns, forwarded by the neighbour
+``p0_rx_data[15:0]``   in   west     ``p0_rx_clk``   valid from 5.2 ns to 2.0 ns after the next
+                                                     rising edge (input delay 5.2 max, 2.0 min)
+``p0_rx_valid``        in   west     ``p0_rx_clk``   as ``p0_rx_data``
+``p1_rx_clk``          in   north    own             16 ns
+``p1_rx_data[15:0]``   in   north    ``p1_rx_clk``   as ``p0_rx_data``
+``p1_rx_valid``        in   north    ``p1_rx_clk``   as ``p0_rx_data``
+``tx_ref_clk``         in   south    own             16 ns
+``p0_tx_clk``          out  south    ``tx_ref_clk``  forwarded transmit clock
+``p0_tx_data[15:0]``   out  south    ``p0_tx_clk``   output delay 5.2 max, 0.0 min, into 10 pF
+``p0_tx_valid``        out  south    ``p0_tx_clk``   as ``p0_tx_data``
+``p1_tx_clk``          out  east     ``tx_ref_clk``  forwarded transmit clock
+``p1_tx_data[15:0]``   out  east     ``p1_tx_clk``   as ``p0_tx_data``
+``p1_tx_valid``        out  east     ``p1_tx_clk``   as ``p0_tx_data``
+``spi_sclk``           in   north    own             50 ns or longer, low while ``spi_cs_n`` is high
+``spi_cs_n``           in   north    ``spi_sclk``    input delay 40% of the SPI period
+``spi_mosi``           in   north    ``spi_sclk``    input delay 40% of the SPI period
+``spi_miso``           out  north    ``spi_sclk``    output delay 40% of the SPI period
+``sync_out``           out  south    ``clk_core``    from a flop; untimed at the board
+``scan_en``            in   east     none            static in function, 1 in scan shift
+``test_mode``          in   east     none            static; 1 in every test mode
+=====================  ===  =======  ==============  ==========================================
+
+The receive ports sample on the rising edge of their forwarded clock. The
+transmit ports launch on the rising edge of ``tx_ref_clk``, and their
+forwarded clock leaves through an output pad of the same kind, so the
+receiver samples on the next rising edge of ``pN_tx_clk``.
+
+In scan shift (``test_mode`` = 1, ``scan_en`` = 1) ``p0_rx_data[7:0]`` and
+``p1_rx_data[7:0]`` carry scan in, ``p0_tx_data[7:0]`` and
+``p1_tx_data[7:0]`` carry scan out, and every clock runs at 40 ns. With
+``test_mode`` = 1 the reset synchronizers are bypassed.
+
+Requests that meet
+------------------
+
+=======================================  ===================================================
+requests                                 outcome
+=======================================  ===================================================
+lanes of one word in one bank            Served in lane order, one a cycle. A later lane
+                                         reads what an earlier lane wrote. Where write
+                                         windows overlap on a bit, the highest lane's data
+                                         stays in memory.
+read lanes overlapping on a frame bit    The highest read lane's data is in the frame,
+                                         whatever bank each lane used.
+a read and a write window on one bit     Lane order: a read in a lower lane returns the old
+of one word                              data, a read in a higher lane the new data.
+more than four windows hit a word        The first four in window order are served, the
+                                         rest are dropped and not counted in the working
+                                         counter, and ``HIT_DROP`` counts the word once.
+a lane and the SPI host, one bank, one   The lane is served. The host waits for the next
+cycle                                    cycle in which that bank has no lane request.
+an SPI write and a frame read of one     Order free. The frame reads the whole byte old or
+byte                                     the whole byte new.
+an SPI read and a frame write of one     Order free. SPI returns the whole byte old or new.
+byte
+an SPI write and a frame write of one    Order free. Memory ends with one of the two bytes.
+byte
+a commit and a frame in flight           The frame in flight keeps the old active table to
+                                         its end. The next port 0 frame start applies the
+                                         commit before its first word is compared.
+a ``COMMIT`` write and a port 0 frame    Order free. The commit applies to that frame or to
+start in the same cycle                  the next one.
+a shadow-table write while a commit is   The pending commit is cancelled, and ``STATUS``
+pending                                  bit 0 reads 0. The host must write ``COMMIT``
+                                         again.
+a counter event and a write to that      Order free. The counter reads 0 or 1 afterwards.
+counter's low byte in one cycle
+a ``CONTROL`` reset bit set in           The domain enters reset at once. Frames are cut as
+mid-frame                                the specification's Frames and errors section
+                                         gives.
+``rst_n`` asserted during an SPI         The transaction is ignored from then on, and every
+transaction                              transaction that started before the release too.
+=======================================  ===================================================
