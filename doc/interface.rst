@@ -81,7 +81,7 @@ start in the same cycle                  the next one.
 a shadow-table write while a commit is   The pending commit is cancelled, and ``STATUS``
 pending                                  bit 0 reads 0. The host must write ``COMMIT``
                                          again.
-a counter event and a write to that      Order free. The counter reads 0 or 1 afterwards.
+a counter event and a write to that      The clear wins, and the counter reads 0.
 counter's low byte in one cycle
 a ``CONTROL`` reset bit set in           The domain enters reset at once. Frames are cut as
 mid-frame                                the specification's Frames and errors section

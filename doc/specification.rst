@@ -57,13 +57,16 @@ flag           bits   meaning
 =============  =====  ==========================================================
 ``sof``        1      first word of a frame
 ``eof``        1      last word of a frame
-``beats``      3      beats in the word, 1 to 4 (0 only in a cut marker)
+``beats``      3      beats in the word, 1 to 4
 ``odd``        1      the last beat holds one frame byte and a filler byte
 ``fcs``        8      byte i of the word is one of the four FCS bytes
 ``fcs_ok``     1      the received FCS was good; valid on every word with an
                       FCS byte, and on the end word
 ``cut``        1      the frame was cut; valid on the end word
 =============  =====  ==========================================================
+
+Byte lanes past ``beats`` in an end word are zero. ``fcs_ok`` is 0 on a word
+that holds neither an FCS byte nor the frame end.
 
 A receive port finds the true end of each frame from the CRC-32 residue at
 both candidate ends (even length, and odd length with a filler byte). A frame
@@ -213,7 +216,9 @@ The working counter changes once per datagram, as EtherCAT defines. LRD adds
 1 if any bit was read, LWR adds 1 if any bit was written, and LRW adds 1 for a
 read, 2 for a write and 3 for both, however many hits the datagram had. The
 counter wraps at 16 bits. Commands other than LRD, LWR and LRW leave it
-unchanged.
+unchanged. A datagram whose counter runs into the FCS is an overrun. Where
+only its high byte falls on the FCS, the low byte still takes the increment,
+without a carry.
 
 Window table and commit
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,7 +266,9 @@ trigger while the pulse is high restarts the count. ``SYNC_LENGTH`` = 0
 disables the pulse.
 
 Counters are 16 bits, saturate at 0xFFFF, are reset by ``rst_n`` and are
-cleared by any write to their low byte.
+cleared by any write to their low byte. A clear wins over an event in the same
+cycle. ``DG_OVERRUN`` counts a frame once, at its end, and never counts a cut
+frame.
 
 SPI
 ---
@@ -298,9 +305,11 @@ bit   meaning
 The port accepts a transaction only if ``rst_n`` was high at its first rising
 ``spi_sclk`` edge and stays high to its end. After any assertion of ``rst_n``
 the port ignores every bit, and reports not-ready, until ``spi_cs_n`` has been
-high after the release. A refused transaction writes nothing and reads
-0x00. A memory command while ``PIPE`` is in reset writes nothing and reads
-0x00.
+high for at least 40 ns after the release (the core sees ``spi_cs_n`` through a
+synchronizer). A refused transaction writes nothing and shifts out 0x00, its
+status byte included. A memory command while ``PIPE`` is in reset writes
+nothing and reads 0x00. Status bit 1 is ``PIPE`` seen through a synchronizer
+in ``spi_sclk``.
 
 Each data byte is handed to the core when its last bit is sampled, and the
 core completes it before the next byte's last bit. A read byte is requested

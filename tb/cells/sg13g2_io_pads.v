@@ -3,7 +3,7 @@ module sg13g2_IOPadIn (
     inout  iovss,
     inout  vdd,
     inout  vss,
-    inout  pad,
+    input  pad,
     output p2c
 );
 
@@ -15,9 +15,9 @@ module sg13g2_IOPadOut30mA (
     inout iovdd,
     inout iovss,
     inout vdd,
-    inout vss,
-    inout pad,
-    input c2p
+    inout  vss,
+    output pad,
+    input  c2p
 );
 
   assign pad = c2p;
