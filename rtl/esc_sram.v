@@ -1,0 +1,32 @@
+module esc_sram (
+    input         clk,
+    input         mem_enable,
+    input         write_enable,
+    input         read_enable,
+    input  [9:0]  addr,
+    input  [63:0] wdata,
+    input  [63:0] wmask,
+    output [63:0] rdata
+);
+
+    RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (mem_enable),
+        .A_WEN       (write_enable),
+        .A_REN       (read_enable),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        (wmask),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (10'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+endmodule
