@@ -8,7 +8,14 @@ module esc_reset_sync (
 
   // in test mode the raw reset also clears the stages, so a hold flop
   // shifting in a scan chain cannot reset them
-  wire stage_rst_n = test_mode ? rst_n : arst_n;
+  wire stage_rst_n;
+
+  esc_test_mux u_stage_bypass (
+      .func_in  (arst_n),
+      .test_in  (rst_n),
+      .test_mode(test_mode),
+      .out      (stage_rst_n)
+  );
 
   reg stage1;
   reg stage2;
@@ -23,6 +30,11 @@ module esc_reset_sync (
     end
   end
 
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  esc_test_mux u_output_bypass (
+      .func_in  (stage2),
+      .test_in  (rst_n),
+      .test_mode(test_mode),
+      .out      (rst_sync_n)
+  );
 
 endmodule

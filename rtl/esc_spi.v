@@ -44,7 +44,7 @@ module esc_spi (
 
   // Acceptance is sampled from the core domain at the first edge without a
   // synchronizer. The armed flag falls only with rst_n, which also clears the
-  // transaction, and rises within three core cycles of spi_cs_n going high,
+  // transaction, and rises within three core cycles of the port going idle,
   // while spi_sclk is stopped. A refused transaction sends zeros, status byte
   // included.
   wire ready_bit = (bit_count == 3'd0) ? armed : accept;
@@ -165,20 +165,34 @@ module esc_spi (
     end
   end
 
+  // transaction flag for the core
+  // Only spi_cs_n clears it, never rst_n, so a transaction that spans the end
+  // of a reset still reads as one transaction and cannot arm the port. The
+  // core sees the flag, not the pin, so spi_cs_n stays on spi_sclk's budget.
+  reg in_transaction;
+
+  always @(posedge spi_sclk or posedge spi_cs_n) begin
+    if (spi_cs_n) begin
+      in_transaction <= 1'b0;
+    end else begin
+      in_transaction <= 1'b1;
+    end
+  end
+
   // core side
-  wire deselected;
+  wire selected;
 
   esc_sync u_select_sync (
       .clk  (clk_core),
       .rst_n(rst_n),
-      .d    (spi_cs_n),
-      .q    (deselected)
+      .d    (in_transaction),
+      .q    (selected)
   );
 
   always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else if (deselected) begin
+    end else if (!selected) begin
       armed <= 1'b1;
     end
   end
