@@ -1,0 +1,165 @@
+proc snap_up {value step} {
+  return [format %.3f [expr {ceil($value / $step - 1e-6) * $step}]]
+}
+
+proc snap_down {value step} {
+  return [format %.3f [expr {floor($value / $step + 1e-6) * $step}]]
+}
+
+proc format_um {value} {
+  return [format %.3f $value]
+}
+
+# four strips along the sides of a box, each side's without the corner that the next one takes
+proc side_strips {x0 y0 x1 y1 depth} {
+  return [dict create \
+    west [list $x0 $y0 [format_um [expr {$x0 + $depth}]] [format_um [expr {$y1 - $depth}]]] \
+    north [list $x0 [format_um [expr {$y1 - $depth}]] [format_um [expr {$x1 - $depth}]] $y1] \
+    east [list [format_um [expr {$x1 - $depth}]] [format_um [expr {$y0 + $depth}]] $x1 $y1] \
+    south [list [format_um [expr {$x0 + $depth}]] $y0 $x1 [format_um [expr {$y0 + $depth}]]]]
+}
+
+proc bus_bits {name first last} {
+  set bits {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend bits "${name}\[$bit\]"
+  }
+  return $bits
+}
+
+# standard cells
+set site_name CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# cell area in um2, a planning figure until synthesis gives its own
+set cell_area 650000.0
+set utilization 0.52
+
+# banks, as the macro's LEF draws them
+set bank_master RM_IHPSG13_1P_1024x64_c2_bm_bist
+set bank_length 784.48
+set bank_depth 336.46
+set bank_count 8
+set bank_halo 10.0
+set bank_pair_gap [expr {2 * $bank_halo}]
+set bank_strip_depth 40.0
+
+# die, from the seal ring inwards
+set seal_band 70.0
+set bond_band 70.0
+set bond_master bondpad_70x70
+set bond_offset {5.0 -70.0}
+set pad_depth 180.0
+set pad_width 80.0
+set pads_per_side 24
+set core_ring_offset 4.0
+set core_ring_width 10.0
+set core_ring_spacing 5.0
+set core_ring_clearance 7.0
+set ring_gap [expr {$core_ring_offset + 2 * $core_ring_width + $core_ring_spacing + $core_ring_clearance}]
+set pad_offset [expr {$seal_band + $bond_band}]
+
+set bank_area [expr {$bank_count * $bank_length * $bank_depth}]
+set core_needed [expr {sqrt(($cell_area + $bank_area) / $utilization)}]
+set core_margin [expr {$pad_offset + $pad_depth + $ring_gap}]
+set die_size [expr {int(ceil($core_needed + 2 * $core_margin))}]
+
+# rows sit on multiples of the row height from the die corner
+set core_x0 [snap_up $core_margin $site_width]
+set core_y0 [snap_up $core_margin $row_height]
+set core_x1 [snap_down [expr {$die_size - $core_margin}] $site_width]
+set core_y1 [snap_down [expr {$die_size - $core_margin}] $row_height]
+set core_width [format_um [expr {$core_x1 - $core_x0}]]
+set core_height [format_um [expr {$core_y1 - $core_y0}]]
+set pad_row_length [expr {$die_size - 2 * ($pad_offset + $pad_depth)}]
+set pad_pitch [expr {double($pad_row_length) / $pads_per_side}]
+
+# bank ring: equal inset and channel, pairs a pair gap apart
+set core_short [expr {min($core_width, $core_height)}]
+set bank_inset [snap_down [expr {($core_short - 2 * $bank_length - $bank_depth - $bank_pair_gap) / 3.0}] $row_height]
+set bank_channel [format_um [expr {$core_short - 2 * $bank_inset - 2 * $bank_length - $bank_depth - $bank_pair_gap}]]
+set bank_step [expr {$bank_length + $bank_pair_gap}]
+
+# bank N: side, orientation, lower left corner of the placed outline
+set north_y [format_um [expr {$core_y1 - $bank_inset - $bank_depth}]]
+set east_x [format_um [expr {$core_x1 - $bank_inset - $bank_depth}]]
+set south_y [format_um [expr {$core_y0 + $bank_inset}]]
+set west_x [format_um [expr {$core_x0 + $bank_inset}]]
+set bank_place [dict create \
+  0 [list north R0 [format_um [expr {$core_x0 + $bank_inset}]] $north_y] \
+  1 [list north R0 [format_um [expr {$core_x0 + $bank_inset + $bank_step}]] $north_y] \
+  2 [list east R270 $east_x [format_um [expr {$core_y1 - $bank_inset - $bank_length}]]] \
+  3 [list east R270 $east_x [format_um [expr {$core_y1 - $bank_inset - $bank_length - $bank_step}]]] \
+  4 [list south R180 [format_um [expr {$core_x1 - $bank_inset - $bank_length}]] $south_y] \
+  5 [list south R180 [format_um [expr {$core_x1 - $bank_inset - $bank_length - $bank_step}]] $south_y] \
+  6 [list west R90 $west_x [format_um [expr {$core_y0 + $bank_inset}]]] \
+  7 [list west R90 $west_x [format_um [expr {$core_y0 + $bank_inset + $bank_step}]]]]
+set bank_instance {u_core.u_bank%d.u_sram.u_macro}
+set bank_cells {u_core.u_bank%d.*}
+
+# bank N's register strip, beyond the halo on its pin edge
+set bank_reach [expr {$bank_halo + $bank_strip_depth}]
+set bank_strips [dict create]
+dict for {bank place} $bank_place {
+  lassign $place side orient x y
+  set x1 [format_um [expr {$x + ($side in {north south} ? $bank_length : $bank_depth)}]]
+  set y1 [format_um [expr {$y + ($side in {north south} ? $bank_depth : $bank_length)}]]
+  dict set bank_strips $bank [dict get [dict create \
+    north [list $x [format_um [expr {$y - $bank_reach}]] $x1 [format_um [expr {$y - $bank_halo}]]] \
+    east [list [format_um [expr {$x - $bank_reach}]] $y [format_um [expr {$x - $bank_halo}]] $y1] \
+    south [list $x [format_um [expr {$y1 + $bank_halo}]] $x1 [format_um [expr {$y1 + $bank_reach}]]] \
+    west [list [format_um [expr {$x1 + $bank_halo}]] $y [format_um [expr {$x1 + $bank_reach}]] $y1]] $side]
+}
+
+# capture and launch flops in a strip along the pads, the rest of each port in the band behind it
+set pad_strip_depth 20.0
+set band_depth [format_um [expr {$bank_inset - $bank_halo}]]
+set pad_strips [side_strips $core_x0 $core_y0 $core_x1 $core_y1 $pad_strip_depth]
+set port_bands [side_strips \
+  [format_um [expr {$core_x0 + $pad_strip_depth}]] [format_um [expr {$core_y0 + $pad_strip_depth}]] \
+  [format_um [expr {$core_x1 - $pad_strip_depth}]] [format_um [expr {$core_y1 - $pad_strip_depth}]] \
+  [format_um [expr {$band_depth - $pad_strip_depth}]]]
+set port_cells [dict create \
+  west {u_core.u_rx0.*} \
+  north {u_core.u_rx1.* u_core.u_spi.*} \
+  east {u_core.u_tx1.*} \
+  south {u_core.u_tx0.*}]
+
+# pads per side from the lower coordinate up, with VDD to IOVSS for that side's supply pads
+set pad_order(west) [concat rst_n clk_core \
+  [bus_bits p0_rx_data 0 3] IOVSS [bus_bits p0_rx_data 4 7] VSS \
+  p0_rx_valid p0_rx_clk VDD [bus_bits p0_rx_data 8 11] IOVDD [bus_bits p0_rx_data 12 15]]
+set pad_order(north) [concat spi_cs_n spi_sclk spi_mosi spi_miso \
+  [bus_bits p1_rx_data 0 7] VSS p1_rx_valid p1_rx_clk VDD [bus_bits p1_rx_data 8 15]]
+set pad_order(east) [concat \
+  [bus_bits p1_tx_data 0 3] IOVSS [bus_bits p1_tx_data 4 7] VSS \
+  p1_tx_valid p1_tx_clk VDD [bus_bits p1_tx_data 8 11] IOVDD [bus_bits p1_tx_data 12 15] \
+  scan_en test_mode]
+set pad_order(south) [concat sync_out \
+  [bus_bits p0_tx_data 0 3] IOVSS [bus_bits p0_tx_data 4 7] VSS \
+  p0_tx_valid p0_tx_clk VDD [bus_bits p0_tx_data 8 11] IOVDD [bus_bits p0_tx_data 12 15] \
+  tx_ref_clk]
+set supply_pads [dict create \
+  VDD {sg13g2_IOPadVdd u_pad_vdd_%s} \
+  VSS {sg13g2_IOPadVss u_pad_vss_%s} \
+  IOVDD {sg13g2_IOPadIOVdd u_pad_iovdd_%s} \
+  IOVSS {sg13g2_IOPadIOVss u_pad_iovss_%s}]
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set io_corner sg13g2_Corner
+
+# routing
+set routing_layers Metal1-Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# power grid
+set rail_width 0.44
+set strap_width 4.0
+set strap_pitch 60.0
+set strap_offset 20.0
+set bank_strap_width 4.0
+set bank_strap_pitch 40.0
+set bank_strap_offset 10.0
+set bank_grid_halo 4.0
