@@ -1,0 +1,218 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+DESIGN := gaspeite_esc
+BLOCK_DIR := flow/$(DESIGN)
+FLOW_LIB := flow/lib
+RESULTS ?= build/flow
+LOGS := $(RESULTS)/logs
+REPORTS := $(RESULTS)/reports
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# design sources and constraints
+DESIGN_JSON ?= design.json
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
+else
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+RTL_INCLUDES ?=
+endif
+SDC ?= constraints/$(DESIGN).func.sdc
+SHIFT_SDC ?= constraints/$(DESIGN).shift.sdc
+SDC_FILES := $(SDC) $(SHIFT_SDC) $(wildcard constraints/$(DESIGN).common.sdc)
+SDC_DIR ?= /opt/signoff
+FLOORPLAN_TCL ?= $(BLOCK_DIR)/floorplan.tcl
+PDN_TCL ?= $(BLOCK_DIR)/pdn.tcl
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
+SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+export BLOCK_DIR FLOW_LIB RESULTS SDC SHIFT_SDC FLOORPLAN_TCL PDN_TCL
+
+SETUP := $(BLOCK_DIR)/setup.tcl $(FLOW_LIB)/load.tcl
+
+# a stamp is rewritten only when the checksums of its inputs change, so stages follow content, not dates
+define stamp
+	@mkdir -p $(dir $@) $(LOGS) $(REPORTS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# run a stage, keep its log and its run time
+define run
+	@echo "$(1): running, log in $(LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	  if ! $(2) > $(LOGS)/$(1).log 2>&1; then tail -n 30 $(LOGS)/$(1).log; echo "$(1): failed"; exit 1; fi; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
+endef
+
+.PHONY: all synth units floorplan gplace place checks picture cts groute route final gds views \
+  equivalence early ci-flow signoff bench scan-test clean FORCE
+
+all: place
+
+# synthesis
+$(RESULTS)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_LIBS),$(DESIGN) $(RTL_INCLUDES))
+
+$(RESULTS)/synth.v: $(RESULTS)/synth.stamp
+	@rm -rf $(RESULTS)/synth_stages
+	$(call run,synth,SYNTH_THREADS=$(LAYOUT_THREADS) SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" \
+	  SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
+	  SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SDC_DIR) SYNTH_STAGES=$(RESULTS)/synth_stages \
+	  SYNTH_REPORTS=$(REPORTS) SYNTH_OUT=$@ $(SYNTH))
+	@tclsh $(FLOW_LIB)/units.tcl $@ | tee $(REPORTS)/synth_units.rpt
+
+synth: $(RESULTS)/synth.v
+
+units: $(RESULTS)/synth.v
+	@tclsh $(FLOW_LIB)/units.tcl $<
+
+# floorplan, scan flops and power grid
+$(RESULTS)/floorplan.stamp: FORCE | $(RESULTS)/synth.v
+	$(call stamp,$| $(SETUP) $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/floorplan.tcl $(FLOORPLAN_TCL) $(PDN_TCL) $(SDC_FILES))
+
+$(RESULTS)/floorplan.odb: $(RESULTS)/floorplan.stamp
+	$(call run,floorplan,$(LAYOUT) $(FLOW_LIB)/floorplan.tcl)
+
+floorplan: $(RESULTS)/floorplan.odb
+
+# global placement and scan stitching
+$(RESULTS)/gplace.stamp: FORCE | $(RESULTS)/floorplan.odb
+	$(call stamp,$| $(SETUP) $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/gplace.tcl $(SDC_FILES))
+
+$(RESULTS)/gplace.odb: $(RESULTS)/gplace.stamp
+	$(call run,gplace,$(LAYOUT) $(FLOW_LIB)/gplace.tcl)
+
+gplace: $(RESULTS)/gplace.odb
+
+# design rules and detailed placement
+$(RESULTS)/place.stamp: FORCE | $(RESULTS)/gplace.odb
+	$(call stamp,$| $(SETUP) $(FLOW_LIB)/place.tcl $(SDC_FILES))
+
+$(RESULTS)/place.odb: $(RESULTS)/place.stamp
+	$(call run,place,$(LAYOUT) $(FLOW_LIB)/place.tcl)
+	$(call run,place_picture,$(PICTURE) $(FLOW_LIB)/picture.tcl)
+
+place: $(RESULTS)/place.odb
+
+picture: $(RESULTS)/place.odb
+	$(call run,place_picture,$(PICTURE) $(FLOW_LIB)/picture.tcl)
+
+# checks of the placed design: constraints, macros and supplies
+$(RESULTS)/checks.ok: $(RESULTS)/gplace.odb $(FLOW_LIB)/checks.tcl
+	@rm -f $@
+	$(call run,checks,$(LAYOUT_STRICT) $(FLOW_LIB)/checks.tcl)
+	@touch $@
+
+checks: $(RESULTS)/checks.ok
+
+# clock trees and timing repair
+$(RESULTS)/cts.stamp: FORCE | $(RESULTS)/place.odb
+	$(call stamp,$| $(SETUP) $(BLOCK_DIR)/clock.tcl $(FLOW_LIB)/cts.tcl $(SDC_FILES))
+
+$(RESULTS)/cts.odb: $(RESULTS)/cts.stamp
+	$(call run,cts,$(LAYOUT) $(FLOW_LIB)/cts.tcl)
+
+cts: $(RESULTS)/cts.odb
+
+# global route, antenna diodes and repair
+$(RESULTS)/groute.stamp: FORCE | $(RESULTS)/cts.odb
+	$(call stamp,$| $(SETUP) $(FLOW_LIB)/groute.tcl $(SDC_FILES))
+
+$(RESULTS)/groute.odb: $(RESULTS)/groute.stamp
+	$(call run,groute,$(LAYOUT) $(FLOW_LIB)/groute.tcl)
+
+groute: $(RESULTS)/groute.odb
+
+# detailed route
+$(RESULTS)/route.stamp: FORCE | $(RESULTS)/groute.odb
+	$(call stamp,$| $(SETUP) $(FLOW_LIB)/route.tcl)
+
+$(RESULTS)/route.odb: $(RESULTS)/route.stamp
+	$(call run,route,$(LAYOUT) $(FLOW_LIB)/route.tcl)
+
+route: $(RESULTS)/route.odb
+
+# fill, final database and reports
+$(RESULTS)/final.stamp: FORCE | $(RESULTS)/route.odb
+	$(call stamp,$| $(SETUP) $(FLOW_LIB)/final.tcl $(wildcard $(BLOCK_DIR)/eco.tcl) $(SDC_FILES))
+
+$(RESULTS)/final.odb: $(RESULTS)/final.stamp
+	$(call run,final,$(LAYOUT) $(FLOW_LIB)/final.tcl)
+
+final: $(RESULTS)/final.odb
+
+# layout stream
+GDS := $(RESULTS)/$(DESIGN).gds
+GDS_LEFS := $(TECH_LEF) $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds
+GDS_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+$(GDS): $(RESULTS)/final.odb $(FLOW_LIB)/gds.py
+	$(call run,gds,$(KLAYOUT) -zz -rd def=$(RESULTS)/final.def -rd out=$@ -rd top=$(DESIGN) -rd map=$(GDS_MAP) \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r $(FLOW_LIB)/gds.py)
+
+gds: $(GDS)
+
+# hand-off views: LEF, Liberty and SPEF for each corner, netlist, SDC and GDS
+VIEWS := build/views
+views: $(GDS)
+	@mkdir -p $(VIEWS)
+	$(call run,views_slow,CORNER=slow VIEWS=$(VIEWS) $(LAYOUT) $(FLOW_LIB)/views.tcl)
+	$(call run,views_fast,CORNER=fast VIEWS=$(VIEWS) $(LAYOUT) $(FLOW_LIB)/views.tcl)
+	cp $(GDS) $(VIEWS)/$(DESIGN).gds
+
+# equivalence of the last netlist of the placement flow with the RTL
+EQUIVALENCE_NETLIST ?= $(RESULTS)/gplace.v
+equivalence: $(RESULTS)/gplace.odb
+	$(call run,equivalence,RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" TOP=$(DESIGN) \
+	  NETLIST=$(EQUIVALENCE_NETLIST) STAGES=$(RESULTS)/synth_stages PAD_MODELS=tests/equivalence/pads.v \
+	  SUPPLY_PAD_MODELS=tests/equivalence/supply_pads.v \
+	  LIBS="$(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SYNTH_LIBS))" \
+	  WORK=build/equivalence THREADS=$(TOOL_THREADS) $(EQUIVALENCE))
+
+# sign-off of the constraints on the placed design
+early: $(RESULTS)/gplace.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/gplace.def --out build/signoff/early -j $(TOOL_THREADS)
+
+ci-flow: checks
+	$(MAKE) equivalence
+	$(MAKE) scan-test
+	$(MAKE) early
+
+# whole sign-off with the flow's own checks of the final netlist; it runs long,
+# so start it with nohup or in the background and read build/signoff-full.log
+signoff: $(GDS)
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(RESULTS)/final.v
+	$(MAKE) scan-test SCAN_NETLIST=$(RESULTS)/final.v
+	@mkdir -p build
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(TOOL_THREADS) > build/signoff-full.log 2>&1 || status=$$?; \
+	  tail -n 5 build/signoff-full.log; exit $$status
+
+bench:
+	bash tb/run.sh
+
+# shift through every chain of the last stitched netlist
+SCAN_NETLIST ?= $(RESULTS)/gplace.v
+scan-test: $(RESULTS)/gplace.odb
+	$(call run,scan_test,SIMULATE="$(SIMULATE)" SCAN_WORK=$(RESULTS)/scan bash tests/scan/run.sh $(SCAN_NETLIST) $(RESULTS)/scan_chains.txt)
+	@tail -n 3 $(LOGS)/scan_test.log
+
+clean:
+	rm -rf $(RESULTS) build/equivalence build/views build/scan
+
+FORCE:

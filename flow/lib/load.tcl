@@ -1,0 +1,90 @@
+source $::env(BLOCK_DIR)/setup.tcl
+
+# tool hooks of a step, where the tools have any
+proc hook {step} {
+  set file $::env(HOOKS)/$step.tcl
+  if {[file exists $file]} {
+    uplevel #0 source $file
+  }
+}
+
+set results $::env(RESULTS)
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+
+proc read_views {{corner_list {slow}}} {
+  set ::scene_corners $corner_list
+  foreach corner $corner_list {
+    foreach lib $::liberty($corner) {
+      read_liberty $lib
+    }
+  }
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+}
+
+# both modes at every corner, so that repairs see the shift paths too
+proc read_constraints {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    foreach corner $::scene_corners {
+      define_scene ${mode}_$corner -mode $mode -liberty $::liberty($corner)
+    }
+  }
+  read_modes
+  source $::wire_rc
+  set_dont_use $::dont_use
+}
+
+# behind a clock tree the constraints propagate the clocks, and port budgets follow the tree
+proc read_modes {} {
+  read_sdc -mode func $::env(SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_scene func_[lindex $::scene_corners 0]
+}
+
+proc load_stage {stage {corner_list {slow}} {tree 0}} {
+  set ::clock_tree_built $tree
+  read_views $corner_list
+  read_db $::results/$stage.odb
+  read_constraints
+}
+
+proc save_stage {stage {def 0}} {
+  write_db $::results/$stage.odb.tmp
+  file rename -force $::results/$stage.odb.tmp $::results/$stage.odb
+  if {$def} {
+    write_def $::results/$stage.def
+  }
+}
+
+# netlists for simulation and proofs leave out the cells that only the layout needs
+proc write_netlist {file} {
+  set cells {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach pattern $::physical_cells {
+        if {[string match $pattern [$master getName]]} {
+          lappend cells [$master getName]
+        }
+      }
+    }
+  }
+  write_verilog -remove_cells $cells $file
+}
+
+proc report_stage {stage} {
+  set file $::reports/$stage.timing.rpt
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $file
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $file
+  report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 5 -digits 3 > $::reports/$stage.internal.rpt
+  report_tns -digits 3 >> $file
+  report_wns -digits 3 >> $file
+  report_worst_slack -max -digits 3 >> $file
+  report_worst_slack -min -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/$stage.limits.rpt
+  report_design_area > $::reports/$stage.area.rpt
+  puts "$stage: wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+}

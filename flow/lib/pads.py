@@ -1,0 +1,504 @@
+#!/usr/bin/env python3
+"""Pad list and bonding diagram of gaspeite_esc for the LQFP100 package."""
+
+import argparse
+import re
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+from xml.sax.saxutils import escape
+
+ROOT = Path(__file__).resolve().parents[2]
+GENERATOR = "flow/lib/pads.py"
+
+# package sides in lead order, counter-clockwise seen from the top
+SIDES = ("west", "south", "east", "north")
+LEADS_PER_SIDE = 25
+NC_POSITION = 12
+
+SUPPLY_CELLS = {
+    "sg13g2_IOPadVdd": "VDD",
+    "sg13g2_IOPadVss": "VSS",
+    "sg13g2_IOPadIOVdd": "IOVDD",
+    "sg13g2_IOPadIOVss": "IOVSS",
+}
+
+ROTATED = {"W", "E", "FW", "FE"}
+
+
+class PadError(Exception):
+    pass
+
+
+@dataclass
+class Pad:
+    instance: str
+    cell: str
+    signal: str
+    direction: str
+    side: str = ""
+    slot: int = 0
+    x: float = 0.0
+    y: float = 0.0
+    lead: int = 0
+
+
+@dataclass
+class Layout:
+    die: tuple
+    pads: list
+
+
+def format_um(value):
+    return f"{value:.3f}".rstrip("0").rstrip(".")
+
+
+# placed DEF
+
+def def_statements(path, sections):
+    """Yield (section, tokens) for every statement of the named sections."""
+    section = None
+    tokens = []
+    wanted = set(sections)
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in wanted and len(words) >= 2 and words[1] != ";":
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) >= 2 and words[1] == section:
+                wanted.discard(section)
+                section = None
+                tokens = []
+                if not wanted:
+                    return
+                continue
+            for word in words:
+                if word == ";":
+                    if tokens:
+                        yield section, tokens
+                    tokens = []
+                elif word.endswith(";") and not word.startswith("("):
+                    tokens.append(word[:-1])
+                    yield section, tokens
+                    tokens = []
+                else:
+                    tokens.append(word)
+    if wanted:
+        raise PadError(f"{path}: no {' or '.join(sorted(wanted))} section")
+
+
+def read_header(path):
+    units = None
+    die = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                if len(numbers) != 4:
+                    raise PadError(f"{path}: the die area is not a rectangle")
+                die = tuple(numbers)
+            elif words[:1] == ["COMPONENTS"]:
+                break
+    if units is None or die is None:
+        raise PadError(f"{path}: no UNITS or DIEAREA before the components")
+    return units, die
+
+
+def placement(tokens):
+    for index, token in enumerate(tokens):
+        if token in ("PLACED", "FIXED", "COVER") and tokens[index + 1] == "(":
+            return int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5]
+    return None
+
+
+def read_def(path):
+    units, die = read_header(path)
+    components = {}
+    pins = {}
+    for section, tokens in def_statements(path, ("COMPONENTS", "PINS")):
+        if tokens[0] != "-":
+            continue
+        if section == "COMPONENTS":
+            place = placement(tokens)
+            if place is not None:
+                components[tokens[1]] = (tokens[2],) + place
+            continue
+
+        # each port of a pin: its shape centre, at the placed origin
+        net = tokens[tokens.index("NET") + 1] if "NET" in tokens else tokens[1]
+        centre = None
+        for index, token in enumerate(tokens):
+            if token == "LAYER":
+                numbers = [int(tokens[index + k]) for k in (3, 4, 7, 8)]
+                centre = ((numbers[0] + numbers[2]) / 2, (numbers[1] + numbers[3]) / 2)
+            elif token in ("PLACED", "FIXED", "COVER") and centre is not None:
+                x, y = int(tokens[index + 2]), int(tokens[index + 3])
+                dx, dy = orient_offset(centre, tokens[index + 5])
+                pins.setdefault(net, []).append((x + dx, y + dy))
+                centre = None
+    return units, die, components, pins
+
+
+def orient_offset(offset, orient):
+    x, y = offset
+    return {
+        "N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
+        "FN": (-x, y), "FS": (x, -y), "FW": (-y, -x), "FE": (y, x),
+    }[orient]
+
+
+# chip top
+
+def read_top(path, module="gaspeite_esc"):
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    match = re.search(rf"\bmodule\s+{module}\b(.*?)\bendmodule\b", text, flags=re.S)
+    if not match:
+        raise PadError(f"{path}: no module {module}")
+    body = match.group(1)
+
+    # ports, declared in the header or in the body
+    directions = {}
+    header = re.match(r"\s*(?:#\s*\(.*?\)\s*)?\((.*?)\)\s*;", body, flags=re.S)
+    items = header.group(1).split(",") if header else []
+    items += [item for statement in re.findall(r"\b(?:input|output|inout)\b[^;]*", body) for item in statement.split(",")]
+    kind = None
+    for item in items:
+        words = re.sub(r"\[[^\]]*\]", " ", item).split()
+        if words and words[0] in ("input", "output", "inout"):
+            kind = words[0]
+        if kind and words:
+            directions[words[-1]] = {"input": "in", "output": "out", "inout": "inout"}[kind]
+
+    pads = {}
+    instance = re.compile(r"(sg13g2_IOPad\w+)\s+(\w+)\s*\((.*?)\)\s*;", re.S)
+    for cell, name, connections in instance.findall(body):
+        if cell in SUPPLY_CELLS:
+            pads[name] = (cell, SUPPLY_CELLS[cell], "supply")
+            continue
+        pin = re.search(r"\.pad\s*\(\s*([^)]*?)\s*\)", connections)
+        if not pin or not pin.group(1):
+            raise PadError(f"{path}: pad {name} has no net on its pad pin")
+        signal = re.sub(r"\s+", "", pin.group(1))
+        port = signal.split("[")[0]
+        if port not in directions:
+            raise PadError(f"{path}: pad {name} is on {signal}, which is no port of {module}")
+        pads[name] = (cell, signal, directions[port])
+    return directions, pads
+
+
+# pads, sides and slots
+
+def bond_size(master):
+    match = re.search(r"(\d+(?:\.\d+)?)x(\d+(?:\.\d+)?)$", master)
+    if not match:
+        raise PadError(f"bond pad master {master} gives no size")
+    return float(match.group(1)), float(match.group(2))
+
+
+def read_layout(def_path, rtl_path):
+    units, die, components, pins = read_def(def_path)
+    _, rtl_pads = read_top(rtl_path)
+    die_um = tuple(value / units for value in die)
+
+    placed = {name: entry for name, entry in components.items() if entry[0].startswith("sg13g2_IOPad")}
+    bonds = {name: entry for name, entry in components.items() if entry[0].startswith("bondpad_")}
+    missing = sorted(set(rtl_pads) - set(placed))
+    extra = sorted(set(placed) - set(rtl_pads))
+    if missing or extra:
+        raise PadError(f"pads in the RTL but not placed: {missing or 'none'}; placed but not in the RTL: {extra or 'none'}")
+
+    pads = []
+    used_bonds = set()
+    for name in sorted(placed):
+        cell, signal, direction = rtl_pads[name]
+        if placed[name][0] != cell:
+            raise PadError(f"{name} is {placed[name][0]} in the layout and {cell} in the RTL")
+        bond = f"IO_BOND_{name}"
+        if bond not in bonds:
+            raise PadError(f"{name} has no bond pad {bond}")
+        used_bonds.add(bond)
+
+        master, x, y, orient = bonds[bond]
+        width, height = bond_size(master)
+        if orient in ROTATED:
+            width, height = height, width
+        centre = (x / units + width / 2, y / units + height / 2)
+
+        # the port pin sits on the bond pad, which ties the signal to this position
+        spots = [(px / units, py / units) for px, py in pins.get(signal, [])]
+        if not any(abs(px - centre[0]) < 0.001 and abs(py - centre[1]) < 0.001 for px, py in spots):
+            raise PadError(f"no pin of {signal} at the centre of {bond} ({format_um(centre[0])}, {format_um(centre[1])})")
+        pads.append(Pad(name, cell, signal, direction, x=centre[0], y=centre[1]))
+
+    stray = sorted(set(bonds) - used_bonds)
+    if stray:
+        raise PadError(f"bond pads without a pad: {stray}")
+
+    x0, y0, x1, y1 = die_um
+    for pad in pads:
+        edges = {"west": pad.x - x0, "east": x1 - pad.x, "south": pad.y - y0, "north": y1 - pad.y}
+        pad.side = min(edges, key=edges.get)
+    for side in SIDES:
+        row = sorted((pad for pad in pads if pad.side == side), key=lambda pad: along(pad.side, pad.x, pad.y))
+        for slot, pad in enumerate(row):
+            pad.slot = slot
+    return Layout(die_um, pads)
+
+
+def along(side, x, y):
+    """Position along a side from its lower coordinate, as the floorplan counts slots."""
+    return y if side in ("west", "east") else x
+
+
+def ring_key(side, x, y):
+    """Position in counter-clockwise order from the north end of the west side."""
+    return (SIDES.index(side), {"west": -y, "south": x, "east": y, "north": -x}[side])
+
+
+# leads
+
+def side_leads(side):
+    first = SIDES.index(side) * LEADS_PER_SIDE + 1
+    return list(range(first, first + LEADS_PER_SIDE))
+
+
+def nc_leads():
+    return {side: side_leads(side)[NC_POSITION] for side in SIDES}
+
+
+def assign_leads(pads):
+    """Give the pads of each side its leads in ring order, skipping the side's middle lead."""
+    for side in SIDES:
+        row = sorted((pad for pad in pads if pad.side == side), key=lambda pad: ring_key(side, pad.x, pad.y))
+        leads = [lead for lead in side_leads(side) if lead != nc_leads()[side]]
+        if len(row) > len(leads):
+            raise PadError(f"{len(row)} pads on the {side} side, which has {len(leads)} leads to bond")
+        for pad, lead in zip(row, leads):
+            pad.lead = lead
+
+
+# the drawn lead frame, to show order only
+LEAD_PITCH = 200.0
+LEAD_GAP = 1400.0
+LEAD_LENGTH = 600.0
+LEAD_WIDTH = 110.0
+
+
+def lead_tip(lead, die):
+    """Inner end of a drawn lead, in die coordinates."""
+    x0, y0, x1, y1 = die
+    cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+    side = SIDES[(lead - 1) // LEADS_PER_SIDE]
+    offset = ((lead - 1) % LEADS_PER_SIDE - (LEADS_PER_SIDE - 1) / 2) * LEAD_PITCH
+    reach = (x1 - x0) / 2 + LEAD_GAP
+    return side, {
+        "west": (cx - reach, cy - offset),
+        "south": (cx + offset, cy - reach),
+        "east": (cx + reach, cy + offset),
+        "north": (cx - offset, cy + reach),
+    }[side]
+
+
+def crossing(first, second):
+    def turn(a, b, c):
+        value = (b[0] - a[0]) * (c[1] - a[1]) - (b[1] - a[1]) * (c[0] - a[0])
+        return (value > 1e-9) - (value < -1e-9)
+
+    (a, b), (c, d) = first, second
+    return turn(a, b, c) * turn(a, b, d) < 0 and turn(c, d, a) * turn(c, d, b) < 0
+
+
+def check_wires(layout):
+    wires = [(pad, ((pad.x, pad.y), lead_tip(pad.lead, layout.die)[1])) for pad in layout.pads]
+    for index, (pad, wire) in enumerate(wires):
+        for other, other_wire in wires[index + 1:]:
+            if crossing(wire, other_wire):
+                raise PadError(f"the wires of {pad.signal} and {other.signal} cross")
+
+
+# pad list
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    ruler = "  ".join("=" * width for width in widths)
+    lines = [ruler, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), ruler]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(ruler)
+    return lines
+
+
+def write_rst(layout, path):
+    pads = sorted(layout.pads, key=lambda pad: pad.lead)
+    x0, y0, x1, y1 = layout.die
+    nc = nc_leads()
+    by_lead = {pad.lead: pad for pad in pads}
+
+    rows = []
+    for lead in range(1, len(SIDES) * LEADS_PER_SIDE + 1):
+        pad = by_lead.get(lead)
+        if pad is None:
+            side = SIDES[(lead - 1) // LEADS_PER_SIDE]
+            rows.append([str(lead), side, "", "NC", "", "", "", ""])
+            continue
+        signal = f"``{pad.signal}``" if pad.direction != "supply" else pad.signal
+        rows.append([str(pad.lead), pad.side, str(pad.slot), signal, pad.direction, pad.cell,
+                     format_um(pad.x), format_um(pad.y)])
+
+    supplies = {}
+    for pad in pads:
+        if pad.direction == "supply":
+            supplies.setdefault(pad.signal, []).append(str(pad.lead))
+    supply_rows = [[net, ", ".join(supplies[net])] for net in ("VDD", "VSS", "IOVDD", "IOVSS") if net in supplies]
+
+    die = f"{format_um(x1 - x0)} by {format_um(y1 - y0)} um"
+    nc_list = ", ".join(str(nc[side]) for side in SIDES)
+    lines = [
+        f".. generated by {GENERATOR} from the placed DEF and rtl/gaspeite_esc.v, do not edit",
+        "",
+        "Pads and bonding",
+        "================",
+        "",
+        f"The die of ``gaspeite_esc`` ({die}) is assembled in a 100-lead LQFP. Its",
+        f"{len(pads)} bond pads, {len(pads) // len(SIDES)} on each side, are each bonded to one lead on the same side of",
+        "the package. Every side of the package has 25 leads, so one lead a side",
+        "is left unbonded.",
+        "",
+        "Leads are numbered counter-clockwise as seen from the top, starting with",
+        "lead 1 at the top of the west side: west 1 to 25 from top to bottom, south",
+        "26 to 50 from left to right, east 51 to 75 from bottom to top and north 76",
+        "to 100 from right to left. The pads take the leads in the same",
+        "counter-clockwise order around the ring, which keeps the bond wires from",
+        f"crossing. The middle lead of each side ({nc_list}) is not connected (NC),",
+        "so every side fans out symmetrically about its middle.",
+        "",
+        "Bond pad centres are given in um from the lower left corner of the die, as",
+        "placed in the layout. The slot counts the pads of a side from the lower",
+        "coordinate, as the floorplan does: west and east from south to north, north",
+        "and south from west to east. Directions are those of the chip's ports.",
+        "",
+        ".. figure:: bonding.svg",
+        "   :width: 100%",
+        "",
+        "   Bonding diagram, top view. The lead frame is drawn to show the lead",
+        "   order only; the die and the bond pads are to scale.",
+        "",
+        "Pad list",
+        "--------",
+        "",
+    ]
+    lines += table(["lead", "side", "slot", "signal", "dir", "cell", "x (um)", "y (um)"], rows)
+    lines += [
+        "",
+        "Supply leads",
+        "------------",
+        "",
+        "Every supply pad has a lead of its own. The board must connect all leads",
+        "of a net.",
+        "",
+    ]
+    lines += table(["net", "leads"], supply_rows)
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+# bonding diagram
+
+def write_svg(layout, path):
+    x0, y0, x1, y1 = layout.die
+    margin = LEAD_GAP + LEAD_LENGTH + 400.0
+    left, top = x0 - margin, y1 + margin
+    size = (x1 - x0) + 2 * margin
+
+    def sx(x):
+        return format_um(x - left)
+
+    def sy(y):
+        return format_um(top - y)
+
+    out = [
+        '<?xml version="1.0" encoding="UTF-8"?>',
+        f"<!-- generated by {GENERATOR} from the placed DEF and rtl/gaspeite_esc.v, do not edit -->",
+        f'<svg xmlns="http://www.w3.org/2000/svg" width="1200" height="1200" viewBox="0 0 {format_um(size)} {format_um(size)}" font-family="sans-serif">',
+        f'<rect x="0" y="0" width="{format_um(size)}" height="{format_um(size)}" fill="white"/>',
+        f'<text x="100" y="180" font-size="130">gaspeite_esc, LQFP100, top view</text>',
+    ]
+
+    # die
+    out.append(f'<rect x="{sx(x0)}" y="{sy(y1)}" width="{format_um(x1 - x0)}" height="{format_um(y1 - y0)}" '
+               'fill="#eef2f6" stroke="black" stroke-width="8"/>')
+
+    # leads
+    nc = set(nc_leads().values())
+    for lead in range(1, len(SIDES) * LEADS_PER_SIDE + 1):
+        side, (tx, ty) = lead_tip(lead, layout.die)
+        outward = {"west": (-1, 0), "south": (0, -1), "east": (1, 0), "north": (0, 1)}[side]
+        ex, ey = tx + outward[0] * LEAD_LENGTH, ty + outward[1] * LEAD_LENGTH
+        half = LEAD_WIDTH / 2
+        lx, hx = min(tx, ex) - (half if outward[0] == 0 else 0), max(tx, ex) + (half if outward[0] == 0 else 0)
+        ly, hy = min(ty, ey) - (half if outward[1] == 0 else 0), max(ty, ey) + (half if outward[1] == 0 else 0)
+        fill = "white" if lead in nc else "#c8a048"
+        out.append(f'<rect x="{sx(lx)}" y="{sy(hy)}" width="{format_um(hx - lx)}" height="{format_um(hy - ly)}" '
+                   f'fill="{fill}" stroke="black" stroke-width="6"/>')
+        label = f"{lead} NC" if lead in nc else str(lead)
+        nx, ny = ex + outward[0] * 40, ey + outward[1] * 40
+        anchor = {"west": "end", "east": "start", "south": "end", "north": "start"}[side]
+        rotate = f' transform="rotate(-90 {sx(nx)} {sy(ny)})"' if side in ("south", "north") else ""
+        out.append(f'<text x="{sx(nx)}" y="{sy(ny)}" font-size="70" text-anchor="{anchor}" '
+                   f'dominant-baseline="middle"{rotate}>{label}</text>')
+
+    # pin 1 mark
+    _, (px, py) = lead_tip(1, layout.die)
+    out.append(f'<circle cx="{sx(px + 250)}" cy="{sy(py + 250)}" r="60" fill="black"/>')
+
+    # wires, bond pads and names
+    for pad in sorted(layout.pads, key=lambda pad: pad.lead):
+        _, (tx, ty) = lead_tip(pad.lead, layout.die)
+        out.append(f'<line x1="{sx(pad.x)}" y1="{sy(pad.y)}" x2="{sx(tx)}" y2="{sy(ty)}" stroke="#555555" stroke-width="6"/>')
+    for pad in layout.pads:
+        colour = "#7a9cc6" if pad.direction != "supply" else "#c66a6a"
+        out.append(f'<rect x="{sx(pad.x - 35)}" y="{sy(pad.y + 35)}" width="70" height="70" fill="{colour}" stroke="black" stroke-width="4"/>')
+        inward = {"west": (1, 0), "east": (-1, 0), "south": (0, 1), "north": (0, -1)}[pad.side]
+        nx, ny = pad.x + inward[0] * 55, pad.y + inward[1] * 55
+        anchor = "start" if pad.side in ("west", "south") else "end"
+        rotate = f' transform="rotate(-90 {sx(nx)} {sy(ny)})"' if pad.side in ("south", "north") else ""
+        out.append(f'<text x="{sx(nx)}" y="{sy(ny)}" font-size="42" text-anchor="{anchor}" '
+                   f'dominant-baseline="middle"{rotate}>{escape(pad.signal)}</text>')
+
+    out.append("</svg>")
+    Path(path).write_text("\n".join(out) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", default=str(ROOT / "build/flow/final.def"), help="placed DEF of the chip")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl/gaspeite_esc.v"), help="chip top")
+    parser.add_argument("--rst", default=str(ROOT / "doc/pads.rst"), help="pad list to write")
+    parser.add_argument("--svg", default=str(ROOT / "doc/bonding.svg"), help="bonding diagram to write")
+    args = parser.parse_args()
+
+    try:
+        layout = read_layout(args.def_path, args.rtl)
+        assign_leads(layout.pads)
+        check_wires(layout)
+    except (OSError, PadError) as error:
+        print(f"pads: {error}", file=sys.stderr)
+        return 1
+    write_rst(layout, args.rst)
+    write_svg(layout, args.svg)
+    counts = {side: sum(pad.side == side for pad in layout.pads) for side in SIDES}
+    print("pads: " + ", ".join(f"{counts[side]} {side}" for side in SIDES)
+          + f"; NC leads {', '.join(str(lead) for lead in nc_leads().values())}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

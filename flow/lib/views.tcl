@@ -1,0 +1,16 @@
+source $::env(FLOW_LIB)/load.tcl
+
+# one corner a session, so that each timing view holds its own corner alone
+set corner $::env(CORNER)
+set views $::env(VIEWS)
+load_stage final $corner 1
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $views/${design}_$corner.spef
+write_timing_model -scene func_$corner -library_name ${design}_$corner $views/${design}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_netlist $views/$design.v
+  write_sdc $views/$design.sdc
+}
