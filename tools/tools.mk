@@ -30,7 +30,8 @@ export HOOKS := tools/hooks
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 
 # simulation
-SIMULATE = $(POPPY) sim --threads $(TOOL_THREADS)
+export TOOL_THREADS
+SIMULATE = bash tools/simulate.sh
 
 # equivalence
 EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) bash tools/eqcheck_job.sh
