@@ -330,9 +330,10 @@ address        name     bytes   access    content
 0x0000         ID       4       RO        0x47534331
 0x0004         CONTROL  1       RW        bit 0 PIPE, 1 P0_RX, 2 P1_RX, 3 P0_TX, 4 P1_TX
                                           (1 holds the domain in reset); reset 0x00
-0x0005         STATUS   1       RO        bit 0 commit pending, bits 5:1 domain resets
-                                          as in CONTROL, bit 6 number of windows is 8
+0x0005         STATUS   1       RO        bit 0 commit pending, bits 5:1 the CONTROL
+                                          bits
 0x0006         COMMIT   1       WO        bit 0 = 1 makes a commit pending; reads 0x00
+0x0007         WINDOWS  1       RO        ``NUM_WINDOWS``, the number of windows (6)
 0x0008         SYNC_LENGTH  2   RW        core cycles of the sync pulse; reset 100
 0x0010         FRAMES_P0   2    RO/clr    frames received on port 0
 0x0012         FRAMES_P1   2    RO/clr    frames received on port 1

@@ -1,5 +1,5 @@
 module esc_core #(
-    parameter NUM_WINDOWS = 8
+    parameter NUM_WINDOWS = 6
 ) (
     input         clk_core,
     input         rst_n,

@@ -1,5 +1,5 @@
 module esc_regs #(
-    parameter NUM_WINDOWS = 8
+    parameter NUM_WINDOWS = 6
 ) (
     input                           clk_core,
     input                           rst_n,
@@ -212,7 +212,7 @@ module esc_regs #(
     end
   endgenerate
 
-  wire [7:0] status = {1'b0, NUM_WINDOWS == 8, control, pending};
+  wire [7:0] status = {2'b00, control, pending};
   reg  [127:0] entry_read;
   reg  [7:0]   counter_byte;
   integer      choice;
@@ -251,6 +251,7 @@ module esc_regs #(
         8'h03: read_value = 8'h47;
         8'h04: read_value = {3'b000, control};
         8'h05: read_value = status;
+        8'h07: read_value = NUM_WINDOWS;
         8'h08: read_value = sync_length[7:0];
         8'h09: read_value = sync_length[15:8];
         default: read_value = counter_byte;

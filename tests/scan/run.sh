@@ -43,7 +43,7 @@ run() {
     echo "$here/scan_tb.v"
     echo "$file"
   } > "$work/$name.f"
-  $simulate -f "$work/$name.f" --top scan_tb "+chains=$work/chains.hex" > "$work/$name.log" 2>&1
+  $simulate "$work/$name.f" scan_tb "+chains=$work/chains.hex" > "$work/$name.log" 2>&1
 }
 
 # the stitched netlist must shift on every chain

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# builds the bench and runs the runs listed in design.json
+# usage: tb/run.sh [RUN...]   (names as in +test=NAME; default all)
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/verif/bench
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$out"
+
+mapfile -t sources < <(python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))')
+mapfile -t plusargs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --timescale 1ns/1ps \
+  -j 4 --top-module esc_tb +define+FUNCTIONAL \
+  -Mdir "$out/obj" -o esc_tb \
+  tb/cells/*.v "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "${sources[@]}" > "$out/build.log" 2>&1 \
+  || { tail -30 "$out/build.log"; exit 1; }
+
+failed=0
+ran=0
+for entry in "${plusargs[@]}"; do
+  name=${entry#+test=}
+  name=${name%% *}
+  if [ $# -gt 0 ] && [[ ! " $* " == *" $name "* ]]; then
+    continue
+  fi
+  ran=$((ran + 1))
+  start=$(date +%s%N)
+  # shellcheck disable=SC2086
+  "$out/obj/esc_tb" $entry +period_ns="$period" > "$out/$name.log" 2>&1 || true
+  wall=$(( ($(date +%s%N) - start) / 1000000 ))
+  last=$(grep -v '^- ' "$out/$name.log" | tail -1)
+  ended=$(grep -o 'ended at [0-9.]* us' "$out/$name.log" || true)
+  printf '%-12s %-12s %6d ms  %s\n' "$name" "$last" "$wall" "$ended"
+  if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$out/$name.log"; then
+    failed=1
+    grep -m 5 '^ERROR\|BENCH FAIL' "$out/$name.log" | sed 's/^/    /'
+  fi
+done
+if [ "$ran" -eq 0 ] || { [ $# -gt 0 ] && [ "$ran" -ne $# ]; }; then
+  echo "no run or an unknown run among: $*"
+  exit 1
+fi
+exit $failed
