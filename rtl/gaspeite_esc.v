@@ -135,20 +135,20 @@ module gaspeite_esc (
   sg13g2_IOPadOut30mA u_pad_sync_out (.pad(sync_out), .c2p(core_sync_out));
 
   // supply pads
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_west (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss_west (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_south (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss_south (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_east (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss_east (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_north (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss_north (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_west (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_west (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_east (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_east (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_west ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_west ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_south ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_south ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_east ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_east ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_north ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_north ();
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_west ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_west ();
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south ();
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_east ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_east ();
 
   // scan out, chain ends rewired at stitching
   esc_scan_mux u_scan_mux_p0_tx_data_0 (.func_data(core_p0_tx_data[0]), .scan_data(1'b0), .test_mode(core_test_mode), .pad_data(scan_out_p0[0]));
