@@ -58,6 +58,7 @@ define run
 endef
 
 .PHONY: all synth units floorplan gplace place checks picture cts groute route final gds views \
+  xcheck signoff-function floorplan-check pads-check ci \
   equivalence early ci-flow signoff bench scan-test clean FORCE
 
 all: place
@@ -205,6 +206,25 @@ signoff: $(GDS)
 
 bench:
 	bash tb/run.sh
+
+# four-state run from reset
+xcheck:
+	SIMULATE="$(SIMULATE)" bash tests/xcheck/run.sh
+
+# function checks of sign-off: lock, design, testbench, mutants and coverage
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(TOOL_THREADS)
+
+# placed design against the floorplan targets, and the pad ring against the pad table
+floorplan-check: $(RESULTS)/gplace.odb
+	FLOORPLAN_DEF=$(RESULTS)/gplace.def $(OPENROAD) -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl
+
+pads-check: $(RESULTS)/gplace.odb
+	python3 tests/pads/check_pads.py --def $(RESULTS)/gplace.def
+
+# continuous integration, as .ci/run calls it
+ci:
+	bash tests/ci.sh
 
 # shift through every chain of the last stitched netlist
 SCAN_NETLIST ?= $(RESULTS)/gplace.v
