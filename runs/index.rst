@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are in ns at
+the slow corner (1.08 V, 125 C) with 5% OCV and the SDC's uncertainty; the
+hold column is the worst hold slack at the stage. Area is the standard-cell
+area inside the core (banks and pads aside) and the placer's utilization,
+which counts banks. Figures before the clock tree use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - :doc:`r01_first_synthesis`
+     - c58f40a
+     - synthesis, 8 windows
+     - +0.20 (estimate)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 53,384 cells
+   * - :doc:`r02_first_flow`
+     - 634c001
+     - GDS, 8 windows
+     - -1.093
+     - -4.372
+     - -1.031
+     - 0
+     - 65
+     - 3,231,625 um2, 61%
+   * - :doc:`r03_reset_bypass`
+     - 550dcd1
+     - crossings on the placed DEF
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - unchanged
+   * - :doc:`r04_placed_trial`
+     - 6184e89
+     - detailed placement, 6 windows
+     - -0.330 (func -0.119)
+     - -1.580
+     - -0.625
+     - not run
+     - not run
+     - 49,973 cells, 58.7%
