@@ -58,7 +58,7 @@ define run
 endef
 
 .PHONY: all synth units floorplan gplace place checks picture cts groute route final gds views \
-  xcheck signoff-function floorplan-check pads-check ci \
+  xcheck signoff-function floorplan-check pads-check ci readme-picture \
   equivalence early ci-flow signoff bench scan-test clean FORCE
 
 all: place
@@ -110,6 +110,12 @@ place: $(RESULTS)/place.odb
 
 picture: $(RESULTS)/place.odb
 	$(call run,place_picture,$(PICTURE) $(FLOW_LIB)/picture.tcl)
+
+# the small picture of the README, from the last stage that has a DEF
+README_PICTURE_STAGE ?= final
+readme-picture:
+	$(call run,readme_picture,PICTURE_STAGE=$(README_PICTURE_STAGE) PICTURE_WIDTH=1000 PICTURE_OUT=doc/layout.png \
+	  $(PICTURE) $(FLOW_LIB)/picture.tcl)
 
 # checks of the placed design: constraints, macros and supplies
 $(RESULTS)/checks.ok: $(RESULTS)/gplace.odb $(FLOW_LIB)/checks.tcl
