@@ -26,8 +26,8 @@ First review
      - high
      - The counter changes once per datagram: LRD +1 on any read, LWR +1 on
        any write, LRW +1, +2 or +3.
-     - ``random``, ``fourhits``: every command with 1 to 4 hits a word over
-       several words, against the model
+     - ``random_a``, ``random_b``, ``windows``: every command with 1 to 4
+       hits a word over several words, against the model
    * - R2
      - Data of the first datagram starts at frame byte 26 (2 mod 8). With the
        physical start equal to the logical start mod 8, word 4 still spans two
@@ -35,8 +35,8 @@ First review
      - high
      - A window gives two halves unless P - L + D - s is a multiple of 8. The
        parser supplies D - s and the compare always forms both halves.
-     - ``random`` with every offset of D - s and P - L modulo 8; split hits
-       in ``workload``
+     - ``random_a`` and ``random_b`` with every offset of D - s and P - L
+       modulo 8; split hits in ``workload``
    * - R3
      - The SPI reset was released through a synchronizer on ``spi_sclk``,
        which only runs inside a transaction, so command bits 7 and 6 were
@@ -54,8 +54,8 @@ First review
      - medium
      - The compare clears each read lane's merge mask where a higher read lane
        covers the bit.
-     - ``random`` and ``fourhits``: overlapping read windows in the same and
-       in different banks
+     - ``random_a``, ``random_b`` and ``windows``: overlapping read windows
+       in the same and in different banks
    * - R5
      - Back-to-back 1,518-byte frames at 100 ppm either way drift 2.45 ns a
        frame. With a six-beat transmit gap the delay moved 34 ns after 14
@@ -91,9 +91,9 @@ First review
        the frame with an inverted FCS and blocks its hits. Every word carries
        frame start and end flags. A released transmit side waits for the next
        frame start, and a dry transmit buffer ends the frame.
-     - ``resets``: each domain's reset alone in mid-frame with an access in
-       the first cycle after release; ``rxstop``: a receive clock stopped and
-       restarted in mid-frame
+     - ``resets_rx``, ``resets_tx``: each domain's reset alone in mid-frame
+       with an access in the first cycle after release; ``cuts``: a receive
+       clock stopped and restarted in mid-frame
    * - R9
      - No output pad's Liberty limit reaches the 10 pF board load (2.10 pF at
        16 mA, 2.63 pF at 30 mA), so capacitance and slew failed on all 38
@@ -147,7 +147,7 @@ each before the RTL was written.
      - Hits are counted per window. Each of the four lanes carries both halves
        of its window, which always lie in adjacent and so different banks. No
        bank gets more than four requests a word, so the C+7 bound holds.
-     - ``fourhits``: the case as stated, every byte read and written
+     - ``windows``: the case as stated, every byte read and written
    * - S2
      - A transmit gap one beat shorter than the received one, at several nodes
        in a row, takes a six-beat gap down to three beats at the fourth node,
