@@ -156,7 +156,9 @@ each before the RTL was written.
      - Every transmit side keeps at least four idle beats and delays the next
        frame's start by one beat when needed.
      - ``gaps``: received gaps of four beats, every transmitted gap checked
-       to be four beats or more
+       to be four beats or more. The drift in this run never forces the
+       one-beat delay, so a transmit side that kept only three idle beats
+       could still pass. This weakness is open.
    * - S3
      - A pending commit applied at a frame start that fell inside the host's
        update of the next table, activating a window with the new logical
