@@ -71,10 +71,12 @@ set clock_layers Metal3-Metal5
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # clock tree
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+# the clk_core pad sits at the south-west corner of a 2.3 mm core, and spans of 150 um stacked
+# 16 levels and 3.2 ns of latency, so the buffers stand up to 1 mm apart
+set cts_buffer_distance 1000
 set cts_max_skew 0.15
 set setup_margin 0.0
 set hold_margin 0.05

@@ -11,8 +11,10 @@ foreach net [concat $power_nets $ground_nets] {
   check_power_grid -net $net -error_file $reports/final.grid_$net.rpt
 }
 
+# the timer sees the extracted wires only once they are read back
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/final.spef
+read_spef $results/final.spef
 report_stage final
 
 save_stage final 1

@@ -1,0 +1,57 @@
+# post-route hold repair on extracted wires
+# The global-route estimate reads hold at the bank pins about 80 ps better than the extraction, so the
+# last margin there is bought on the routed design. Setup is left alone here: the extraction gives each
+# input port net the pad's pin metal (about 1.5 pF) that sign-off does not count, which makes the scan-in
+# paths read 3 ns late.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/eco.spef
+read_spef $results/eco.spef
+
+foreach mode {func shift} {
+  set_mode $mode
+  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] \
+    [get_pins -hierarchical */u_macro/A_CLK]
+}
+set_scene func_[lindex $corners 0]
+
+set block [ord::get_db_block]
+array set placed {}
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [$inst getLocation]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# nets of new and moved cells lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placed($name)] && $placed($name) eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $touched] nets to route again"
+
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+detailed_route \
+  -bottom_routing_layer Metal1 \
+  -top_routing_layer Metal5 \
+  -output_drc $reports/eco.drc.rpt \
+  -verbose 1
+check_antennas -report_file $reports/eco.antenna.rpt
