@@ -124,7 +124,10 @@ dry and end their frames (see Errors), and the receive sides discard until the
 next frame start after release.
 
 With ``test_mode`` = 1 every reset synchronizer is bypassed and ``rst_n``
-drives the resets directly.
+drives the resets directly. The ``CONTROL`` bits then hold no domain in reset,
+and the status byte shows memory ready. When ``test_mode`` falls with
+``rst_n`` high and ``CONTROL`` clear, no domain is reset and frames in flight
+pass whole.
 
 ``spi_cs_n`` high clears the SPI bit counter and shift register directly,
 with no synchronizer, because ``spi_sclk`` is stopped and low while

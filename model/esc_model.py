@@ -185,6 +185,7 @@ class Esc:
         self.mem = bytearray(65536)
         self.known = bytearray(65536)   # bits of each byte written since start
         self.lane_offsets = [0] * 8     # served lanes by byte offset of their physical words
+        self.test_mode = False          # rst_n alone drives every domain reset
         self.reset()
 
     # registers
@@ -258,7 +259,7 @@ class Esc:
     # status byte and bytes read
     def spi(self, command, address, data=(), count=0, accepted=True, memory=None):
         if memory is None:
-            memory = not self.control & PIPE
+            memory = self.test_mode or not self.control & PIPE
         status = STATUS_FIXED | (2 if memory else 0) | (1 if accepted else 0)
         read = []
         if not accepted:

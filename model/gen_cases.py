@@ -310,6 +310,13 @@ def run_errors():
         sc.frame(0, 64, [Datagram(LWR, logical + 0x100, 32)], gap=60)
     sc.check_sync()
 
+    # an overrun writes nothing from the FCS on
+    sc.write_mem(region + 0x7E0, bytes(range(0x18)))
+    sc.set_windows({0: Window(logical + 0x400, 0x40, region + 0x7C0, 0, 7, True, True)})
+    sc.frame(0, 64, [Datagram(LWR, logical + 0x400, 40)])
+    sc.frame(0, 65, [Datagram(LRW, logical + 0x410, 40)])
+    sc.read_mem(region + 0x7E0, 0x18)
+
     # registers
     sc.read_reg(0x0000, 12)
     sc.read_reg(0x0024, 4)
@@ -377,13 +384,14 @@ def reset_setup(sc):
     return region, logical, traffic
 
 
-# counters after a reset
-def settle_counters(sc, traffic, dontcare=(), dry=None):
+# counters after a reset, with a second allowed dry count in dry_alt
+def settle_counters(sc, traffic, dontcare=(), dry=None, dry_alt=None):
     sc.delay_segment()
     if dry is not None:
+        alt = dry_alt or dry
         sc.quiet()
         sc.read_reg(COUNTERS["DRY_P0"], 4,
-                    read=[(dry[0], dry[0], 0xFF), (0, 0, 0xFF), (dry[1], dry[1], 0xFF), (0, 0, 0xFF)],
+                    read=[(dry[0], alt[0], 0xFF), (0, 0, 0xFF), (dry[1], alt[1], 0xFF), (0, 0, 0xFF)],
                     sync=False, visible=False)
     sc.clear_counters()
     sc.model.counters = {name: 0 for name in COUNTERS}
@@ -435,8 +443,9 @@ def domain_resets(sc, domains):
             any_frame(sc, 1, 128, gap=gap, sync=False,
                       extra_flags=OPTIONAL if 1 in paths else 0)
         traffic(2)
-        # a transmit reset here may or may not fall inside a frame, so its dry count is free
-        settle_counters(sc, traffic)
+        # a transmit reset here may or may not fall inside a frame, so one dry
+        # frame is allowed. Words that reach a side in reset are not dry frames.
+        settle_counters(sc, traffic, dry=(0, 0), dry_alt=(1, 1))
 
         # inside long frames
         sc.wild = set(paths)
@@ -518,8 +527,33 @@ def run_resets_tx():
     sc.delay_segment()
     sc.model.counters["DRY_P0"] = sc.model.counters["DRY_P1"] = 1
     counters_check(sc, dontcare=("FCS_ERR_P0", "FCS_ERR_P1", "CUT_P0", "CUT_P1", "DG_OVERRUN"))
+    sc.clear_counters()
+    sc.model.counters = {name: 0 for name in COUNTERS}
+    test_mode_traffic(sc, traffic)
+    counters_check(sc)
     sc.finish()
     return sc
+
+
+# test mode entered and left inside long frames on all four paths. Every
+# CONTROL bit is set in between, which must hold no domain in reset.
+def test_mode_traffic(sc, traffic):
+    traffic(2)
+    enter = len(sc.starts[0])
+    traffic(1, lengths=(1200,))
+    traffic(4)
+    leave = len(sc.starts[0])
+    traffic(1, lengths=(1400,))
+    traffic(2)
+    sc.wait_start(0, enter, 4000)
+    sc.test_mode(1)
+    sc.write_reg(REG_CONTROL, [P0_RX | P1_RX | P0_TX | P1_TX | PIPE], sync=False, visible=False)
+    sc.read_reg(REG_STATUS, 1, sync=False, visible=False)
+    sc.write_reg(REG_CONTROL, [0], sync=False, visible=False)
+    sc.wait_start(0, leave, 5000)
+    sc.test_mode(0)
+    sc.ctrl_dirty = [True, True]
+    traffic(2)
 
 
 def run_cuts():
@@ -562,8 +596,23 @@ def run_cuts():
     sc.ctrl_dirty[0] = True
     sc.frame(0, 256, [Datagram(LRD, logical + 32, 224)])
     sc.frame(0, 64, [Datagram(LRW, logical + 0x10, 32)])
+
+    # return path at a core clock slow enough to fill its queue. The transmit
+    # side may run dry, but every word it sends is in order.
+    sc.wait_frames()
     sc.delay_segment()
-    counters_check(sc, dontcare=("DRY_P0", "DRY_P1", "DG_OVERRUN"))
+    sc.ctrl.append(word(OP_CORE_PERIOD, 20000))
+    sc.wait_ns(200)
+    sc.ctrl_dirty[1] = True
+    for length in (1518, 600, 1200):
+        any_frame(sc, 1, length, extra_flags=MAYCUT)
+    sc.wait_frames()
+    sc.ctrl.append(word(OP_CORE_PERIOD, 10000))
+    sc.wait_ns(200)
+    sc.ctrl_dirty[1] = True
+    any_frame(sc, 1, 300)
+    sc.delay_segment()
+    counters_check(sc, dontcare=("DRY_P0", "DRY_P1"))
     sc.finish()
     return sc
 

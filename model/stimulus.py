@@ -38,6 +38,7 @@ OP_RX_PPM = 0x09
 OP_WATCHDOG = 0x0A
 OP_DELAY_SEGMENT = 0x0B
 OP_FIGURES = 0x0C
+OP_TEST_MODE = 0x0D
 OP_SPI = 0x10
 OP_SYNC_CHECK = 0x12
 
@@ -452,6 +453,10 @@ class Scenario:
 
     def rstn(self, level):
         self.ctrl.append(word(OP_RSTN, level))
+
+    def test_mode(self, level):
+        self.ctrl.append(word(OP_TEST_MODE, level))
+        self.model.test_mode = bool(level)
 
     # expect: (value, alternative, mask) a byte
     def spi_raw(self, mosi, expect, cs_delay=50):

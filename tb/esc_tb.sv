@@ -29,6 +29,7 @@ module esc_tb;
   localparam logic [7:0] OP_WATCHDOG = 8'h0A;
   localparam logic [7:0] OP_DELAY_SEGMENT = 8'h0B;
   localparam logic [7:0] OP_FIGURES = 8'h0C;
+  localparam logic [7:0] OP_TEST_MODE = 8'h0D;
   localparam logic [7:0] OP_SPI = 8'h10;
   localparam logic [7:0] OP_SYNC_CHECK = 8'h12;
 
@@ -376,6 +377,7 @@ module esc_tb;
   always @(sync_out) sync_late <= #0.05 sync_out;
 
   logic [7:0] tx_buf[2][MAX_BYTES];
+  bit tx_hidden[2][MAX_BYTES];
   int tx_len[2] = '{0, 0};
   bit tx_in_frame[2] = '{1'b0, 1'b0};
   bit tx_seen[2] = '{1'b0, 1'b0};
@@ -501,6 +503,28 @@ module esc_tb;
     return ~crc;
   endfunction
 
+  // a netlist with scan stitched drives data[7:0] of both transmit ports from
+  // its scan chains while test_mode is 1, so those bits are not judged then
+  real test_mode_changed = -1.0e9;
+
+  function automatic bit scan_out_shown();
+    return test_mode || $realtime - test_mode_changed < 20.0;
+  endfunction
+
+  // hidden bytes take their expected values, the FCS bytes last
+  task automatic fill_hidden(input int port, input int count);
+    logic [31:0] fcs;
+    for (int i = 0; i < count && i < exp_len; i++) begin
+      if (tx_hidden[port][i] && !(fcs_at >= 0 && i >= fcs_at && i < fcs_at + 4))
+        tx_buf[port][i] = exp_value[i];
+    end
+    if (fcs_at < 0 || fcs_at >= count) return;
+    fcs = fcs_over(port, fcs_at) ^ fcs_xor;
+    for (int i = fcs_at; i < fcs_at + 4 && i < count; i++) begin
+      if (tx_hidden[port][i]) tx_buf[port][i] = fcs[8*(i-fcs_at)+:8];
+    end
+  endtask
+
   // first differing byte among count, or -1
   function automatic int first_mismatch(input int port, input int count);
     logic [31:0] fcs;
@@ -552,6 +576,8 @@ module esc_tb;
       return;
     end
     id = {24'h0, tx_buf[port][3], tx_buf[port][2]};
+    // the address bytes repeat the frame number in byte 11
+    if (tx_hidden[port][2] && n >= 12) id = {24'h0, tx_buf[port][3], tx_buf[port][11]};
     index = exp_next[port];
     while (index < exp_count[port] && exp_id[port][index] != id) index++;
     if (index == exp_count[port]) begin
@@ -571,6 +597,7 @@ module esc_tb;
       return;
     end
     load_expected(port, index);
+    fill_hidden(port, n);
     bad_at = n == exp_len ? first_mismatch(port, n) : -2;
     if (bad_at == -1 && (flags & F_MUSTCUT) == 0) begin
       frames_good[port]++;
@@ -654,6 +681,8 @@ module esc_tb;
       if (tx_len[port] < MAX_BYTES - 2) begin
         tx_buf[port][tx_len[port]] = data[7:0];
         tx_buf[port][tx_len[port]+1] = data[15:8];
+        tx_hidden[port][tx_len[port]] = scan_out_shown();
+        tx_hidden[port][tx_len[port]+1] = 1'b0;
         tx_len[port] += 2;
       end else begin
         fail($sformatf("p%0d_tx: frame longer than %0d bytes", port, MAX_BYTES));
@@ -806,6 +835,10 @@ module esc_tb;
           delay_max = '{-1.0e9, -1.0e9};
         end
         OP_FIGURES: figures = int'(w[23:0]);
+        OP_TEST_MODE: begin
+          test_mode = w[0];
+          test_mode_changed = $realtime;
+        end
         OP_SPI: begin
           int count;
           count = int'(w[15:0]);
