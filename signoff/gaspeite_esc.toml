@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/synth.v"
 def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+gds = "build/flow/gaspeite_esc.gds"
 
 [[mode]]
 name = "func"
@@ -98,6 +98,13 @@ reason = "the SPI transaction flag into clk_core, where it arms the next transac
 scheme = "other"
 from = ["u_core.u_spi.armed"]
 reason = "acceptance flag taken at the first spi_sclk edge of a transaction without a synchronizer: it rises only while spi_cs_n is high and spi_sclk stopped, and falls only with rst_n, which also clears the transaction"
+
+# scan-in pins
+[[crossing]]
+scheme = "other"
+from = ["p0_rx_data", "p1_rx_data"]
+to = ["u_core.u_rx0.beat_data", "u_core.u_rx1.beat_data"]
+reason = "receive data, synchronous to its forwarded clock and captured by the receive flops at the pads; the pins count as asynchronous only because the SDC bounds their scan data paths to the chain heads, which carry nothing in the function mode"
 
 # resets
 [[crossing]]
