@@ -101,6 +101,28 @@ connect_by_abutment
 place_bondpad -bond $bond_master -offset $bond_offset $placed_pads
 remove_io_rows
 
+# The bond pad is one stack from Metal2 to TopMetal2. Signal ports take their pin on its Metal5, since
+# no signal net may reach above that layer, and the supplies keep theirs on TopMetal2.
+set signal_pin_layer [[ord::get_db_tech] findLayer [lindex [split $routing_layers -] end]]
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$port getBPins] {
+    set boxes {}
+    foreach box [$pin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$pin getPlacementStatus]
+    odb::dbBPin_destroy $pin
+    set pin [odb::dbBPin_create $port]
+    foreach box $boxes {
+      odb::dbBox_create $pin $signal_pin_layer {*}$box
+    }
+    $pin setPlacementStatus $status
+  }
+}
+
 # banks
 dict for {bank place} $bank_place {
   lassign $place side orient x y
