@@ -1,4 +1,4 @@
-# post-route hold repair on extracted wires
+# post-route slew, capacitance and hold repair on extracted wires
 # The global-route estimate reads hold at the bank pins about 80 ps better than the extraction, so the
 # last margin there is bought on the routed design. Setup is left alone here: the extraction gives each
 # input port net the pad's pin metal (about 1.5 pF) that sign-off does not count, which makes the scan-in
@@ -22,6 +22,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# routed wires pushed a few reset and queue nets past the slew and load limits
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
