@@ -57,7 +57,7 @@ define run
 	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all synth units floorplan gplace place checks picture cts groute route final gds views \
+.PHONY: all synth units floorplan gplace place checks picture cts groute route final stream seal gds views \
   xcheck signoff-function floorplan-check pads-check ci readme-picture \
   equivalence early ci-flow signoff bench scan-test clean FORCE
 
@@ -117,6 +117,13 @@ readme-picture:
 	$(call run,readme_picture,PICTURE_STAGE=$(README_PICTURE_STAGE) PICTURE_WIDTH=1000 PICTURE_OUT=doc/layout.png \
 	  $(PICTURE) $(FLOW_LIB)/picture.tcl)
 
+# request and return paths of every bank on the final database, with the cycles of the latency simulation
+bank-table:
+	@mkdir -p $(LOGS)
+	$(call run,latency,OBJ_DIR=$(abspath $(RESULTS))/latency bash tests/latency/run.sh)
+	$(call run,bank_table,LATENCY_LOG=$(LOGS)/latency.log BANK_TABLE=doc/bank_table.rst \
+	  $(LAYOUT) $(FLOW_LIB)/bank_table.tcl)
+
 # checks of the placed design: constraints, macros and supplies
 $(RESULTS)/checks.ok: $(RESULTS)/gplace.odb $(FLOW_LIB)/checks.tcl
 	@rm -f $@
@@ -161,18 +168,34 @@ $(RESULTS)/final.odb: $(RESULTS)/final.stamp
 
 final: $(RESULTS)/final.odb
 
-# layout stream
+# layout stream of the database, then the seal ring and fill in its top cell
 GDS := $(RESULTS)/$(DESIGN).gds
+STREAM := $(RESULTS)/stream.gds
+SEAL := $(RESULTS)/sealring.gds
 GDS_LEFS := $(TECH_LEF) $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
   $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds
-GDS_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_MAP := $(KIT_KLAYOUT)/tech/sg13g2.map
 
-$(GDS): $(RESULTS)/final.odb $(FLOW_LIB)/gds.py
+$(STREAM): $(RESULTS)/final.odb $(FLOW_LIB)/gds.py
 	$(call run,gds,$(KLAYOUT) -zz -rd def=$(RESULTS)/final.def -rd out=$@ -rd top=$(DESIGN) -rd map=$(GDS_MAP) \
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r $(FLOW_LIB)/gds.py)
 
+# the kit's seal ring, drawn as large as the die of the DEF
+$(SEAL): $(RESULTS)/final.odb
+	$(call run,seal,PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $(RESULTS)/final.def) \
+	  -rd height=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$8 / unit; exit}' $(RESULTS)/final.def) \
+	  -rd output=$@)
+
+$(GDS): $(STREAM) $(SEAL) $(FLOW_LIB)/fill.py
+	$(call run,fill,$(KLAYOUT) -zz -rd input=$(STREAM) -rd seal=$(SEAL) -rd out=$@ -rd top=$(DESIGN) \
+	  -rd threads=$(LAYOUT_THREADS) -r $(FLOW_LIB)/fill.py)
+
+stream: $(STREAM)
+seal: $(SEAL)
 gds: $(GDS)
 
 # hand-off views: LEF, Liberty and SPEF for each corner, netlist, SDC and GDS

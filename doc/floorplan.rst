@@ -57,7 +57,9 @@ neighbours, which some of the kit's supply pads need. The corners hold
 A ``bondpad_70x70`` sits outside every pad, 5 um in from the pad's side and
 70 um deep, against the pad's ``pad`` pin. The chip's ports, and the supply
 nets ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``, get their pins on these bond
-pads.
+pads. The bond pad is one stack of metal from Metal2 to TopMetal2. A signal
+port has its pin on the stack's Metal5, because no signal net may reach above
+the routing layers, while the supply pins stay on TopMetal2.
 
 Pads are found by their signal: a signal pad is the pad on the port's net, and
 a supply pad is ``u_pad_vdd_<side>``, ``u_pad_vss_<side>``,
@@ -255,6 +257,63 @@ analysis gave a worst drop of 10.8 mV on ``VDD`` (0.90%), beside bank 2, and
 100 um pitch dropped 29 mV under the same activity, since a port band 111 um
 deep then held a single VDD strap. The drop scales with the current, so the
 grid holds 3% up to about three times that load.
+
+Seal ring and fill
+------------------
+
+The GDS of the database is completed in its top cell by a seal ring and by
+fill, and neither is in the database. The seal ring is the kit's ``sealring``
+PCell, drawn by the kit's ``sealring.py`` at the size of the die. Its metal
+lies from 25 um to 36.4 um inside the die edge, in the outer part of the
+70 um seal band, and its ``EdgeSeal`` boundary covers the whole die, which is
+the area that the density rules divide by.
+
+Fill is drawn only inside the seal ring and at least 6 um from it. Every layer
+is filled in tiles of about 100 um, eight at a time, on a grid that starts at
+the die corner so that the tiles meet without seams. A later level of a layer
+takes only the space that the earlier levels left.
+
+==================  ===================================================  ===================================
+layers              shapes                                               kept from
+==================  ===================================================  ===================================
+Activ, GatPoly      3.8 um Activ squares at 5 um pitch, each crossed     cell outlines by 1.2 um, NWell and
+                    by a 4.2 by 2 um GatPoly bar                         pSD by 1.1 um
+Metal1 to Metal4    3 um squares, then 4 by 1 um bars along the          drawn metal by 0.45 um, pads, bond
+                    routing direction, then 1 um squares, 0.45 um apart  pads and banks
+Metal5              as Metal1 to Metal4, with the 3 um squares 1.5 um    drawn metal by 0.45 um, pads and
+                    apart                                                bond pads
+TopMetal1, 2        5 um squares, 3 um apart                             drawn metal by 3.5 um, pads and
+                                                                         bond pads
+==================  ===================================================  ===================================
+
+Front-end fill stays outside every cell, because the cells' own Activ and
+GatPoly may not be covered, and the cells draw NWell up to 0.62 um beyond
+their outline. It therefore lies only in the seal band, between the bond pads,
+in the ring gap and in the bank halos. The Metal5 fill also covers the banks,
+which use no Metal5, so its large squares are spaced wider than on the other
+layers to keep its global density under 60%.
+
+The density rules of the kit and the figures of the filled chip, with the
+lowest and highest 800 um window:
+
+===========  ============  ==========  ==========  ================  ================
+layer        global limit  window      global      lowest window     highest window
+===========  ============  ==========  ==========  ================  ================
+Activ        35 to 55%     25 to 65%   37.7%       32.5%             45.3%
+GatPoly      15% or more               18.0%
+Metal1       35 to 60%     25 to 75%   42.0%       35.8%             51.3%
+Metal2       35 to 60%     25 to 75%   38.4%       27.5%             42.7%
+Metal3       35 to 60%     25 to 75%   52.9%       30.6%             67.0%
+Metal4       35 to 60%     25 to 75%   55.2%       30.5%             67.7%
+Metal5       35 to 60%     25 to 75%   52.1%       34.8%             59.3%
+TopMetal1    25 to 70%                 44.0%
+TopMetal2    25 to 70%                 39.6%
+===========  ============  ==========  ==========  ================  ================
+
+Metal2 is the closest to its limits. Its routing covers only about 15% of the
+logic, and the fill reaches the channels between the upright wires through
+its bars. The stream, the seal ring and the fill take about two minutes
+together.
 
 Floorplan check
 ---------------
