@@ -244,12 +244,13 @@ xcheck:
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(TOOL_THREADS)
 
-# placed design against the floorplan targets, and the pad ring against the pad table
-floorplan-check: $(RESULTS)/gplace.odb
-	FLOORPLAN_DEF=$(RESULTS)/gplace.def $(OPENROAD) -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl
+# legalized placement against the floorplan targets, and the pad ring against the pad table; global
+# placement leaves its timing buffers where it computed them, halos included, until legalization
+floorplan-check: $(RESULTS)/place.odb
+	FLOORPLAN_DEF=$(RESULTS)/place.def $(OPENROAD) -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl
 
-pads-check: $(RESULTS)/gplace.odb
-	python3 tests/pads/check_pads.py --def $(RESULTS)/gplace.def
+pads-check: $(RESULTS)/place.odb
+	python3 tests/pads/check_pads.py --def $(RESULTS)/place.def
 
 # continuous integration, as .ci/run calls it
 ci:

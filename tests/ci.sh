@@ -34,7 +34,7 @@ step signoff-function make signoff-function
 # flow through global placement, its gate, equivalence, scan flush and early sign-off
 step flow make ci-flow
 
-# placed design against the floorplan, pad and scan targets
+# legalized placement against the floorplan and pad targets
 step floorplan make floorplan-check
 step pads make pads-check
 
