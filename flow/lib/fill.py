@@ -35,12 +35,15 @@ seal_ring = pya.Region()
 for index in seal_layout.layer_indexes():
     if seal_layout.get_info(index).datatype == 0:
         seal_ring += pya.Region(seal_top.begin_shapes_rec(index))
-inside_seal = seal_ring.merged().holes()
-if inside_seal.is_empty():
+# the merged ring has a hole between each pair of its concentric rings, and the innermost hole,
+# the smallest, is the chip inside the seal ring
+holes = sorted(seal_ring.merged().holes().each(), key=lambda polygon: polygon.area())
+if not holes:
     fail("the seal ring encloses nothing")
+inside_seal = pya.Region(holes[0])
 
 # fill stays clear of the seal ring by more than the 4.9 um that Seal.b asks of Activ
-fill_area = inside_seal.sized(-um(6.0))
+fill_area = inside_seal.sized(-um(6.0)) - seal_ring.sized(um(6.0))
 
 
 # outlines of the cells placed in the top cell, by kind
