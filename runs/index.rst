@@ -55,3 +55,12 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - not run
      - not run
      - 49,973 cells, 58.7%
+   * - :doc:`r05_full_signoff`
+     - d378b38
+     - GDS and whole sign-off, 6 windows
+     - +0.062
+     - 0
+     - +0.098
+     - 0
+     - 0 router; 3,524 fill markers at sign-off
+     - 1,065,100 um2, 57%
