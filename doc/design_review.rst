@@ -101,7 +101,8 @@ First review
      - high
      - ``sg13g2_IOPadOut30mA`` outputs, each outside pin listed as a macro
        pin and held to its tables' range (30 pF).
-     - sign-off ``electrical`` and ``slack`` on every output at every corner
+     - sign-off ``electrical`` and ``slack`` on every output at every corner;
+       both passed in the whole run ``full1`` (run record r05)
    * - R10
      - The banks' Metal4 supply stripes run east-west on the east and west
        pairs, parallel to horizontal Metal5, so those four banks stayed
@@ -110,7 +111,7 @@ First review
      - North-south TopMetal1 straps with stacked vias to Metal4 over the east
        and west banks, one inside each 39 um supply band.
      - sign-off ``grid``, ``ir`` and ``lvs``; the floorplan check of strap
-       reach
+       reach; all passed in the whole run ``full1`` (run record r05)
    * - R11
      - Request and read-data registers alone are 1,640 flops, request flops
        beside the pins need hold cells, and each 64-bit CRC update is about
