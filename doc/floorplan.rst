@@ -268,7 +268,9 @@ lies from 25 um to 36.4 um inside the die edge, in the outer part of the
 70 um seal band, and its ``EdgeSeal`` boundary covers the whole die, which is
 the area that the density rules divide by.
 
-Fill is drawn only inside the seal ring and at least 6 um from it. Every layer
+Fill is drawn only inside the seal ring's innermost hole and at least 6 um
+from every ring shape; the merged ring has a second hole, a slot between its
+outer and inner rings, which takes no fill. Every layer
 is filled in tiles of about 100 um, eight at a time, on a grid that starts at
 the die corner so that the tiles meet without seams. A later level of a layer
 takes only the space that the earlier levels left.
@@ -294,7 +296,10 @@ which use no Metal5, so its large squares are spaced wider than on the other
 layers to keep its global density under 60%.
 
 The density rules of the kit and the figures of the filled chip, with the
-lowest and highest 800 um window:
+lowest and highest 800 um window. They were measured on the GDS filled by the
+script of commit 02511fe; the later change, which keeps fill out of the gaps
+between the seal ring's concentric rings, removes only fill within 37 um of
+the die edge, and the figures were not measured again:
 
 ===========  ============  ==========  ==========  ================  ================
 layer        global limit  window      global      lowest window     highest window
