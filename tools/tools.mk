@@ -35,3 +35,12 @@ SIMULATE = bash tools/simulate.sh
 
 # equivalence
 EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) bash tools/eqcheck_job.sh
+
+# every tool of the machine that a target runs
+TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(SIGNOFF) verilator $(OPENROAD) $(KLAYOUT)
+
+.PHONY: tools-check
+tools-check:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
