@@ -4,6 +4,7 @@ kind = "block"
 kit = "ihp-sg13g2"
 
 # planned size about 32,000 cells; ceiling at twice that
+# trial synthesis at six windows gave about 50,000, which the ceiling still holds
 cells = 64000
 
 # corners by name; the project's file adds the pad and SRAM views
@@ -111,3 +112,8 @@ min = 100
 [[goal]]
 figure = "bench_core_cycles_per_word"
 max = 6.0
+
+# outline fixed at RTL freeze: square die of 3,077 um, core sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9468000
