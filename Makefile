@@ -58,7 +58,7 @@ define run
 endef
 
 .PHONY: all synth units floorplan gplace place checks picture cts groute route final stream seal gds views \
-  xcheck signoff-function floorplan-check pads-check ci readme-picture \
+  xcheck signoff-function clock-report floorplan-check pads-check ci readme-picture \
   equivalence early ci-flow signoff bench scan-test clean FORCE
 
 all: place
@@ -205,6 +205,12 @@ views: $(GDS)
 	$(call run,views_slow,CORNER=slow VIEWS=$(VIEWS) $(LAYOUT) $(FLOW_LIB)/views.tcl)
 	$(call run,views_fast,CORNER=fast VIEWS=$(VIEWS) $(LAYOUT) $(FLOW_LIB)/views.tcl)
 	cp $(GDS) $(VIEWS)/$(DESIGN).gds
+
+# clock insertion delay and skew of the routed design, one corner a session
+clock-report: $(RESULTS)/final.odb
+	$(call run,clock_report_slow,CORNER=slow $(LAYOUT) $(FLOW_LIB)/clock_report.tcl)
+	$(call run,clock_report_fast,CORNER=fast $(LAYOUT) $(FLOW_LIB)/clock_report.tcl)
+	@cat $(REPORTS)/clock_insertion_slow.rpt; tail -n +2 $(REPORTS)/clock_insertion_fast.rpt
 
 # equivalence of the last netlist of the placement flow with the RTL
 EQUIVALENCE_NETLIST ?= $(RESULTS)/gplace.v

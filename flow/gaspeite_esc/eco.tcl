@@ -1,11 +1,7 @@
 # post-route slew, capacitance and hold repair on extracted wires
 # The global-route estimate reads hold at the bank pins about 80 ps better than the extraction, so the
-# last margin there is bought on the routed design. Setup is left alone here: the extraction gives each
-# input port net the pad's pin metal (about 1.5 pF) that sign-off does not count, which makes the scan-in
-# paths read 3 ns late.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/eco.spef
-read_spef $results/eco.spef
+# last margin there is bought on the routed design.
+extract_routed $results/eco.spef
 
 foreach mode {func shift} {
   set_mode $mode

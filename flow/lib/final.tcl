@@ -11,11 +11,20 @@ foreach net [concat $power_nets $ground_nets] {
   check_power_grid -net $net -error_file $reports/final.grid_$net.rpt
 }
 
-# the timer sees the extracted wires only once they are read back
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/final.spef
-read_spef $results/final.spef
+extract_routed $results/final.spef
 report_stage final
+
+# worst slack of each mode and corner, to set beside sign-off's
+set channel [open $reports/final.modes.rpt w]
+foreach mode {func shift} {
+  foreach corner $corners {
+    set line [format "%-6s %-5s setup %7.3f hold %7.3f" $mode $corner \
+      [worst_slack -max -scene ${mode}_$corner] [worst_slack -min -scene ${mode}_$corner]]
+    puts $channel $line
+    puts "final: $line"
+  }
+}
+close $channel
 
 save_stage final 1
 write_netlist $results/final.v

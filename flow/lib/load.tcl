@@ -88,3 +88,57 @@ proc report_stage {stage} {
   report_design_area > $::reports/$stage.area.rpt
   puts "$stage: wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
 }
+
+# Nets that join pins by abutment alone, such as a port on its pad and bond pad, have no wire. The
+# extraction still counts the pads' pin metal on them (about 1.6 pF a port), which sign-off's extraction
+# leaves out, so their records are dropped to time the ports as sign-off does.
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef.raw
+
+  set bare {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getSWires]] == 0} {
+      dict set bare [$net getName] 1
+    }
+  }
+
+  set input [open $spef.raw r]
+  set output [open $spef.tmp w]
+  set mapping 0
+  set index {}
+  set keep 1
+  set dropped 0
+  while {[gets $input line] >= 0} {
+    if {$line eq "*NAME_MAP"} {
+      set mapping 1
+    } elseif {$mapping && [string match {\*[A-Z]*} $line]} {
+      set mapping 0
+    }
+    if {$mapping && [string match {\*[0-9]*} $line]} {
+      set fields [split $line]
+      if {[dict exists $bare [string map {\\ {}} [lindex $fields 1]]]} {
+        dict set index [lindex $fields 0] 1
+      }
+    } elseif {[string match {\*D_NET *} $line]} {
+      set keep [expr {![dict exists $index [lindex [split $line] 1]]}]
+      if {!$keep} {
+        incr dropped
+      }
+    }
+    if {$keep} {
+      puts $output $line
+    } elseif {$line eq "*END"} {
+      set keep 1
+    }
+  }
+  close $input
+  close $output
+  file rename -force $spef.tmp $spef
+  file delete $spef.raw
+  puts "extraction: $dropped nets without a wire left unannotated"
+  if {$dropped == 0 && [dict size $bare] > 0} {
+    error "extraction: [dict size $bare] nets without a wire, none of them found in $spef"
+  }
+  read_spef $spef
+}
