@@ -263,6 +263,17 @@ beats before them, the forwarding delay varies by no more than 32 ns. A
 transmit buffer that runs dry in mid-frame ends the frame at once (``valid``
 falls) and counts it.
 
+A transmit buffer holds eight words. Words reach a transmit side at the rate
+of their receive clock and leave it at the rate of ``tx_ref_clk``, so a receive
+clock several percent fast fills the buffer during a long frame. A word that
+finds the buffer full is lost, and the transmit side discards the rest of its
+frame up to the next frame start. The words already in the buffer are sent,
+then the buffer runs dry and the frame ends there without an FCS, which counts
+in ``DRY_P0`` or ``DRY_P1``. A frame whose first word finds the buffer full is
+lost whole and counts there as well. The core has processed such a frame in
+full, so its memory accesses, counters and sync pulse are those of a frame
+that was sent.
+
 ``sync_out`` is high for ``SYNC_LENGTH`` core cycles after a processed frame
 that had at least one served write hit ends with a good FCS and no cut. A new
 trigger while the pulse is high restarts the count. ``SYNC_LENGTH`` = 0
@@ -346,8 +357,8 @@ address        name     bytes   access    content
 0x001A         CUT_P1      2    RO/clr    port 1 frames cut
 0x001C         DG_OVERRUN  2    RO/clr    datagrams running past the frame end
 0x001E         HIT_DROP    2    RO/clr    words with more than four hitting windows
-0x0020         DRY_P0      2    RO/clr    port 0 transmit frames ended dry
-0x0022         DRY_P1      2    RO/clr    port 1 transmit frames ended dry
+0x0020         DRY_P0      2    RO/clr    port 0 transmit frames ended dry or lost
+0x0022         DRY_P1      2    RO/clr    port 1 transmit frames ended dry or lost
 0x0100+16n     WINDOWn     16   RW        shadow window n
 0x0200+16n     ACTIVEn     16   RO        active window n
 =============  =======  ======  ========  ===============================================

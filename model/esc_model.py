@@ -29,6 +29,14 @@ COUNTERS = {
     "DG_OVERRUN": 0x1C, "HIT_DROP": 0x1E, "DRY_P0": 0x20, "DRY_P1": 0x22,
 }
 
+TX_DEPTH = 8
+TX_WORD_NS = 64.0
+# first word push to the first free entry seen by the core side, for a frame
+# that finds its transmit side idle: 11 beats and a first edge of up to one
+# beat to the first pop, then 10 to 20 ns of synchronizer
+TX_FREED_NS = (186.0, 212.0)
+TX_JITTER_NS = 10.0
+
 # writable bits of each byte of a window entry
 WINDOW_BYTE_MASK = (0xFF,) * 8 + (0x07, 0x07, 0x03) + (0x00,) * 5
 
@@ -401,3 +409,21 @@ class Esc:
         end = len(rx.data) - 4
         xor = int.from_bytes(rx.data[end:], "little") ^ crc32(rx.data[:end])
         return Processed(rx.wire, end, xor, False, cut=cut or None)
+
+
+# words sent before the first word that finds the transmit buffer full, as a
+# range, or None when the frame fits
+def transmit_overflow(words: int, word_ns: float):
+    def first_lost(freed, count):
+        for w in range(TX_DEPTH, count):
+            if freed + TX_WORD_NS * (w - TX_DEPTH) > w * word_ns:
+                return w
+        return None
+
+    early = first_lost(TX_FREED_NS[1] + TX_JITTER_NS, words + 2)
+    late = first_lost(TX_FREED_NS[0] - TX_JITTER_NS, words)
+    if early is None:
+        return None
+    if late is None:
+        raise ModelError("a frame that may or may not fill its transmit buffer")
+    return early, late

@@ -334,7 +334,7 @@ def run_errors():
 
 
 def run_gaps():
-    sc = Scenario("gaps", 6, ppm=(100, 100), watchdog_us=500)
+    sc = Scenario("gaps", 6, ppm=(100, 100), watchdog_us=3000)
     sc.start()
     region, size = 0x3000, 0x0200
     preload(sc, region, size)
@@ -354,6 +354,13 @@ def run_gaps():
         sc.frame(0, length, datagrams, gap=gap, fcs_xor=xor)
         sc.frame(1, rng.choice([64, 65, 66, rng.randrange(64, 160)]), gap=4,
                  ethertype=(0x08, 0x00), fcs_xor=0 if i % 20 == 10 else 0xFFFF0000)
+    counters_check(sc)
+
+    # five windows on every data word, until HIT_DROP passes 32,767
+    logical = 0x00058000
+    set_table(sc, {n: Window(logical, DATA_MAX, 0x8000, 0, 7, True, True) for n in range(5)})
+    while sc.model.counters["HIT_DROP"] < 0x8000 + 100:
+        sc.frame(0, 1518, [Datagram(LWR, logical, DATA_MAX)])
     counters_check(sc)
     sc.finish()
     return sc
@@ -531,6 +538,8 @@ def run_resets_tx():
     sc.model.counters = {name: 0 for name in COUNTERS}
     test_mode_traffic(sc, traffic)
     counters_check(sc)
+    # more edges of every clock than the netlist has flops
+    sc.scan_out(16384 * 16, 2000)
     sc.finish()
     return sc
 
@@ -613,8 +622,29 @@ def run_cuts():
     any_frame(sc, 1, 300)
     sc.delay_segment()
     counters_check(sc, dontcare=("DRY_P0", "DRY_P1"))
+    sc.clear_counters()
+    sc.model.counters = {name: 0 for name in COUNTERS}
+    transmit_full(sc, logical)
+    counters_check(sc)
     sc.finish()
     return sc
+
+
+# receive clocks 6 % fast, so that long frames fill their transmit buffers
+def transmit_full(sc, logical):
+    sc.wait_frames()
+    sc.set_ppm((60000, 60000))
+    sc.overflow = True
+    for length, gap in ((1518, 6), (1518, 6), (1200, 6), (400, 6), (1518, 60), (1517, 6),
+                        (401, 6), (1518, 60)):
+        sc.frame(0, length, [Datagram(LRD, logical, min(length - 32, 0x5C0))], gap=gap)
+        any_frame(sc, 1, length, gap=gap)
+    sc.wait_frames()
+    sc.overflow = False
+    sc.set_ppm((-100, 100))
+    sc.wait_ns(200)
+    sc.frame(0, 1518, [Datagram(LRD, logical, 1486)])
+    any_frame(sc, 1, 1518)
 
 
 def run_spi():

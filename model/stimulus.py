@@ -2,7 +2,7 @@ import random
 
 from esc_model import (
     COUNTERS, ETHERTYPE, READ_MEM, READ_REG, REG_COMMIT, REG_WINDOW, STATUS_FIXED,
-    WRITE_MEM, WRITE_REG, Esc, ModelError, Received, crc32, receive,
+    WRITE_MEM, WRITE_REG, Esc, ModelError, Received, crc32, receive, transmit_overflow,
 )
 
 BEAT_NS = 16.0
@@ -39,10 +39,11 @@ OP_WATCHDOG = 0x0A
 OP_DELAY_SEGMENT = 0x0B
 OP_FIGURES = 0x0C
 OP_TEST_MODE = 0x0D
+OP_SCAN = 0x0E
 OP_SPI = 0x10
 OP_SYNC_CHECK = 0x12
 
-OPTIONAL, MAYCUT, MUSTCUT, RETURN, ABSENT = 1, 2, 4, 8, 16
+OPTIONAL, MAYCUT, MUSTCUT, RETURN, ABSENT, DRY = 1, 2, 4, 8, 16, 32
 FIGURE_LINE_RATE, FIGURE_CYCLES_PER_WORD = 1, 2
 
 
@@ -215,6 +216,7 @@ class Scenario:
         self.sync_seen = 0
         self.core_ns = 10.0
         self.frames_sent = [0, 0]
+        self.overflow = False        # frames may fill their transmit buffer
         self.ctrl.append(word(OP_WATCHDOG, watchdog_us))
         if core_ps:
             self.ctrl.append(word(OP_CORE_PERIOD, core_ps))
@@ -352,6 +354,15 @@ class Scenario:
             flags |= MUSTCUT
         if port == 1:
             flags |= RETURN
+        dry = None
+        if self.overflow:
+            dry = transmit_overflow((len(result.out) + 7) // 8, 4 * self.period[port])
+        if dry is not None:
+            if cut is not None or wild:
+                raise ModelError("a full transmit buffer in a cut or reset frame")
+            flags |= DRY
+            cut = dry
+            self.model.count("DRY_P1" if port == 0 else "DRY_P0")
         if wild:
             self.wild_frames.append((1 - port, len(self.expect[1 - port]),
                                      self.starts[port][-1], self.finishes[port][-1]))
@@ -453,6 +464,28 @@ class Scenario:
 
     def rstn(self, level):
         self.ctrl.append(word(OP_RSTN, level))
+
+    def set_ppm(self, ppm):
+        for port in (0, 1):
+            self.ctrl += [word(OP_RX_PPM, port), ppm[port] & 0xFFFFFFFF]
+        self.period = [BEAT_NS / (1 + p * 1e-6) for p in ppm]
+        self.ctrl_dirty = [True, True]
+
+    # zeros shifted through the scan chains, then a chip reset. Memory is
+    # unknown afterwards, since the banks are clocked while scan_en is high.
+    def scan_out(self, flush_ns, check_ns):
+        self.quiet()
+        self.ctrl += [word(OP_SCAN), int(flush_ns), int(check_ns)]
+        self.t_ctrl += flush_ns + check_ns + 200
+        self.rstn(0)
+        self.wait_ns(400)
+        self.test_mode(0)
+        self.wait_ns(100)
+        self.rstn(1)
+        self.wait_ns(10)
+        self.model.reset()
+        self.model.known = bytearray(65536)
+        self.sync_seen = len(self.triggers)
 
     def test_mode(self, level):
         self.ctrl.append(word(OP_TEST_MODE, level))

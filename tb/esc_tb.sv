@@ -30,6 +30,7 @@ module esc_tb;
   localparam logic [7:0] OP_DELAY_SEGMENT = 8'h0B;
   localparam logic [7:0] OP_FIGURES = 8'h0C;
   localparam logic [7:0] OP_TEST_MODE = 8'h0D;
+  localparam logic [7:0] OP_SCAN = 8'h0E;
   localparam logic [7:0] OP_SPI = 8'h10;
   localparam logic [7:0] OP_SYNC_CHECK = 8'h12;
 
@@ -38,6 +39,7 @@ module esc_tb;
   localparam int F_MUSTCUT = 4;
   localparam int F_RETURN = 8;
   localparam int F_ABSENT = 16;
+  localparam int F_DRY = 32;
 
   localparam int DEPTH = 1 << 17;
   localparam int MAX_BYTES = 4096;
@@ -220,6 +222,7 @@ module esc_tb;
     drive_lfsr[port] = lfsr_step(drive_lfsr[port]);
     delay = 2.0 + 0.1 * real'(drive_lfsr[port] % 33);
     #(delay);
+    if (scan_en) data[7:0] = 8'h00;
     if (port == 0) begin
       p0_rx_valid = valid;
       p0_rx_data = data;
@@ -378,6 +381,7 @@ module esc_tb;
 
   logic [7:0] tx_buf[2][MAX_BYTES];
   bit tx_hidden[2][MAX_BYTES];
+  bit tx_scan_judged[2][MAX_BYTES];
   int tx_len[2] = '{0, 0};
   bit tx_in_frame[2] = '{1'b0, 1'b0};
   bit tx_seen[2] = '{1'b0, 1'b0};
@@ -408,6 +412,7 @@ module esc_tb;
   int frames_good[2] = '{0, 0};
   int frames_cut[2] = '{0, 0};
   int frames_short[2] = '{0, 0};
+  int frames_dry[2] = '{0, 0};
   int frames_missing[2] = '{0, 0};
   real delay_min[2] = '{1.0e9, 1.0e9};
   real delay_max[2] = '{-1.0e9, -1.0e9};
@@ -504,11 +509,15 @@ module esc_tb;
   endfunction
 
   // a netlist with scan stitched drives data[7:0] of both transmit ports from
-  // its scan chains while test_mode is 1, so those bits are not judged then
+  // its scan chains while test_mode is 1, so the frame checks skip those bits
   real test_mode_changed = -1.0e9;
 
   function automatic bit scan_out_shown();
     return test_mode || $realtime - test_mode_changed < 20.0;
+  endfunction
+
+  function automatic bit scan_out_judged();
+    return armed && test_mode && !scan_en && $realtime - test_mode_changed >= 20.0;
   endfunction
 
   // hidden bytes take their expected values, the FCS bytes last
@@ -598,6 +607,19 @@ module esc_tb;
     end
     load_expected(port, index);
     fill_hidden(port, n);
+    for (int i = 0; i < n; i += 2) begin
+      if (tx_scan_judged[port][i] && tx_buf[port][i] != 8'h00) nonzero_beats[port]++;
+    end
+    if ((flags & F_DRY) != 0) begin
+      if (n % 8 == 0 && n / 8 >= cut_min && n / 8 <= cut_max && n < exp_len &&
+          first_mismatch(port, n) < 0) begin
+        frames_dry[port]++;
+      end else begin
+        fail($sformatf("%s: frame %0d should end dry after %0d to %0d words, %0d bytes seen (first difference at %0d)",
+                       path, id, cut_min, cut_max, n, first_mismatch(port, n < exp_len ? n : exp_len)));
+      end
+      return;
+    end
     bad_at = n == exp_len ? first_mismatch(port, n) : -2;
     if (bad_at == -1 && (flags & F_MUSTCUT) == 0) begin
       frames_good[port]++;
@@ -683,6 +705,7 @@ module esc_tb;
         tx_buf[port][tx_len[port]+1] = data[15:8];
         tx_hidden[port][tx_len[port]] = scan_out_shown();
         tx_hidden[port][tx_len[port]+1] = 1'b0;
+        tx_scan_judged[port][tx_len[port]] = scan_out_judged();
         tx_len[port] += 2;
       end else begin
         fail($sformatf("p%0d_tx: frame longer than %0d bytes", port, MAX_BYTES));
@@ -768,6 +791,83 @@ module esc_tb;
     end
   endtask
 
+  // scan out
+  // zeros shift in while scan_en is high, and every scan-out bit must then be 0
+  bit scan_checking = 1'b0;
+  bit scan_flushing = 1'b0;
+  int scan_samples = 0;
+  int flush_ones = 0;
+
+  // in test mode with frames running, the scan data of the RTL is tied low
+  int test_mode_edges = 0;
+  int test_mode_wrong = 0;
+  string test_mode_first = "";
+  int nonzero_beats[2] = '{0, 0};
+
+  always @(posedge tx_ref_clk) begin
+    if (scan_checking) begin
+      scan_samples++;
+      if (p0_tx_late[7:0] !== 8'h00 || p1_tx_late[7:0] !== 8'h00)
+        fail($sformatf("scan out %h and %h, expected 00", p0_tx_late[7:0], p1_tx_late[7:0]));
+    end
+    if (scan_flushing && (p0_tx_late[7:0] !== 8'h00 || p1_tx_late[7:0] !== 8'h00)) flush_ones++;
+    if (scan_out_judged()) begin
+      test_mode_edges++;
+      if (p0_tx_late[7:0] !== 8'h00 || p1_tx_late[7:0] !== 8'h00) begin
+        if (test_mode_wrong == 0)
+          test_mode_first = $sformatf("scan out %h and %h in test mode at %0.1f ns, expected 00",
+                                      p0_tx_late[7:0], p1_tx_late[7:0], $realtime);
+        test_mode_wrong++;
+      end
+    end
+  end
+
+  // stitched chains shift out the ones they hold, and their ends in test mode
+  // are then flop states that the bench cannot know
+  task automatic scan_out_verdict();
+    if (test_mode_edges == 0) return;
+    $display("scan out in test mode: %0d edges, %0d not 00; bits 7:0 nonzero in %0d beats of p0_tx and %0d of p1_tx; %0d edges with ones in the flush",
+             test_mode_edges, test_mode_wrong, nonzero_beats[0], nonzero_beats[1], flush_ones);
+    for (int port = 0; port < 2; port++) begin
+      if (nonzero_beats[port] < 50)
+        fail($sformatf("p%0d_tx: bits 7:0 nonzero in only %0d beats in test mode", port,
+                       nonzero_beats[port]));
+    end
+    if (test_mode_wrong > 0 && flush_ones == 0)
+      fail($sformatf("%s (%0d of %0d edges not 00)", test_mode_first, test_mode_wrong,
+                     test_mode_edges));
+    else if (test_mode_wrong > 0)
+      $display("scan out in test mode not judged, since the chains are stitched");
+  endtask
+
+  task automatic scan_out(input real flush, input real span);
+    armed = 1'b0;
+    test_mode = 1'b1;
+    test_mode_changed = $realtime;
+    #100.0;
+    scan_en = 1'b1;
+    fork
+      begin
+        real stop;
+        stop = $realtime + flush + span;
+        while ($realtime < stop) begin
+          #25.0 spi_sclk = 1'b1;
+          #25.0 spi_sclk = 1'b0;
+        end
+      end
+    join_none
+    scan_flushing = 1'b1;
+    #(flush);
+    scan_flushing = 1'b0;
+    scan_samples = 0;
+    scan_checking = 1'b1;
+    #(span);
+    scan_checking = 1'b0;
+    if (scan_samples == 0) fail("scan out never sampled");
+    #100.0;
+    scan_en = 1'b0;
+  endtask
+
   // control thread
   real watchdog_us = 1000.0;
   real quiet_from = 0.0;
@@ -838,6 +938,10 @@ module esc_tb;
         OP_TEST_MODE: begin
           test_mode = w[0];
           test_mode_changed = $realtime;
+        end
+        OP_SCAN: begin
+          scan_out(real'(ctrl_mem[pc]), real'(ctrl_mem[pc+1]));
+          pc += 2;
         end
         OP_SPI: begin
           int count;
@@ -910,10 +1014,11 @@ module esc_tb;
           fail($sformatf("p%0d_tx: frame %0d never sent", port, exp_id[port][i]));
         end
       end
-      $display("p%0d_tx: %0d frames as expected, %0d cut as allowed, %0d fragments, %0d missing, delay %0.1f to %0.1f ns, gaps from %0d beats",
-               port, frames_good[port], frames_cut[port], frames_short[port],
+      $display("p%0d_tx: %0d frames as expected, %0d cut as allowed, %0d ended dry, %0d fragments, %0d missing, delay %0.1f to %0.1f ns, gaps from %0d beats",
+               port, frames_good[port], frames_cut[port], frames_dry[port], frames_short[port],
                frames_missing[port], delay_min[port], delay_max[port], tx_min_gap[port]);
     end
+    scan_out_verdict();
     if ((figures & 1) != 0) begin
       real percent;
       percent = words_total > 0 ? real'(words_good) * 100.0 / real'(words_total) : 0.0;
