@@ -90,6 +90,21 @@ clock                            source                      period       users
 All clocks are asynchronous to each other. In scan shift (``scan_en`` = 1,
 ``test_mode`` = 1) every clock pad runs at 40 ns.
 
+Every group of eight or more flops that loads under one shared enable takes
+its clock through an integrated clock gate (``sg13g2_slgcp_1``) whose enable
+is the group's load condition, in place of a hold multiplexer. Groups of fewer
+than eight flops, and flops that load in every cycle, keep the plain clock.
+The gate's enable comes from logic of the gated clock's own domain, and its
+test enable is ``scan_en``, so that every gate is open during scan shift.
+Gates whose flops are reset through a reset synchronizer are also open while
+that reset is asserted. This changes nothing on the chip, but it lets a
+simulation that starts with the reset already low load the reset values.
+The gated groups are the buffer words and head registers, the receive
+assembly and CRC registers, the return queue, the parser's and rewrite's
+output and state registers, the crossbar's request and side registers, the
+shadow and active window tables, the event counters, the sync length, and the
+SPI bridge's hand-off registers. Each bank clock is gated by its accesses.
+
 ``rst_n`` resets every domain. Bits of the ``CONTROL`` register reset one
 domain alone.
 
@@ -406,6 +421,6 @@ Test
 Every flop is a scan flop. Sixteen chains, each of one clock domain, take scan
 in from ``p0_rx_data[7:0]`` and ``p1_rx_data[7:0]`` and drive scan out on
 ``p0_tx_data[7:0]`` and ``p1_tx_data[7:0]`` when ``test_mode`` is 1. No chain
-ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1``, with
-their test enable on ``scan_en``. Each bank clock is gated by its accesses.
+ends on a synchronizer's first stage. The clock gates (see Clocks and resets)
+are open while ``scan_en`` is 1, so every chain shifts through its gated flops.
 The SRAMs are not scanned and their BIST ports are tied off.

@@ -5,6 +5,10 @@ This chapter gives each unit's job, clock and ports. Signals named ``*_valid``
 or ``*_pulse`` are high for one cycle per item. Every unit output listed as
 registered comes straight from a flip-flop.
 
+Every unit that holds clock gates (all but ``esc_ingress``, ``esc_window_bank``
+and the synchronizers) has a ``scan_en`` input, the gates' test enable, which
+the port tables below leave out unless it is the unit's only test input.
+
 Hierarchy
 ---------
 

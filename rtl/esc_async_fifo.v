@@ -13,7 +13,8 @@ module esc_async_fifo #(
   input  wire             read_pop,
   output reg  [WIDTH-1:0] read_data,
   output reg              read_valid,
-  output wire             read_running
+  output wire             read_running,
+  input  wire             scan_en
 );
 
   // depth must be a power of two, at least 4
@@ -98,10 +99,23 @@ module esc_async_fifo #(
 
   // the free entry takes the input in every cycle and only the pointer waits
   // for write_en, which keeps write_en off the enables of the whole array
-  always @(posedge write_clk) begin
-    if (write_ready)
-      memory[write_bin[ADDRESS_BITS-1:0]] <= write_data;
-  end
+  wire [DEPTH-1:0] word_clk;
+
+  genvar word;
+  generate
+    for (word = 0; word < DEPTH; word = word + 1) begin : g_word
+      esc_clock_gate u_word_gate (
+        .clk       (write_clk),
+        .enable    (write_ready & (write_bin[ADDRESS_BITS-1:0] == word)),
+        .scan_en   (scan_en),
+        .gated_clk (word_clk[word])
+      );
+
+      always @(posedge word_clk[word]) begin
+        memory[word] <= write_data;
+      end
+    end
+  endgenerate
 
   // read side
   // the head word is copied to read_data, but its memory entry stays occupied
@@ -111,6 +125,26 @@ module esc_async_fifo #(
   wire          read_take = read_pop & read_valid;
   wire          load = read_running & stored & (read_take | !read_valid);
   wire [ADDRESS_BITS:0]   read_bin_next = read_bin + 1'b1;
+  wire          head_clk;
+
+  // gates also open in reset, since a simulation that starts in reset sees no
+  // reset edge and loads reset values only on clock edges
+  wire          resetting = ~read_rst_n;
+
+  esc_clock_gate u_head_gate (
+    .clk       (read_clk),
+    .enable    (resetting | load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always @(posedge head_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_data <= {WIDTH{1'b0}};
+    end else begin
+      read_data <= memory[fetch_bin[ADDRESS_BITS-1:0]];
+    end
+  end
 
   always @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
@@ -118,13 +152,11 @@ module esc_async_fifo #(
       fetch_bin <= {(ADDRESS_BITS + 1){1'b0}};
       read_bin <= {(ADDRESS_BITS + 1){1'b0}};
       read_gray <= {(ADDRESS_BITS + 1){1'b0}};
-      read_data <= {WIDTH{1'b0}};
       read_valid <= 1'b0;
     end else begin
       read_up <= 1'b1;
       read_valid <= load | (read_valid & !read_take);
       if (load) begin
-        read_data <= memory[fetch_bin[ADDRESS_BITS-1:0]];
         fetch_bin <= fetch_bin + 1'b1;
       end
       if (read_take) begin

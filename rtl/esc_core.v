@@ -113,7 +113,8 @@ module esc_core #(
       .word_cut   (rx0_cut),
       .word_valid (rx0_valid),
       .word_pop   (rx0_pop),
-      .running    (rx0_running)
+      .running    (rx0_running),
+      .scan_en    (scan_en)
   );
 
   // ingress
@@ -205,7 +206,8 @@ module esc_core #(
       .out_acc_clear(parser_acc_clear),
       .out_wkc_lo   (parser_wkc_lo),
       .out_wkc_hi   (parser_wkc_hi),
-      .overrun_pulse(overrun_pulse)
+      .overrun_pulse(overrun_pulse),
+      .scan_en      (scan_en)
   );
 
   // windows
@@ -383,7 +385,8 @@ module esc_core #(
       .host_addr    (spi_req_addr),
       .host_wdata   (spi_req_wdata),
       .host_done    (host_done),
-      .host_rdata   (host_rdata)
+      .host_rdata   (host_rdata),
+      .scan_en      (scan_en)
   );
 
   esc_bank u_bank0 (
@@ -522,7 +525,8 @@ module esc_core #(
       .out_fcs_ok  (egress_fcs_ok),
       .out_cut     (egress_cut),
       .out_valid   (egress_valid),
-      .sync_pulse  (sync_pulse)
+      .sync_pulse  (sync_pulse),
+      .scan_en     (scan_en)
   );
 
   esc_tx_port u_tx1 (
@@ -542,7 +546,8 @@ module esc_core #(
       .tx_ref_clk (tx_ref_clk),
       .tx_data    (p1_tx_data),
       .tx_valid   (p1_tx_valid),
-      .dry_pulse  (dry_p1_pulse)
+      .dry_pulse  (dry_p1_pulse),
+      .scan_en    (scan_en)
   );
 
   // return path
@@ -576,7 +581,8 @@ module esc_core #(
       .word_cut   (rx1_cut),
       .word_valid (rx1_valid),
       .word_pop   (rx1_pop),
-      .running    (rx1_running)
+      .running    (rx1_running),
+      .scan_en    (scan_en)
   );
 
   wire [63:0] return_data;
@@ -618,7 +624,8 @@ module esc_core #(
       .out_valid    (return_valid),
       .frame_pulse  (frame_p1_pulse),
       .fcs_err_pulse(fcs_err_p1_pulse),
-      .cut_pulse    (cut_p1_pulse)
+      .cut_pulse    (cut_p1_pulse),
+      .scan_en      (scan_en)
   );
 
   esc_tx_port u_tx0 (
@@ -638,7 +645,8 @@ module esc_core #(
       .tx_ref_clk (tx_ref_clk),
       .tx_data    (p0_tx_data),
       .tx_valid   (p0_tx_valid),
-      .dry_pulse  (dry_p0_pulse)
+      .dry_pulse  (dry_p0_pulse),
+      .scan_en    (scan_en)
   );
 
   // spi requests to the registers, or to the crossbar while PIPE runs
@@ -664,7 +672,8 @@ module esc_core #(
       .req_addr  (spi_req_addr),
       .req_wdata (spi_req_wdata),
       .req_done  (spi_req_done),
-      .req_rdata (spi_req_rdata)
+      .req_rdata (spi_req_rdata),
+      .scan_en   (scan_en)
   );
 
   esc_regs #(
@@ -698,7 +707,8 @@ module esc_core #(
       .dry_p0_pulse    (dry_p0_pulse),
       .dry_p1_pulse    (dry_p1_pulse),
       .sync_pulse      (sync_pulse),
-      .sync_out        (sync_out)
+      .sync_out        (sync_out),
+      .scan_en         (scan_en)
   );
 
 endmodule

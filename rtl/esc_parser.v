@@ -25,7 +25,8 @@ module esc_parser (
     output reg        out_acc_clear,
     output reg [7:0]  out_wkc_lo,
     output reg [7:0]  out_wkc_hi,
-    output reg        overrun_pulse
+    output reg        overrun_pulse,
+    input             scan_en
 );
 
   localparam IDLE    = 3'd0;
@@ -233,34 +234,105 @@ module esc_parser (
   // high part
   wire [13:0] base_sum = {2'b00, base_address[11:0]} + {3'b000, word_index, 3'b000} - {3'b000, base_start};
 
+  // gates also open in reset, since a simulation that starts in reset sees no
+  // reset edge and loads reset values only on clock edges
+  wire resetting = ~rst_n;
+
   // capture and step registers
+  wire parse_step = ~in_valid & busy;
+  wire word_clk;
+  wire parse_clk;
+  wire base_clk;
+
+  esc_clock_gate u_word_gate (
+      .clk      (clk_core),
+      .enable   (resetting | in_valid),
+      .scan_en  (scan_en),
+      .gated_clk(word_clk)
+  );
+
+  esc_clock_gate u_parse_gate (
+      .clk      (clk_core),
+      .enable   (resetting | parse_step),
+      .scan_en  (scan_en),
+      .gated_clk(parse_clk)
+  );
+
+  esc_clock_gate u_base_gate (
+      .clk      (clk_core),
+      .enable   (resetting | (parse_step & last_step)),
+      .scan_en  (scan_en),
+      .gated_clk(base_clk)
+  );
+
+  always @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word        <= 64'd0;
+      word_sof    <= 1'b0;
+      word_eof    <= 1'b0;
+      word_beats  <= 3'd0;
+      word_odd    <= 1'b0;
+      word_fcs    <= 8'd0;
+      word_fcs_ok <= 1'b0;
+      word_cut    <= 1'b0;
+      word_live   <= 8'd0;
+      word_index  <= 8'd0;
+    end else begin
+      word        <= in_data;
+      word_sof    <= in_sof;
+      word_eof    <= in_eof;
+      word_beats  <= in_beats;
+      word_odd    <= in_odd;
+      word_fcs    <= in_fcs;
+      word_fcs_ok <= in_fcs_ok;
+      word_cut    <= in_cut;
+      word_live   <= live_next;
+      if (in_sof) begin
+        word_index <= 8'd0;
+      end else begin
+        word_index <= word_index + 8'd1;
+      end
+    end
+  end
+
+  always @(posedge parse_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining    <= 11'd0;
+      kind         <= 2'd0;
+      more         <= 1'b0;
+      address      <= 32'd0;
+      length_low   <= 8'd0;
+      base_address <= 32'd0;
+      base_start   <= 11'd0;
+    end else begin
+      remaining    <= remaining_step;
+      kind         <= kind_step;
+      more         <= more_step;
+      address      <= address_step;
+      length_low   <= length_low_step;
+      base_address <= base_address_step;
+      base_start   <= base_start_step;
+    end
+  end
+
+  always @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_low   <= 12'd0;
+      base_carry <= 2'd0;
+    end else begin
+      base_low   <= base_sum[11:0];
+      base_carry <= base_sum[13:12];
+    end
+  end
+
   always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      word         <= 64'd0;
-      word_sof     <= 1'b0;
-      word_eof     <= 1'b0;
-      word_beats   <= 3'd0;
-      word_odd     <= 1'b0;
-      word_fcs     <= 8'd0;
-      word_fcs_ok  <= 1'b0;
-      word_cut     <= 1'b0;
-      word_live    <= 8'd0;
-      word_index   <= 8'd0;
       busy         <= 1'b0;
       step         <= 2'd0;
       finish       <= 1'b0;
       phase        <= IDLE;
       index        <= 4'd0;
-      remaining    <= 11'd0;
-      kind         <= 2'd0;
-      more         <= 1'b0;
       fresh        <= 1'b0;
-      address      <= 32'd0;
-      length_low   <= 8'd0;
-      base_address <= 32'd0;
-      base_start   <= 11'd0;
-      base_low     <= 12'd0;
-      base_carry   <= 2'd0;
       data_bits    <= 8'd0;
       low_bits     <= 8'd0;
       high_bits    <= 8'd0;
@@ -269,15 +341,6 @@ module esc_parser (
       word_overrun <= 1'b0;
       overrun_seen <= 1'b0;
     end else if (in_valid) begin
-      word         <= in_data;
-      word_sof     <= in_sof;
-      word_eof     <= in_eof;
-      word_beats   <= in_beats;
-      word_odd     <= in_odd;
-      word_fcs     <= in_fcs;
-      word_fcs_ok  <= in_fcs_ok;
-      word_cut     <= in_cut;
-      word_live    <= live_next;
       busy         <= 1'b1;
       step         <= 2'd0;
       data_bits    <= 8'd0;
@@ -287,26 +350,16 @@ module esc_parser (
       word_clear   <= 1'b0;
       word_overrun <= 1'b0;
       if (in_sof) begin
-        word_index   <= 8'd0;
         phase        <= PRE;
         index        <= 4'd0;
         fresh        <= 1'b0;
         overrun_seen <= 1'b0;
-      end else begin
-        word_index <= word_index + 8'd1;
       end
     end else if (busy) begin
       step                   <= step + 2'd1;
       finish                 <= last_step;
       index                  <= index_step;
-      remaining              <= remaining_step;
-      kind                   <= kind_step;
-      more                   <= more_step;
       fresh                  <= fresh_step;
-      address                <= address_step;
-      length_low             <= length_low_step;
-      base_address           <= base_address_step;
-      base_start             <= base_start_step;
       word_cmd               <= cmd_step;
       word_clear             <= word_clear | clear_step;
       data_bits[2*step +: 2] <= data_step;
@@ -314,8 +367,6 @@ module esc_parser (
       high_bits[2*step +: 2] <= high_step;
       if (last_step) begin
         busy         <= 1'b0;
-        base_low     <= base_sum[11:0];
-        base_carry   <= base_sum[13:12];
         phase        <= phase_end;
         word_overrun <= word_overrun | overrun_step | (word_eof & within_end);
       end else begin
@@ -329,7 +380,26 @@ module esc_parser (
   end
 
   // outputs
+  wire out_clk;
+
+  esc_clock_gate u_out_gate (
+      .clk      (clk_core),
+      .enable   (resetting | finish),
+      .scan_en  (scan_en),
+      .gated_clk(out_clk)
+  );
+
   always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid     <= 1'b0;
+      overrun_pulse <= 1'b0;
+    end else begin
+      out_valid     <= finish;
+      overrun_pulse <= finish & word_eof & ~word_cut & (overrun_seen | word_overrun);
+    end
+  end
+
+  always @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data      <= 64'd0;
       out_sof       <= 1'b0;
@@ -339,33 +409,27 @@ module esc_parser (
       out_fcs       <= 8'd0;
       out_fcs_ok    <= 1'b0;
       out_cut       <= 1'b0;
-      out_valid     <= 1'b0;
       out_data_mask <= 8'd0;
       out_cmd       <= 2'd0;
       out_log_base  <= 32'd0;
       out_acc_clear <= 1'b0;
       out_wkc_lo    <= 8'd0;
       out_wkc_hi    <= 8'd0;
-      overrun_pulse <= 1'b0;
     end else begin
-      out_valid     <= finish;
-      overrun_pulse <= finish & word_eof & ~word_cut & (overrun_seen | word_overrun);
-      if (finish) begin
-        out_data      <= word;
-        out_sof       <= word_sof;
-        out_eof       <= word_eof;
-        out_beats     <= word_beats;
-        out_odd       <= word_odd;
-        out_fcs       <= word_fcs;
-        out_fcs_ok    <= word_fcs_ok;
-        out_cut       <= word_cut;
-        out_data_mask <= data_bits;
-        out_cmd       <= word_cmd;
-        out_log_base  <= {base_address[31:12] + {{18{base_carry[1]}}, base_carry}, base_low};
-        out_acc_clear <= word_clear;
-        out_wkc_lo    <= low_bits;
-        out_wkc_hi    <= high_bits;
-      end
+      out_data      <= word;
+      out_sof       <= word_sof;
+      out_eof       <= word_eof;
+      out_beats     <= word_beats;
+      out_odd       <= word_odd;
+      out_fcs       <= word_fcs;
+      out_fcs_ok    <= word_fcs_ok;
+      out_cut       <= word_cut;
+      out_data_mask <= data_bits;
+      out_cmd       <= word_cmd;
+      out_log_base  <= {base_address[31:12] + {{18{base_carry[1]}}, base_carry}, base_low};
+      out_acc_clear <= word_clear;
+      out_wkc_lo    <= low_bits;
+      out_wkc_hi    <= high_bits;
     end
   end
 

@@ -29,7 +29,8 @@ module esc_regs #(
     input                           dry_p0_pulse,
     input                           dry_p1_pulse,
     input                           sync_pulse,
-    output reg                      sync_out
+    output reg                      sync_out,
+    input                           scan_en
 );
 
   localparam COUNTERS = 10;
@@ -43,6 +44,10 @@ module esc_regs #(
   wire [3:0] field        = reg_addr[3:0];
   wire       table_write  = write & (page == 8'h01);
 
+  // gates also open in reset, since a simulation that starts in reset sees no
+  // reset edge and loads reset values only on clock edges
+  wire       resetting    = ~rst_n;
+
   // shadow table
   reg [32*NUM_WINDOWS-1:0] shadow_start;
   reg [16*NUM_WINDOWS-1:0] shadow_length;
@@ -55,29 +60,78 @@ module esc_regs #(
   wire                     shadow_write = |entry_write;
 
   genvar entry;
+  genvar part;
   generate
     for (entry = 0; entry < NUM_WINDOWS; entry = entry + 1) begin : g_shadow
       assign entry_write[entry] = table_write & (window == entry);
 
+      // byte fields, one gate each
+      for (part = 0; part < 4; part = part + 1) begin : g_start
+        wire byte_clk;
+
+        esc_clock_gate u_byte_gate (
+            .clk      (clk_core),
+            .enable   (resetting | (entry_write[entry] & (field == part))),
+            .scan_en  (scan_en),
+            .gated_clk(byte_clk)
+        );
+
+        always @(posedge byte_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            shadow_start[32*entry + 8*part +: 8] <= 8'd0;
+          end else begin
+            shadow_start[32*entry + 8*part +: 8] <= reg_wdata;
+          end
+        end
+      end
+
+      for (part = 0; part < 2; part = part + 1) begin : g_length
+        wire byte_clk;
+
+        esc_clock_gate u_byte_gate (
+            .clk      (clk_core),
+            .enable   (resetting | (entry_write[entry] & (field == 4 + part))),
+            .scan_en  (scan_en),
+            .gated_clk(byte_clk)
+        );
+
+        always @(posedge byte_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            shadow_length[16*entry + 8*part +: 8] <= 8'd0;
+          end else begin
+            shadow_length[16*entry + 8*part +: 8] <= reg_wdata;
+          end
+        end
+      end
+
+      for (part = 0; part < 2; part = part + 1) begin : g_phys
+        wire byte_clk;
+
+        esc_clock_gate u_byte_gate (
+            .clk      (clk_core),
+            .enable   (resetting | (entry_write[entry] & (field == 6 + part))),
+            .scan_en  (scan_en),
+            .gated_clk(byte_clk)
+        );
+
+        always @(posedge byte_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            shadow_phys[16*entry + 8*part +: 8] <= 8'd0;
+          end else begin
+            shadow_phys[16*entry + 8*part +: 8] <= reg_wdata;
+          end
+        end
+      end
+
+      // bit fields
       always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-          shadow_start[32*entry +: 32]   <= 32'd0;
-          shadow_length[16*entry +: 16]  <= 16'd0;
-          shadow_phys[16*entry +: 16]    <= 16'd0;
           shadow_start_bit[3*entry +: 3] <= 3'd0;
           shadow_stop_bit[3*entry +: 3]  <= 3'd0;
           shadow_enable[entry]           <= 1'b0;
           shadow_write_window[entry]     <= 1'b0;
         end else if (entry_write[entry]) begin
           case (field)
-            4'd0:  shadow_start[32*entry +: 8]       <= reg_wdata;
-            4'd1:  shadow_start[32*entry + 8 +: 8]   <= reg_wdata;
-            4'd2:  shadow_start[32*entry + 16 +: 8]  <= reg_wdata;
-            4'd3:  shadow_start[32*entry + 24 +: 8]  <= reg_wdata;
-            4'd4:  shadow_length[16*entry +: 8]      <= reg_wdata;
-            4'd5:  shadow_length[16*entry + 8 +: 8]  <= reg_wdata;
-            4'd6:  shadow_phys[16*entry +: 8]        <= reg_wdata;
-            4'd7:  shadow_phys[16*entry + 8 +: 8]    <= reg_wdata;
             4'd8:  shadow_start_bit[3*entry +: 3]    <= reg_wdata[2:0];
             4'd9:  shadow_stop_bit[3*entry +: 3]     <= reg_wdata[2:0];
             4'd10: begin
@@ -106,41 +160,83 @@ module esc_regs #(
     end
   end
 
+  // active table, one gate a window
+  wire commit_load = commit_pulse & pending;
+
+  generate
+    for (entry = 0; entry < NUM_WINDOWS; entry = entry + 1) begin : g_active
+      wire active_clk;
+
+      esc_clock_gate u_active_gate (
+          .clk      (clk_core),
+          .enable   (resetting | commit_load),
+          .scan_en  (scan_en),
+          .gated_clk(active_clk)
+      );
+
+      always @(posedge active_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          win_start[32*entry +: 32]   <= 32'd0;
+          win_length[16*entry +: 16]  <= 16'd0;
+          win_phys[16*entry +: 16]    <= 16'd0;
+          win_start_bit[3*entry +: 3] <= 3'd0;
+          win_stop_bit[3*entry +: 3]  <= 3'd0;
+          win_enable[entry]           <= 1'b0;
+          win_write[entry]            <= 1'b0;
+        end else begin
+          win_start[32*entry +: 32]   <= shadow_start[32*entry +: 32];
+          win_length[16*entry +: 16]  <= shadow_length[16*entry +: 16];
+          win_phys[16*entry +: 16]    <= shadow_phys[16*entry +: 16];
+          win_start_bit[3*entry +: 3] <= shadow_start_bit[3*entry +: 3];
+          win_stop_bit[3*entry +: 3]  <= shadow_stop_bit[3*entry +: 3];
+          win_enable[entry]           <= shadow_enable[entry];
+          win_write[entry]            <= shadow_write_window[entry];
+        end
+      end
+    end
+  endgenerate
+
+  // control and sync length
+  wire       control_write = write & (page == 8'h00);
+  reg [15:0] sync_length;
+  wire       sync_low_clk;
+  wire       sync_high_clk;
+
   always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      win_start     <= {32*NUM_WINDOWS{1'b0}};
-      win_length    <= {16*NUM_WINDOWS{1'b0}};
-      win_phys      <= {16*NUM_WINDOWS{1'b0}};
-      win_start_bit <= {3*NUM_WINDOWS{1'b0}};
-      win_stop_bit  <= {3*NUM_WINDOWS{1'b0}};
-      win_enable    <= {NUM_WINDOWS{1'b0}};
-      win_write     <= {NUM_WINDOWS{1'b0}};
-    end else if (commit_pulse & pending) begin
-      win_start     <= shadow_start;
-      win_length    <= shadow_length;
-      win_phys      <= shadow_phys;
-      win_start_bit <= shadow_start_bit;
-      win_stop_bit  <= shadow_stop_bit;
-      win_enable    <= shadow_enable;
-      win_write     <= shadow_write_window;
+      control <= 5'd0;
+    end else if (control_write & (offset == 8'h04)) begin
+      control <= reg_wdata[4:0];
     end
   end
 
-  // control and sync length
-  reg [15:0] sync_length;
+  esc_clock_gate u_sync_low_gate (
+      .clk      (clk_core),
+      .enable   (resetting | (control_write & (offset == 8'h08))),
+      .scan_en  (scan_en),
+      .gated_clk(sync_low_clk)
+  );
 
-  always @(posedge clk_core or negedge rst_n) begin
+  esc_clock_gate u_sync_high_gate (
+      .clk      (clk_core),
+      .enable   (resetting | (control_write & (offset == 8'h09))),
+      .scan_en  (scan_en),
+      .gated_clk(sync_high_clk)
+  );
+
+  always @(posedge sync_low_clk or negedge rst_n) begin
     if (!rst_n) begin
-      control     <= 5'd0;
-      sync_length <= 16'd100;
-    end else if (write & (page == 8'h00)) begin
-      case (offset)
-        8'h04: control           <= reg_wdata[4:0];
-        8'h08: sync_length[7:0]  <= reg_wdata;
-        8'h09: sync_length[15:8] <= reg_wdata;
-        default: begin
-        end
-      endcase
+      sync_length[7:0] <= 8'd100;
+    end else begin
+      sync_length[7:0] <= reg_wdata;
+    end
+  end
+
+  always @(posedge sync_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_length[15:8] <= 8'd0;
+    end else begin
+      sync_length[15:8] <= reg_wdata;
     end
   end
 
@@ -155,13 +251,21 @@ module esc_regs #(
     for (counter = 0; counter < COUNTERS; counter = counter + 1) begin : g_counter
       wire        clear = write & (page == 8'h00) & (offset == 8'h10 + 2 * counter);
       wire [15:0] count = counters[16*counter +: 16];
+      wire        count_clk;
 
-      always @(posedge clk_core or negedge rst_n) begin
+      esc_clock_gate u_count_gate (
+          .clk      (clk_core),
+          .enable   (resetting | clear | (events[counter] & (count != 16'hFFFF))),
+          .scan_en  (scan_en),
+          .gated_clk(count_clk)
+      );
+
+      always @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
           counters[16*counter +: 16] <= 16'd0;
         end else if (clear) begin
           counters[16*counter +: 16] <= 16'd0;
-        end else if (events[counter] & (count != 16'hFFFF)) begin
+        end else begin
           counters[16*counter +: 16] <= count + 16'd1;
         end
       end
@@ -261,15 +365,28 @@ module esc_regs #(
     end
   end
 
+  wire read_clk;
+
+  esc_clock_gate u_read_gate (
+      .clk      (clk_core),
+      .enable   (resetting | access),
+      .scan_en  (scan_en),
+      .gated_clk(read_clk)
+  );
+
   always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      reg_done  <= 1'b0;
-      reg_rdata <= 8'd0;
+      reg_done <= 1'b0;
     end else begin
       reg_done <= access;
-      if (access) begin
-        reg_rdata <= read_value;
-      end
+    end
+  end
+
+  always @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= 8'd0;
+    end else begin
+      reg_rdata <= read_value;
     end
   end
 

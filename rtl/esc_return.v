@@ -25,7 +25,8 @@ module esc_return #(
   output wire        out_valid,
   output reg         frame_pulse,
   output reg         fcs_err_pulse,
-  output reg         cut_pulse
+  output reg         cut_pulse,
+  input  wire        scan_en
 );
 
   // n words released by a receive port span at least 12 + 4 * (n - 5) beats,
@@ -100,10 +101,23 @@ module esc_return #(
     end
   end
 
-  always @(posedge clk_core) begin
-    if (forward)
-      queue[queue_write[QUEUE_BITS-1:0]] <= {rx_cut, rx_fcs_ok, rx_fcs, rx_odd, rx_beats, rx_eof, rx_sof, rx_data};
-  end
+  wire [QUEUE_DEPTH-1:0] entry_clk;
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_entry
+      esc_clock_gate u_entry_gate (
+        .clk       (clk_core),
+        .enable    (forward & (queue_write[QUEUE_BITS-1:0] == entry)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk[entry])
+      );
+
+      always @(posedge entry_clk[entry]) begin
+        queue[entry] <= {rx_cut, rx_fcs_ok, rx_fcs, rx_odd, rx_beats, rx_eof, rx_sof, rx_data};
+      end
+    end
+  endgenerate
 
   wire        marker = marker_line[RETURN_LATENCY - 1];
   wire [79:0] queued = queue[queue_read[QUEUE_BITS-1:0]];

@@ -25,7 +25,8 @@ module esc_rewrite (
     output reg        out_fcs_ok,
     output reg        out_cut,
     output reg        out_valid,
-    output reg        sync_pulse
+    output reg        sync_pulse,
+    input             scan_en
 );
 
   localparam LRD = 2'd1;
@@ -139,9 +140,39 @@ module esc_rewrite (
     end
   end
 
-  always @(posedge clk_core or negedge rst_n) begin
+  // gates also open in reset, since a simulation that starts in reset sees no
+  // reset edge and loads reset values only on clock edges
+  wire resetting = ~rst_n;
+
+  // frame registers
+  wire crc_load = in_valid ? in_sof : busy;
+  wire side_clk;
+  wire data_clk;
+  wire crc_clk;
+
+  esc_clock_gate u_side_gate (
+      .clk      (clk_core),
+      .enable   (resetting | in_valid),
+      .scan_en  (scan_en),
+      .gated_clk(side_clk)
+  );
+
+  esc_clock_gate u_data_gate (
+      .clk      (clk_core),
+      .enable   (resetting | in_valid | finish),
+      .scan_en  (scan_en),
+      .gated_clk(data_clk)
+  );
+
+  esc_clock_gate u_crc_gate (
+      .clk      (clk_core),
+      .enable   (resetting | crc_load),
+      .scan_en  (scan_en),
+      .gated_clk(crc_clk)
+  );
+
+  always @(posedge side_clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_data    <= 64'd0;
       out_sof     <= 1'b0;
       out_eof     <= 1'b0;
       out_beats   <= 3'd0;
@@ -149,46 +180,67 @@ module esc_rewrite (
       out_fcs     <= 8'd0;
       out_fcs_ok  <= 1'b0;
       out_cut     <= 1'b0;
-      out_valid   <= 1'b0;
-      sync_pulse  <= 1'b0;
-      busy        <= 1'b0;
-      step        <= 2'd0;
       live        <= 8'd0;
       acc_read    <= 1'b0;
       acc_write   <= 1'b0;
       carry       <= 1'b0;
       frame_write <= 1'b0;
-      crc         <= 32'd0;
-      fcs_seen    <= 2'd0;
+    end else begin
+      out_sof     <= in_sof;
+      out_eof     <= in_eof;
+      out_beats   <= in_beats;
+      out_odd     <= in_odd;
+      out_fcs     <= in_fcs;
+      out_fcs_ok  <= in_fcs_ok;
+      out_cut     <= in_cut;
+      live        <= live_next;
+      acc_read    <= acc_read_next;
+      acc_write   <= acc_write_next;
+      carry       <= (|in_wkc_lo) & ~(|in_wkc_hi) & low_sum[8];
+      frame_write <= (frame_write & ~in_sof) | in_any_write;
+    end
+  end
+
+  always @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= 64'd0;
+    end else if (in_valid) begin
+      out_data <= counted;
+    end else begin
+      out_data <= finished;
+    end
+  end
+
+  always @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc <= 32'd0;
+    end else if (in_valid) begin
+      crc <= 32'hFFFFFFFF;
+    end else begin
+      crc <= crc_second;
+    end
+  end
+
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      sync_pulse <= 1'b0;
+      busy       <= 1'b0;
+      step       <= 2'd0;
+      fcs_seen   <= 2'd0;
     end else begin
       out_valid  <= finish;
       sync_pulse <= finish & out_eof & frame_write & out_fcs_ok & ~out_cut;
       if (in_valid) begin
-        out_data    <= counted;
-        out_sof     <= in_sof;
-        out_eof     <= in_eof;
-        out_beats   <= in_beats;
-        out_odd     <= in_odd;
-        out_fcs     <= in_fcs;
-        out_fcs_ok  <= in_fcs_ok;
-        out_cut     <= in_cut;
-        busy        <= 1'b1;
-        step        <= 2'd0;
-        live        <= live_next;
-        acc_read    <= acc_read_next;
-        acc_write   <= acc_write_next;
-        carry       <= (|in_wkc_lo) & ~(|in_wkc_hi) & low_sum[8];
-        frame_write <= (frame_write & ~in_sof) | in_any_write;
+        busy <= 1'b1;
+        step <= 2'd0;
         if (in_sof) begin
-          crc      <= 32'hFFFFFFFF;
           fcs_seen <= 2'd0;
         end
       end else if (busy) begin
         step <= step + 2'd1;
-        crc  <= crc_second;
         if (finish) begin
           busy     <= 1'b0;
-          out_data <= finished;
           fcs_seen <= fcs_position;
         end
       end

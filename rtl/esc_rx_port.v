@@ -16,7 +16,8 @@ module esc_rx_port (
   output wire        word_cut,
   output wire        word_valid,
   input  wire        word_pop,
-  output wire        running
+  output wire        running,
+  input  wire        scan_en
 );
 
   localparam [31:0] CRC_RESIDUE = 32'hDEBB20E3;
@@ -52,6 +53,10 @@ module esc_rx_port (
     .rst_sync_n (core_rst_n)
   );
 
+  // gates also open in reset, since a simulation that starts in reset sees no
+  // reset edge and loads reset values only on clock edges
+  wire resetting = ~line_rst_n;
+
   // capture at the pads
   reg [15:0] beat_data;
   reg        beat_valid;
@@ -77,12 +82,20 @@ module esc_rx_port (
   wire [31:0] crc_base = frame_begin ? 32'hFFFFFFFF : crc;
   wire [31:0] crc_low_next = crc_byte(crc_base, beat_data[7:0]);
   wire [31:0] crc_next = crc_byte(crc_low_next, beat_data[15:8]);
+  wire        crc_clk;
 
-  always @(posedge rx_clk or negedge line_rst_n) begin
+  esc_clock_gate u_crc_gate (
+    .clk       (rx_clk),
+    .enable    (resetting | beat_valid),
+    .scan_en   (scan_en),
+    .gated_clk (crc_clk)
+  );
+
+  always @(posedge crc_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
       crc <= 32'd0;
       crc_low <= 32'd0;
-    end else if (beat_valid) begin
+    end else begin
       crc <= crc_next;
       crc_low <= crc_low_next;
     end
@@ -218,18 +231,44 @@ module esc_rx_port (
     end
   end
 
-  always @(posedge rx_clk or negedge line_rst_n) begin
-    if (!line_rst_n) begin
-      assembly0 <= 64'd0;
-      assembly1 <= 64'd0;
-    end else if (beat_take) begin
-      if (!current) begin
-        assembly0[16 * lane +: 16] <= beat_data;
-      end else begin
-        assembly1[16 * lane +: 16] <= beat_data;
+  // assembly lanes, one gate each
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : g_lane
+      wire       lane_take = beat_take & (lane == slot);
+      wire [1:0] lane_clk;
+
+      esc_clock_gate u_assembly0_gate (
+        .clk       (rx_clk),
+        .enable    (resetting | (lane_take & !current)),
+        .scan_en   (scan_en),
+        .gated_clk (lane_clk[0])
+      );
+
+      esc_clock_gate u_assembly1_gate (
+        .clk       (rx_clk),
+        .enable    (resetting | (lane_take & current)),
+        .scan_en   (scan_en),
+        .gated_clk (lane_clk[1])
+      );
+
+      always @(posedge lane_clk[0] or negedge line_rst_n) begin
+        if (!line_rst_n) begin
+          assembly0[16 * slot +: 16] <= 16'd0;
+        end else begin
+          assembly0[16 * slot +: 16] <= beat_data;
+        end
+      end
+
+      always @(posedge lane_clk[1] or negedge line_rst_n) begin
+        if (!line_rst_n) begin
+          assembly1[16 * slot +: 16] <= 16'd0;
+        end else begin
+          assembly1[16 * slot +: 16] <= beat_data;
+        end
       end
     end
-  end
+  endgenerate
 
   // receive buffer
   wire [79:0] buffer_head;
@@ -249,7 +288,8 @@ module esc_rx_port (
     .read_pop      (word_pop),
     .read_data     (buffer_head),
     .read_valid    (word_valid),
-    .read_running  (running)
+    .read_running  (running),
+    .scan_en       (scan_en)
   );
 
   assign word_data = buffer_head[63:0];

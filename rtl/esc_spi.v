@@ -12,7 +12,8 @@ module esc_spi (
     output reg [15:0] req_addr,
     output reg [7:0]  req_wdata,
     input             req_done,
-    input      [7:0]  req_rdata
+    input      [7:0]  req_rdata,
+    input             scan_en
 );
 
   localparam COMMAND   = 3'd0;
@@ -58,7 +59,6 @@ module esc_spi (
       cmd_valid <= 1'b0;
       cmd_read  <= 1'b0;
       cmd_reg   <= 1'b0;
-      address   <= 16'd0;
       shift_out <= 7'd0;
       spi_miso  <= 1'b0;
     end else if (spi_cs_n) begin
@@ -69,7 +69,6 @@ module esc_spi (
       cmd_valid <= 1'b0;
       cmd_read  <= 1'b0;
       cmd_reg   <= 1'b0;
-      address   <= 16'd0;
       shift_out <= 7'd0;
       spi_miso  <= 1'b0;
     end else begin
@@ -90,14 +89,6 @@ module esc_spi (
         cmd_reg   <= value[7];
       end
 
-      if (byte_end & (slot == ADDR_HIGH)) begin
-        address[15:8] <= value;
-      end else if (fire) begin
-        address <= request_address + 16'd1;
-      end else if (byte_end & (slot == ADDR_LOW)) begin
-        address[7:0] <= value;
-      end
-
       if (slot == COMMAND) begin
         spi_miso <= status[~bit_count] & ready_bit;
       end else if (sending & (bit_count == 3'd0)) begin
@@ -112,21 +103,74 @@ module esc_spi (
     end
   end
 
+  // address bytes
+  wire        high_write = byte_end & (slot == ADDR_HIGH);
+  wire        low_write  = byte_end & (slot == ADDR_LOW);
+  wire [15:0] address_next = request_address + 16'd1;
+  wire        high_clk;
+  wire        low_clk;
+
+  esc_clock_gate u_high_gate (
+      .clk      (spi_sclk),
+      .enable   (high_write | fire),
+      .scan_en  (scan_en),
+      .gated_clk(high_clk)
+  );
+
+  esc_clock_gate u_low_gate (
+      .clk      (spi_sclk),
+      .enable   (~high_write & (fire | low_write)),
+      .scan_en  (scan_en),
+      .gated_clk(low_clk)
+  );
+
+  always @(posedge high_clk or negedge rst_n or posedge spi_cs_n) begin
+    if (!rst_n) begin
+      address[15:8] <= 8'd0;
+    end else if (spi_cs_n) begin
+      address[15:8] <= 8'd0;
+    end else if (high_write) begin
+      address[15:8] <= value;
+    end else begin
+      address[15:8] <= address_next[15:8];
+    end
+  end
+
+  always @(posedge low_clk or negedge rst_n or posedge spi_cs_n) begin
+    if (!rst_n) begin
+      address[7:0] <= 8'd0;
+    end else if (spi_cs_n) begin
+      address[7:0] <= 8'd0;
+    end else if (fire) begin
+      address[7:0] <= address_next[7:0];
+    end else begin
+      address[7:0] <= value;
+    end
+  end
+
   // hand-off into clk_core, kept over spi_cs_n
   reg        request_toggle;
   reg [15:0] hold_address;
   reg [7:0]  hold_data;
   reg        hold_write;
   reg        hold_reg;
+  wire       hold_clk;
 
-  always @(posedge spi_sclk or negedge rst_n) begin
+  esc_clock_gate u_hold_gate (
+      .clk      (spi_sclk),
+      .enable   (fire),
+      .scan_en  (scan_en),
+      .gated_clk(hold_clk)
+  );
+
+  always @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_toggle <= 1'b0;
       hold_address   <= 16'd0;
       hold_data      <= 8'd0;
       hold_write     <= 1'b0;
       hold_reg       <= 1'b0;
-    end else if (fire) begin
+    end else begin
       request_toggle <= ~request_toggle;
       hold_address   <= request_address;
       hold_data      <= value;
@@ -155,11 +199,20 @@ module esc_spi (
       .q    (memory_ready)
   );
 
-  always @(posedge spi_sclk or negedge rst_n) begin
+  wire      answer_clk;
+
+  esc_clock_gate u_answer_gate (
+      .clk      (spi_sclk),
+      .enable   (ack_sclk != ack_seen),
+      .scan_en  (scan_en),
+      .gated_clk(answer_clk)
+  );
+
+  always @(posedge answer_clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_seen    <= 1'b0;
       read_buffer <= 8'd0;
-    end else if (ack_sclk != ack_seen) begin
+    end else begin
       ack_seen    <= ack_sclk;
       read_buffer <= read_hold;
     end
@@ -208,25 +261,54 @@ module esc_spi (
       .q    (request_core)
   );
 
+  wire request_clk;
+  wire done_clk;
+
+  esc_clock_gate u_request_gate (
+      .clk      (clk_core),
+      .enable   (request_new),
+      .scan_en  (scan_en),
+      .gated_clk(request_clk)
+  );
+
+  esc_clock_gate u_done_gate (
+      .clk      (clk_core),
+      .enable   (~request_new & req_done),
+      .scan_en  (scan_en),
+      .gated_clk(done_clk)
+  );
+
   always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
+      req_valid <= 1'b0;
+    end else if (request_new) begin
+      req_valid <= 1'b1;
+    end else if (req_done) begin
+      req_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       request_seen <= 1'b0;
-      req_valid    <= 1'b0;
       req_write    <= 1'b0;
       req_reg      <= 1'b0;
       req_addr     <= 16'd0;
       req_wdata    <= 8'd0;
-      ack_toggle   <= 1'b0;
-      read_hold    <= 8'd0;
-    end else if (request_new) begin
+    end else begin
       request_seen <= request_core;
-      req_valid    <= 1'b1;
       req_write    <= hold_write;
       req_reg      <= hold_reg;
       req_addr     <= hold_address;
       req_wdata    <= hold_data;
-    end else if (req_done) begin
-      req_valid  <= 1'b0;
+    end
+  end
+
+  always @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_toggle <= 1'b0;
+      read_hold  <= 8'd0;
+    end else begin
       ack_toggle <= ~ack_toggle;
       read_hold  <= req_rdata;
     end

@@ -19,7 +19,8 @@ module esc_tx_port #(
   input  wire        tx_ref_clk,
   output reg  [15:0] tx_data,
   output reg         tx_valid,
-  output reg         dry_pulse
+  output reg         dry_pulse,
+  input  wire        scan_en
 );
 
   function integer count_bits;
@@ -141,7 +142,8 @@ module esc_tx_port #(
     .read_pop      (pop),
     .read_data     (head),
     .read_valid    (head_valid),
-    .read_running  ()
+    .read_running  (),
+    .scan_en       (scan_en)
   );
 
   wire [63:0] head_data = head[63:0];

@@ -57,7 +57,8 @@ module esc_xbar (
     input  [15:0]      host_addr,
     input  [7:0]       host_wdata,
     output reg         host_done,
-    output reg [7:0]   host_rdata
+    output reg [7:0]   host_rdata,
+    input              scan_en
 );
 
     function [63:0] rotate_left;
@@ -139,27 +140,33 @@ module esc_xbar (
     reg [11:0]  held_offset;
     reg [51:0]  held_word;
     reg [255:0] held_mask;
+    wire        request_clk;
 
-    always @(posedge clk_core or negedge rst_n) begin
+    esc_clock_gate u_request_gate (
+        .clk      (clk_core),
+        .enable   (in_valid),
+        .scan_en  (scan_en),
+        .gated_clk(request_clk)
+    );
+
+    always @(posedge request_clk or negedge rst_n) begin
         if (!rst_n) begin
             held_active <= 8'd0;
-        end else if (in_valid) begin
+        end else begin
             held_active <= arrival_active;
         end
     end
 
-    always @(posedge clk_core) begin
-        if (in_valid) begin
-            frame_data <= in_data;
-            frame_side <= {in_sof, in_eof, in_beats, in_odd, in_fcs, in_fcs_ok, in_cut,
-                           in_data_mask, in_cmd, in_log_base, in_acc_clear, in_wkc_lo,
-                           in_wkc_hi, in_any_read, in_any_write};
-            held_rank <= arrival_rank;
-            held_write <= lane_write;
-            held_offset <= lane_offset;
-            held_word <= lane_word;
-            held_mask <= lane_mask;
-        end
+    always @(posedge request_clk) begin
+        frame_data <= in_data;
+        frame_side <= {in_sof, in_eof, in_beats, in_odd, in_fcs, in_fcs_ok, in_cut,
+                       in_data_mask, in_cmd, in_log_base, in_acc_clear, in_wkc_lo,
+                       in_wkc_hi, in_any_read, in_any_write};
+        held_rank <= arrival_rank;
+        held_write <= lane_write;
+        held_offset <= lane_offset;
+        held_word <= lane_word;
+        held_mask <= lane_mask;
     end
 
     // lane 3 alone can return at C+7, after the next word has taken the lane registers
@@ -168,22 +175,28 @@ module esc_xbar (
     reg [1:0]  last_fetch;
     reg [3:0]  last_rank;
     reg [2:0]  last_bank;
+    wire       last_clk;
 
-    always @(posedge clk_core or negedge rst_n) begin
+    esc_clock_gate u_last_gate (
+        .clk      (clk_core),
+        .enable   (stage[3]),
+        .scan_en  (scan_en),
+        .gated_clk(last_clk)
+    );
+
+    always @(posedge last_clk or negedge rst_n) begin
         if (!rst_n) begin
             last_fetch <= 2'd0;
-        end else if (stage[3]) begin
+        end else begin
             last_fetch <= held_active[7:6] & {2{~held_write[3]}};
         end
     end
 
-    always @(posedge clk_core) begin
-        if (stage[3]) begin
-            last_mask <= held_mask[255:192];
-            last_offset <= held_offset[11:9];
-            last_rank <= held_rank[15:12];
-            last_bank <= held_word[41:39];
-        end
+    always @(posedge last_clk) begin
+        last_mask <= held_mask[255:192];
+        last_offset <= held_offset[11:9];
+        last_rank <= held_rank[15:12];
+        last_bank <= held_word[41:39];
     end
 
     wire [255:0] merge_mask = {last_mask, held_mask[191:0]};
@@ -340,14 +353,23 @@ module esc_xbar (
     end
 
     wire [63:0] merge_base = stage[4] ? frame_data : out_data;
+    wire        side_clk;
+
+    esc_clock_gate u_side_gate (
+        .clk      (clk_core),
+        .enable   (stage[6]),
+        .scan_en  (scan_en),
+        .gated_clk(side_clk)
+    );
 
     always @(posedge clk_core) begin
         out_data <= (merge_base & ~take) | value;
-        if (stage[6]) begin
-            {out_sof, out_eof, out_beats, out_odd, out_fcs, out_fcs_ok, out_cut,
-             out_data_mask, out_cmd, out_log_base, out_acc_clear, out_wkc_lo,
-             out_wkc_hi, out_any_read, out_any_write} <= frame_side;
-        end
+    end
+
+    always @(posedge side_clk) begin
+        {out_sof, out_eof, out_beats, out_odd, out_fcs, out_fcs_ok, out_cut,
+         out_data_mask, out_cmd, out_log_base, out_acc_clear, out_wkc_lo,
+         out_wkc_hi, out_any_read, out_any_write} <= frame_side;
     end
 
 endmodule

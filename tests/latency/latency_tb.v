@@ -176,7 +176,8 @@ module latency_tb;
         .host_addr     (host_addr),
         .host_wdata    (host_wdata),
         .host_done     (host_done),
-        .host_rdata    (host_rdata)
+        .host_rdata    (host_rdata),
+        .scan_en       (1'b0)
     );
 
     genvar g;
