@@ -21,7 +21,25 @@ global_route -start_incremental
 
 # routed wires pushed a few reset and queue nets past the slew and load limits
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $hold_margin
+
+# Both modes hold scan_en and test_mode constant, and the timer then gives their trees no slew, while
+# sign-off judges it (3.0 ns on a scan_en branch, run cg_slack). Their trees are repaired with the
+# case analysis lifted, and with a wider margin, since sign-off read 13% more slew than this session.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+repair_design -slew_margin 25 -cap_margin 25
+set_mode func
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_mode shift
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+set_scene func_[lindex $corners 0]
+
+# sign-off reads the scan-in bounds up to 60 ps worse than this extraction
+set eco_setup_margin 0.1
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 detailed_placement
 
 # nets of new and moved cells lose their wires and are routed again
