@@ -846,6 +846,10 @@ module esc_tb;
     test_mode_changed = $realtime;
     #100.0;
     scan_en = 1'b1;
+
+    // the receive streams may have ended with data on the pins, which no beat then clears
+    p0_rx_data[7:0] = 8'h00;
+    p1_rx_data[7:0] = 8'h00;
     fork
       begin
         real stop;
