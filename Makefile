@@ -206,11 +206,12 @@ views: $(GDS)
 	$(call run,views_fast,CORNER=fast VIEWS=$(VIEWS) $(LAYOUT) $(FLOW_LIB)/views.tcl)
 	cp $(GDS) $(VIEWS)/$(DESIGN).gds
 
-# clock insertion delay and skew of the routed design, one corner a session
+# clock insertion delay and skew of the routed design, one corner a session, and the share of gated flops
 clock-report: $(RESULTS)/final.odb
 	$(call run,clock_report_slow,CORNER=slow $(LAYOUT) $(FLOW_LIB)/clock_report.tcl)
 	$(call run,clock_report_fast,CORNER=fast $(LAYOUT) $(FLOW_LIB)/clock_report.tcl)
-	@cat $(REPORTS)/clock_insertion_slow.rpt; tail -n +2 $(REPORTS)/clock_insertion_fast.rpt
+	$(call run,gating_report,$(LAYOUT) $(FLOW_LIB)/gating_report.tcl)
+	@cat $(REPORTS)/clock_insertion_slow.rpt; tail -n +2 $(REPORTS)/clock_insertion_fast.rpt; cat $(REPORTS)/clock_gating.rpt
 
 # equivalence of the last netlist of the placement flow with the RTL
 EQUIVALENCE_NETLIST ?= $(RESULTS)/gplace.v
