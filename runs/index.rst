@@ -64,3 +64,30 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - 0
      - 0 router; 3,524 fill markers at sign-off
      - 1,065,100 um2, 57%
+   * - :doc:`r06_port_extraction`
+     - 76c6bb1
+     - final database, flow against sign-off
+     - +0.142 (sign-off +0.059)
+     - 0
+     - +0.118
+     - 0
+     - 0 router
+     - unchanged
+   * - :doc:`r07_clock_gating`
+     - 6feab62, 54f11e7
+     - clock gating, final database, quick sign-off runs
+     - +0.051 (sign-off +0.054); +0.050 (+0.042)
+     - 0
+     - +0.101 (sign-off +0.060); +0.105 (+0.058)
+     - 0
+     - 0 router
+     - 38,174 cells, 57%
+   * - :doc:`r08_full_signoff`
+     - 54f11e7
+     - GDS and whole sign-off with record
+     - +0.042
+     - 0
+     - +0.058
+     - 0
+     - 0 router, 0 at sign-off
+     - 1,030,224 um2, 56.3%
