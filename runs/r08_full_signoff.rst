@@ -13,9 +13,11 @@ under it::
     SIGNOFF FAIL gaspeite_esc (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
 The row was removed and ``runs/signoff.csv`` committed (commit 17af60f). The
-run ``full5`` that followed, without ``--record``, compares the figures with
-that file; its verdict is in the README and in
-``signoff/reports/full5_excerpt.txt``.
+run ``full5`` that followed on the same GDS, without ``--record`` (commit
+17af60f, about 41 minutes), compared the figures with that file and ended in
+SIGNOFF PASS, 30 checks passed and four with nothing to judge
+(``signoff/reports/full5_excerpt.txt``). Its figures equal those of
+``full4``.
 
 Figures
 -------
