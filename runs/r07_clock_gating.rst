@@ -5,8 +5,8 @@ Only the eight bank clocks were gated. Every other register group that loads
 under a shared enable held its value through a feedback multiplexer. The
 synthesis script was tried with clock-gate inference (gate
 ``sg13g2_slgcp_1``, at least eight bits) with and without the register
-policy, kept hierarchy and the reset option, and none was inferred ("no
-enable can be taken"). The gates were therefore written in the RTL through
+policy, kept hierarchy and the reset option, and none was inferred (the
+synthesis log is excerpted in the tools' notes). The gates were therefore written in the RTL through
 ``esc_clock_gate`` (commit 4c1a9d9), one for each group of eight or more
 flops, with the group's load condition as enable and ``scan_en`` as test
 enable. The specification's clocking section gives the rule and the groups.
