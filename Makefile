@@ -204,6 +204,7 @@ views: $(GDS)
 	@mkdir -p $(VIEWS)
 	$(call run,views_slow,CORNER=slow VIEWS=$(VIEWS) $(LAYOUT) $(FLOW_LIB)/views.tcl)
 	$(call run,views_fast,CORNER=fast VIEWS=$(VIEWS) $(LAYOUT) $(FLOW_LIB)/views.tcl)
+	$(call run,views_typ,CORNER=typ VIEWS=$(VIEWS) $(LAYOUT) $(FLOW_LIB)/views.tcl)
 	cp $(GDS) $(VIEWS)/$(DESIGN).gds
 
 # clock insertion delay and skew of the routed design, one corner a session, and the share of gated flops

@@ -9,21 +9,30 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/views/`` from the final routed
-database. None of them is committed. They are rebuilt from the checkout.
+database, in one session a corner. None of them is committed. They are
+rebuilt from the checkout. The figures of these notes and of the targets
+table come from the layout of commit 54f11e7, on which sign-off runs
+``full4`` and ``full5`` were made.
 
-=====================  =====================================================
-view                   content
-=====================  =====================================================
-GDS                    the chip with seal ring and fill
-LEF                    the chip's abstract, pins on the bond pads
-Liberty                one file for each corner (slow, fast), from the
-                       extracted layout
-netlist                the final netlist, with scan
-SPEF                   the parasitics for each corner
-SDC                    ``constraints/gaspeite_esc.func.sdc`` and
-                       ``constraints/gaspeite_esc.shift.sdc`` with the shared
-                       ``constraints/gaspeite_esc.common.sdc``
-=====================  =====================================================
+=========================  =============================================================
+view                       content
+=========================  =============================================================
+``gaspeite_esc.gds``       the chip with pads, bond pads, seal ring and fill
+``gaspeite_esc.lef``       the chip's abstract, signal pins on the bond pads' Metal5 and
+                           supply pins on their TopMetal2
+``gaspeite_esc_slow.lib``  timing model of the chip at 1.08 V and 125 C, function mode,
+``gaspeite_esc_typ.lib``   from the extracted layout, at 1.2 V and 25 C, and at 1.32 V
+``gaspeite_esc_fast.lib``  and -40 C, each written with its own corner loaded
+``gaspeite_esc_*.spef``    the flow's extraction with nominal rules, one file a corner,
+                           without records for the port nets, which have no wire
+``gaspeite_esc.v``         the final netlist with scan, pads and SRAMs, without bond pads, corner cells,
+                           fill, filler and decap cells
+``gaspeite_esc.sdc``       the function-mode constraints as the flow read them; the
+                           committed ``constraints/gaspeite_esc.func.sdc`` and
+                           ``constraints/gaspeite_esc.shift.sdc``, with the shared
+                           ``constraints/gaspeite_esc.common.sdc``, are the source of
+                           both modes
+=========================  =============================================================
 
 The pad list and the bonding diagram are in the pads chapter.
 

@@ -5,8 +5,7 @@ set corner $::env(CORNER)
 set views $::env(VIEWS)
 load_stage final $corner 1
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $views/${design}_$corner.spef
+extract_routed $views/${design}_$corner.spef
 write_timing_model -scene func_$corner -library_name ${design}_$corner $views/${design}_$corner.lib
 
 if {$corner eq "slow"} {
