@@ -91,3 +91,12 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - 0
      - 0 router, 0 at sign-off
      - 1,030,224 um2, 56.3%
+   * - :doc:`r09_release`
+     - 5c44cd5
+     - clean rebuild, make signoff and release run
+     - +0.042
+     - 0
+     - +0.058
+     - 0
+     - 0 router, 0 at sign-off
+     - 1,030,224 um2, 56.3%
