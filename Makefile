@@ -58,7 +58,7 @@ define run
 endef
 
 .PHONY: all synth units floorplan gplace place checks picture cts groute route final stream seal gds views \
-  xcheck signoff-function clock-report floorplan-check pads-check ci readme-picture \
+  xcheck signoff-function clock-report floorplan-check pads-check pads pads-check-final ci readme-picture \
   equivalence early ci-flow signoff bench scan-test clean FORCE
 
 all: place
@@ -237,6 +237,7 @@ ci-flow: checks
 signoff: $(GDS)
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(RESULTS)/final.v
 	$(MAKE) scan-test SCAN_NETLIST=$(RESULTS)/final.v
+	$(MAKE) pads-check-final
 	@mkdir -p build
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(TOOL_THREADS) > build/signoff-full.log 2>&1 || status=$$?; \
 	  tail -n 5 build/signoff-full.log; exit $$status
@@ -259,6 +260,14 @@ floorplan-check: $(RESULTS)/place.odb
 
 pads-check: $(RESULTS)/place.odb
 	python3 tests/pads/check_pads.py --def $(RESULTS)/place.def
+
+# pad list and bonding diagram from the final GDS, and their check against it with its damaged copies
+pads: $(GDS)
+	python3 flow/lib/pads.py --gds $(GDS)
+
+pads-check-final: $(GDS)
+	python3 tests/pads/check_pads.py --gds $(GDS)
+	python3 tests/pads/check_pads.py --gds $(GDS) --self-test
 
 # continuous integration, as .ci/run calls it
 ci:

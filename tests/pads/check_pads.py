@@ -81,10 +81,16 @@ class Results:
         return failed
 
 
-def check(def_path, rtl_path, list_path):
+def read(layout_path, rtl_path):
+    if str(layout_path).endswith(".gds"):
+        return pads.read_gds(layout_path, rtl_path)
+    return pads.read_layout(layout_path, rtl_path)
+
+
+def check(layout_path, rtl_path, list_path):
     results = Results()
     try:
-        layout = pads.read_layout(def_path, rtl_path)
+        layout = read(layout_path, rtl_path)
     except (OSError, pads.PadError) as error:
         results.add("pad ring read", False, str(error))
         return results
@@ -223,6 +229,42 @@ def swap_pads(def_in, def_out, first, second):
     Path(def_out).write_text("".join(lines))
 
 
+def swap_gds_pads(gds_in, gds_out, first, second):
+    """Copy a GDS with the pads, bond pads and labels of two signals exchanged."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(str(gds_in))
+    top = layout.top_cell()
+    names = {}
+    for signal in (first, second):
+        instance = "u_pad_" + re.sub(r"\[(\d+)\]", r"_\1", signal)
+        names[instance] = signal
+        names[f"IO_BOND_{instance}"] = signal
+    found = {inst.property(1): inst for inst in top.each_inst() if inst.property(1) in names}
+    if len(found) != 4:
+        raise pads.PadError(f"found {len(found)} of the 4 pads and bond pads of {first} and {second}")
+    for name in [name for name in found if names[name] == first]:
+        partner = [other for other in found if other != name and names[other] == second
+                   and other.startswith("IO_BOND_") == name.startswith("IO_BOND_")][0]
+        a, b = found[name], found[partner]
+        trans_a, trans_b = a.trans, b.trans
+        a.trans, b.trans = trans_b, trans_a
+
+    swapped = 0
+    pairs = {first: second, second: first}
+    for index in layout.layer_indexes():
+        for shape in top.shapes(index).each(db.Shapes.STexts):
+            if shape.text.string in pairs:
+                text = shape.text
+                text.string = pairs[text.string]
+                shape.text = text
+                swapped += 1
+    if swapped != 2:
+        raise pads.PadError(f"found {swapped} of the 2 labels of {first} and {second}")
+    layout.write(str(gds_out))
+
+
 def swap_leads(list_in, list_out, first, second):
     """Copy the pad list with the leads of two signals exchanged."""
     lines = Path(list_in).read_text().splitlines(keepends=True)
@@ -250,17 +292,21 @@ DAMAGES = [
 ]
 
 
-def self_test(def_path, rtl_path, list_path):
+def self_test(layout_path, rtl_path, list_path):
     """Every damaged copy must fail on its item, which the original passes."""
-    original = check(def_path, rtl_path, list_path)
+    original = check(layout_path, rtl_path, list_path)
+    gds = str(layout_path).endswith(".gds")
     passed = failed = 0
     with tempfile.TemporaryDirectory(prefix="check_pads.") as work:
         for index, (name, kind, signals, item) in enumerate(DAMAGES):
-            bad_def, bad_list = def_path, list_path
+            bad_layout, bad_list = layout_path, list_path
             try:
-                if kind == "pads":
-                    bad_def = Path(work) / f"damage{index}.def"
-                    swap_pads(def_path, bad_def, *signals)
+                if kind == "pads" and gds:
+                    bad_layout = Path(work) / f"damage{index}.gds"
+                    swap_gds_pads(layout_path, bad_layout, *signals)
+                elif kind == "pads":
+                    bad_layout = Path(work) / f"damage{index}.def"
+                    swap_pads(layout_path, bad_layout, *signals)
                 else:
                     bad_list = Path(work) / f"damage{index}.rst"
                     swap_leads(list_path, bad_list, *signals)
@@ -272,7 +318,7 @@ def self_test(def_path, rtl_path, list_path):
                 print(f"FAIL {name}: the original already fails on {item}")
                 failed += 1
                 continue
-            results = check(bad_def, rtl_path, bad_list)
+            results = check(bad_layout, rtl_path, bad_list)
             detail = [d for n, ok, d in results.items if n == item and not ok]
             if detail:
                 print(f"PASS {name}: FAIL {item}: {detail[0]}")
@@ -286,16 +332,19 @@ def self_test(def_path, rtl_path, list_path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", default=str(ROOT / "build/flow/final.def"), help="placed DEF of the chip")
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--def", dest="def_path", help="placed DEF of the chip")
+    source.add_argument("--gds", help="final GDS of the chip")
     parser.add_argument("--rtl", default=str(ROOT / "rtl/gaspeite_esc.v"), help="chip top")
     parser.add_argument("--list", default=str(ROOT / "doc/pads.rst"), help="pad list")
     parser.add_argument("--self-test", action="store_true", help="run on damaged copies, each of which must fail")
     args = parser.parse_args()
 
+    layout_path = args.def_path or args.gds or str(ROOT / "build/flow/final.def")
     if args.self_test:
-        failed = self_test(args.def_path, args.rtl, args.list)
+        failed = self_test(layout_path, args.rtl, args.list)
     else:
-        failed = check(args.def_path, args.rtl, args.list).report()
+        failed = check(layout_path, args.rtl, args.list).report()
     return 1 if failed else 0
 
 
