@@ -117,11 +117,13 @@ readme-picture:
 	$(call run,readme_picture,PICTURE_STAGE=$(README_PICTURE_STAGE) PICTURE_WIDTH=1000 PICTURE_OUT=doc/layout.png \
 	  $(PICTURE) $(FLOW_LIB)/picture.tcl)
 
-# request and return paths of every bank on the final database, with the cycles of the latency simulation
+# request and return paths of every bank on the final database, with the cycles of the latency simulation;
+# BANK_TABLE_LAYOUT names the commit and run that built the database
+BANK_TABLE_LAYOUT ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo ' with local changes')
 bank-table:
 	@mkdir -p $(LOGS)
 	$(call run,latency,OBJ_DIR=$(abspath $(RESULTS))/latency bash tests/latency/run.sh)
-	$(call run,bank_table,LATENCY_LOG=$(LOGS)/latency.log BANK_TABLE=doc/bank_table.rst \
+	$(call run,bank_table,LATENCY_LOG=$(LOGS)/latency.log BANK_TABLE=doc/bank_table.rst BANK_TABLE_LAYOUT="$(BANK_TABLE_LAYOUT)" \
 	  $(LAYOUT) $(FLOW_LIB)/bank_table.tcl)
 
 # checks of the placed design: constraints, macros and supplies

@@ -378,7 +378,12 @@ lappend text {*}[table {bank side distance {request wire} {return wire} {request
   {merge slack} cycles} $rows]
 
 lappend text "Sources" "-------" ""
-lappend text {*}[paragraph "Placement and wires come from the routed database $database. Slacks come from static\
+if {[info exists ::env(BANK_TABLE_LAYOUT)] && $::env(BANK_TABLE_LAYOUT) ne ""} {
+  set layout_source "the routed database $database of $::env(BANK_TABLE_LAYOUT)"
+} else {
+  fail "BANK_TABLE_LAYOUT names no commit or run of the routed database"
+}
+lappend text {*}[paragraph "Placement and wires come from $layout_source. Slacks come from static\
   timing of that database in function mode, with the constraints $::env(SDC) and the parasitics extracted into\
   $spef. Setup is checked at the slow corner and hold at the fast corner."]
 lappend text {*}[table {figure measured} [list \
