@@ -58,7 +58,7 @@ define run
 endef
 
 .PHONY: all synth units floorplan gplace place checks picture cts groute route final stream seal gds views \
-  xcheck signoff-function clock-report floorplan-check pads-check pads pads-check-final ci readme-picture \
+  xcheck signoff-function clock-report port-report floorplan-check pads-check pads pads-check-final ci readme-picture \
   equivalence early ci-flow signoff bench scan-test clean FORCE
 
 all: place
@@ -215,6 +215,12 @@ clock-report: $(RESULTS)/final.odb
 	$(call run,clock_report_fast,CORNER=fast $(LAYOUT) $(FLOW_LIB)/clock_report.tcl)
 	$(call run,gating_report,$(LAYOUT) $(FLOW_LIB)/gating_report.tcl)
 	@cat $(REPORTS)/clock_insertion_slow.rpt; tail -n +2 $(REPORTS)/clock_insertion_fast.rpt; cat $(REPORTS)/clock_gating.rpt
+
+# slack of every port budget of the routed design, one corner a session
+port-report: $(RESULTS)/final.odb
+	$(call run,port_report_slow,CORNER=slow $(LAYOUT) $(FLOW_LIB)/port_report.tcl)
+	$(call run,port_report_fast,CORNER=fast $(LAYOUT) $(FLOW_LIB)/port_report.tcl)
+	@cat $(REPORTS)/port_timing_slow.rpt; tail -n +2 $(REPORTS)/port_timing_fast.rpt
 
 # equivalence of the last netlist of the placement flow with the RTL
 EQUIVALENCE_NETLIST ?= $(RESULTS)/gplace.v
