@@ -93,34 +93,160 @@ for it. The spread between the earliest and latest port register, up to
 0.55 ns on ``clk_core`` at the slow corner, is what the board sees of the
 skew.
 
+Port timing as built
+~~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst slack of each port budget in function mode on the
+routed chip, from ``make port-report`` on the layout of commit 54f11e7 (the
+layout of sign-off run ``full4``), with the flow's own extraction and the
+constraints' derates. The receive and transmit budgets are taken against the
+forwarded clock at its pad, the SPI budgets against ``spi_sclk`` at its pad.
+``sync_out`` and ``rst_n`` have no board budget and are bounded to 10 ns.
+
+==================================  =============  ===========  ===========  ===========  ===========
+ports                               budget         setup slow   hold slow    setup fast   hold fast
+==================================  =============  ===========  ===========  ===========  ===========
+``p0_rx_data``, ``p0_rx_valid``     2.0 to 5.2 ns  7.067        0.975        9.098        0.362
+``p1_rx_data``, ``p1_rx_valid``     2.0 to 5.2 ns  7.913        0.806        9.446        0.311
+``p0_tx_data``, ``p0_tx_valid``     0.0 to 5.2 ns  7.210        1.537        9.105        0.348
+``p1_tx_data``, ``p1_tx_valid``     0.0 to 5.2 ns  7.027        1.428        9.015        0.300
+``spi_cs_n``, ``spi_mosi``          0 to 20 ns     24.917       0.761        27.681       0.284
+``spi_miso``                        0 to 20 ns     23.376       5.237        26.948       2.005
+``sync_out``                        10 ns bound    1.863                     6.385
+``rst_n``                           10 ns bound    1.594                     6.549
+==================================  =============  ===========  ===========  ===========  ===========
+
+Slacks are in ns. Bits 7:0 of both receive buses also reach the scan chain
+heads, which function mode bounds to 10 ns from the pin. That bound has
+0.050 ns of slack at the slow corner on port 0 and 0.128 ns on port 1. It is
+the chip's worst setup path, and sign-off reads it as 0.042 ns.
+
 Reset
 ~~~~~
 
 ``rst_n`` is asynchronous and active low. Every clock should run while it is
-low, so that each domain's reset synchronizer releases. After the release the
-SPI host must hold ``spi_cs_n`` high for at least 40 ns before its first
-transaction.
+low, so that each domain's reset synchronizer releases. Each reset asserts at
+once and is released through a two-flop synchronizer in its own clock. The
+table counts the rising edges of each domain's clock after ``rst_n`` rises,
+from the RTL, with ``CONTROL`` at its reset value 0x00.
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - clock
+     - released at
+   * - registers, SPI bridge core side
+     - ``clk_core``
+     - edge 2
+   * - ``CONTROL`` run flags
+     - ``clk_core``
+     - edge 3
+   * - ``PIPE`` and the core side of all four buffers
+     - ``clk_core``
+     - edge 5, memory ready (status bit 1) from edge 6
+   * - receive capture, receive buffer write side
+     - receive clock
+     - 2 edges after the run flag rises, then writing once the read side's
+       running flag has passed a two-flop synchronizer
+   * - transmit buffer read side
+     - ``tx_ref_clk``
+     - 2 edges after the run flag rises, then reading once the write side's
+       running flag has passed a two-flop synchronizer
+   * - transmit send logic and dry count
+     - ``tx_ref_clk`` and ``clk_core``
+     - edge 2 of each, since they follow ``rst_n`` alone
+   * - SPI shift logic
+     - ``spi_sclk``
+     - at once, and ``spi_cs_n`` high also clears it
+
+Counted at the nominal periods, every domain is running within 0.15 us
+after ``rst_n`` rises. This is a count from the RTL, not a measurement. After release a receive port discards beats until the first beat of
+the next frame, and a transmit side discards words until the next frame
+start. Setting a ``CONTROL`` bit holds its domain in the same way, and
+clearing it releases the domain in the order above, counted from the
+``clk_core`` edge that updates the run flag.
+
+After the release the SPI host must hold ``spi_cs_n`` high for at least
+40 ns before its first transaction. A transaction is accepted only if
+``rst_n`` is high from its first rising ``spi_sclk`` edge to its end, and
+status bit 0 tells the host so.
 
 Start-up
 --------
 
 After reset no window is active and every frame passes unchanged apart from
-its regenerated FCS. The host then:
+its regenerated FCS. The host brings the chip up over SPI in this order:
 
-#. reads ``ID`` (0x47534331) and ``WINDOWS`` over SPI;
-#. writes the process data it wants to serve into memory with ``WRITE_MEM``;
-#. writes each window's shadow entry;
+#. waits at least 40 ns with ``spi_cs_n`` high after ``rst_n`` rises;
+#. reads ``ID`` (0x47534331) and ``WINDOWS`` with ``READ_REG``, and checks
+   that bit 0 of each status byte is 1;
+#. if it keeps a domain in reset, writes ``CONTROL`` first and reads it back
+   in ``STATUS`` bits 5:1;
+#. writes ``SYNC_LENGTH`` if the drives need a pulse other than 100 core
+   cycles, or 0 to turn it off;
+#. writes the process data it wants to serve with ``WRITE_MEM``, once bit 1
+   of the status byte (memory ready) is 1, since a memory command while
+   ``PIPE`` is in reset writes nothing;
+#. writes each window's shadow entry (``WINDOWn``, 16 bytes);
 #. writes ``COMMIT`` with bit 0 set, and reads ``STATUS`` until bit 0 falls,
-   which happens at the next frame start on port 0.
+   which happens at the next frame start on port 0;
+#. clears the counters that it watches by writing their low bytes.
 
 A shadow write while a commit is pending cancels it, so the host must finish
-the whole table before it writes ``COMMIT``.
+the whole table before it writes ``COMMIT``. ``ACTIVEn`` reads back the table
+in use.
 
 Test
 ----
 
-Scan uses sixteen chains, one clock domain each. With ``test_mode`` = 1 and
-``scan_en`` = 1, ``p0_rx_data[7:0]`` and ``p1_rx_data[7:0]`` carry scan in
-and ``p0_tx_data[7:0]`` and ``p1_tx_data[7:0]`` carry scan out, with every
-clock at 40 ns. The chain list is written by the flow into
-``build/flow/scan_chains.txt``. ``test_mode`` must be 0 in function.
+Every flop is a scan flop on one of sixteen chains, each of one clock. The
+chain list, with each flop in shift order, is written by the flow into
+``build/flow/scan_chains.txt``. The table gives the chains of the final
+netlist of commit 54f11e7.
+
+=====  ==============  =================  =================  ======
+chain  clock           scan in            scan out           flops
+=====  ==============  =================  =================  ======
+0      ``clk_core``    ``p0_rx_data[2]``  ``p0_tx_data[1]``  648
+1      ``clk_core``    ``p0_rx_data[1]``  ``p0_tx_data[2]``  649
+2      ``clk_core``    ``p0_rx_data[4]``  ``p1_tx_data[3]``  649
+3      ``clk_core``    ``p0_rx_data[6]``  ``p1_tx_data[1]``  649
+4      ``clk_core``    ``p0_rx_data[7]``  ``p0_tx_data[7]``  649
+5      ``clk_core``    ``p1_rx_data[4]``  ``p1_tx_data[6]``  648
+6      ``clk_core``    ``p1_rx_data[5]``  ``p1_tx_data[7]``  649
+7      ``clk_core``    ``p1_rx_data[6]``  ``p0_tx_data[6]``  649
+8      ``clk_core``    ``p1_rx_data[7]``  ``p0_tx_data[5]``  649
+9      ``clk_core``    ``p1_rx_data[3]``  ``p1_tx_data[2]``  649
+10     ``p0_rx_clk``   ``p0_rx_data[0]``  ``p0_tx_data[0]``  439
+11     ``p0_rx_clk``   ``p0_rx_data[5]``  ``p1_tx_data[4]``  440
+12     ``p1_rx_clk``   ``p1_rx_data[1]``  ``p1_tx_data[5]``  403
+13     ``p1_rx_clk``   ``p1_rx_data[2]``  ``p0_tx_data[3]``  404
+14     ``spi_sclk``    ``p1_rx_data[0]``  ``p0_tx_data[4]``  82
+15     ``tx_ref_clk``  ``p0_rx_data[3]``  ``p1_tx_data[0]``  256
+=====  ==============  =================  =================  ======
+
+The test pins are used as follows.
+
+=============  ===============================================================
+pin            use
+=============  ===============================================================
+``test_mode``  1 for the whole test. It selects the scan outputs onto bits 7:0
+               of both transmit buses, bypasses every reset synchronizer, so
+               that ``rst_n`` drives the resets directly, and holds no domain
+               in reset through ``CONTROL``. It must be 0 in function.
+``scan_en``    1 while shifting, 0 for a capture cycle. It opens every clock
+               gate, so that each chain shifts through its gated flops.
+``rst_n``      1 while shifting and capturing, since in test mode it resets
+               every flop at once.
+``spi_cs_n``   0 while shifting, since a high level clears the SPI shift
+               flops of chain 14.
+clock pads     every clock at 40 ns. Inputs change and outputs are read half
+               a period from the rising edges, and a chain of n flops needs n
+               edges of its clock, 649 for the longest.
+=============  ===============================================================
+
+``make signoff`` shifts a pattern through every chain of the final netlist
+in simulation (``make scan-test`` with the final netlist), and 16 of 16
+chains shifted on commit 54f11e7. The SRAMs are not
+scanned, and their BIST ports are tied off.
