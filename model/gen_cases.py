@@ -10,7 +10,7 @@ from esc_model import (
     REG_WINDOW, STATUS_FIXED, WRITE_MEM, Window,
 )
 from stimulus import (
-    FIGURE_CYCLES_PER_WORD, FIGURE_LINE_RATE, OP_RST_PULSE, OP_CORE_PERIOD,
+    BEAT_NS, FIGURE_CYCLES_PER_WORD, FIGURE_LINE_RATE, OP_RST_PULSE, OP_CORE_PERIOD,
     MAYCUT, OPTIONAL, SPI_NS, Datagram, Scenario, word,
 )
 
@@ -334,7 +334,7 @@ def run_errors():
 
 
 def run_gaps():
-    sc = Scenario("gaps", 6, ppm=(100, 100), watchdog_us=3000)
+    sc = Scenario("gaps", 6, ppm=(100, 100), watchdog_us=3600)
     sc.start()
     region, size = 0x3000, 0x0200
     preload(sc, region, size)
@@ -362,8 +362,28 @@ def run_gaps():
     while sc.model.counters["HIT_DROP"] < 0x8000 + 100:
         sc.frame(0, 1518, [Datagram(LWR, logical, DATA_MAX)])
     counters_check(sc)
+
+    forced_starts(sc, logical)
+    counters_check(sc)
     sc.finish()
     return sc
+
+
+# long frames after four idle beats from receive clocks 100 ppm fast arrive
+# faster than they can leave with four idle beats, so both transmit sides must
+# hold starts back. Each delay then exceeds the one before by at least `rise`,
+# and from frame `free` on it lies beyond the 32 ns range of a start at the
+# fixed time.
+def forced_starts(sc, logical, frames=40, ppm=100):
+    sc.set_ppm((ppm, ppm))
+    sc.delay_segment()
+    beats = 1518 // 2 + 4
+    rise = beats * (BEAT_NS - BEAT_NS / (1 + ppm * 1e-6))
+    free = int(32.0 / rise) + 1
+    sc.forced_min(frames - free)
+    for _ in range(frames):
+        sc.frame(0, 1518, [Datagram(LRW, logical, DATA_MAX)], gap=4)
+        sc.frame(1, 1518, gap=4, ethertype=(0x08, 0x00))
 
 
 # idle beats up to a target time

@@ -40,6 +40,7 @@ OP_DELAY_SEGMENT = 0x0B
 OP_FIGURES = 0x0C
 OP_TEST_MODE = 0x0D
 OP_SCAN = 0x0E
+OP_FORCED_MIN = 0x0F
 OP_SPI = 0x10
 OP_SYNC_CHECK = 0x12
 
@@ -629,6 +630,10 @@ class Scenario:
 
     def delay_segment(self):
         self.ctrl.append(word(OP_DELAY_SEGMENT))
+
+    # frames a port whose start the gap rule must hold back in this segment
+    def forced_min(self, count):
+        self.ctrl.append(word(OP_FORCED_MIN, count))
 
     def finish(self, figures=0):
         self.quiet()

@@ -31,6 +31,7 @@ module esc_tb;
   localparam logic [7:0] OP_FIGURES = 8'h0C;
   localparam logic [7:0] OP_TEST_MODE = 8'h0D;
   localparam logic [7:0] OP_SCAN = 8'h0E;
+  localparam logic [7:0] OP_FORCED_MIN = 8'h0F;
   localparam logic [7:0] OP_SPI = 8'h10;
   localparam logic [7:0] OP_SYNC_CHECK = 8'h12;
 
@@ -45,6 +46,7 @@ module esc_tb;
   localparam int MAX_BYTES = 4096;
   localparam int MAX_FRAMES = 4096;
   localparam int MAX_ERRORS = 20;
+  localparam real DELAY_RANGE_NS = 32.0;
 
   // pins
   logic clk_core = 1'b0;
@@ -388,6 +390,7 @@ module esc_tb;
   int tx_idle[2] = '{0, 0};
   int tx_min_gap[2] = '{1000, 1000};
   real tx_start[2] = '{0.0, 0.0};
+  int tx_gap_before[2] = '{-1, -1};
   real tx_last_beat[2] = '{0.0, 0.0};
   real tx_last_active[2] = '{0.0, 0.0};
 
@@ -417,6 +420,20 @@ module esc_tb;
   real delay_min[2] = '{1.0e9, 1.0e9};
   real delay_max[2] = '{-1.0e9, -1.0e9};
   bit delay_failed[2] = '{1'b0, 1'b0};
+
+  // forwarding delay over the run, frames after five or more idle beats
+  int judged_frames[2] = '{0, 0};
+  real judged_min[2] = '{1.0e9, 1.0e9};
+  real judged_max[2] = '{-1.0e9, -1.0e9};
+  real judged_spread[2] = '{0.0, 0.0};
+
+  // every good frame of the current segment, for the forced start count
+  int forced_min = 0;
+  int segment_frames[2] = '{0, 0};
+  real segment_delay[2][MAX_FRAMES];
+  int segment_gap[2][MAX_FRAMES];
+  bit forced_seen = 1'b0;
+  real forced_spread = 0.0;
   int long_beats = 0;
   real long_span = 0.0;
 
@@ -624,17 +641,27 @@ module esc_tb;
     if (bad_at == -1 && (flags & F_MUSTCUT) == 0) begin
       frames_good[port]++;
       if ((flags & F_OPTIONAL) == 0) begin
+        real delay;
         words_good += (n + 7) / 8;
+        delay = tx_start[port] - in_time[id];
+        if (segment_frames[port] < MAX_FRAMES) begin
+          segment_delay[port][segment_frames[port]] = delay;
+          segment_gap[port][segment_frames[port]] = tx_gap_before[port];
+          segment_frames[port]++;
+        end
         if (in_gap[id] >= 5) begin
-          real delay;
-          delay = tx_start[port] - in_time[id];
           if (delay < delay_min[port]) delay_min[port] = delay;
           if (delay > delay_max[port]) delay_max[port] = delay;
-          if (delay_max[port] - delay_min[port] > 32.0 && !delay_failed[port]) begin
+          if (delay_max[port] - delay_min[port] > DELAY_RANGE_NS && !delay_failed[port]) begin
             delay_failed[port] = 1'b1;
             fail($sformatf("%s: frame %0d forwarding delay %0.1f ns, earlier frames %0.1f to %0.1f ns",
                            path, id, delay, delay_min[port], delay_max[port]));
           end
+          judged_frames[port]++;
+          if (delay < judged_min[port]) judged_min[port] = delay;
+          if (delay > judged_max[port]) judged_max[port] = delay;
+          if (delay_max[port] - delay_min[port] > judged_spread[port])
+            judged_spread[port] = delay_max[port] - delay_min[port];
         end
         if (port == 1 && n / 2 > long_beats) begin
           long_beats = n / 2;
@@ -699,6 +726,7 @@ module esc_tb;
         if (tx_seen[port] && tx_idle[port] < 4)
           fail($sformatf("p%0d_tx: gap of %0d idle beats", port, tx_idle[port]));
         if (tx_seen[port] && tx_idle[port] < tx_min_gap[port]) tx_min_gap[port] = tx_idle[port];
+        tx_gap_before[port] = tx_seen[port] ? tx_idle[port] : -1;
       end
       if (tx_len[port] < MAX_BYTES - 2) begin
         tx_buf[port][tx_len[port]] = data[7:0];
@@ -872,6 +900,51 @@ module esc_tb;
     scan_en = 1'b0;
   endtask
 
+  // forced starts
+  // a frame was held back by the gap rule when it left after exactly four idle
+  // beats and later than any fixed-time start allows, which is the smallest
+  // delay of the segment's frames after five or more idle beats plus the range
+  task automatic forced_verdict();
+    for (int port = 1; port >= 0; port--) begin
+      string path;
+      real low;
+      real high;
+      int held;
+      path = port == 1 ? "p0 to p1" : "p1 to p0";
+      if (segment_frames[port] == 0) begin
+        fail($sformatf("forced starts %s: no frame in the segment", path));
+        continue;
+      end
+      low = 1.0e9;
+      high = -1.0e9;
+      held = 0;
+      for (int i = 0; i < segment_frames[port]; i++) begin
+        if (segment_delay[port][i] < low) low = segment_delay[port][i];
+        if (segment_delay[port][i] > high) high = segment_delay[port][i];
+        if (segment_gap[port][i] == 4 && segment_delay[port][i] > delay_min[port] + DELAY_RANGE_NS)
+          held++;
+      end
+      $display("forced starts %s: %0d frames, delay %0.3f to %0.3f ns, variation %0.3f ns, %0d held back (%0d required)",
+               path, segment_frames[port], low, high, high - low, held, forced_min);
+      if (!forced_seen || high - low > forced_spread) forced_spread = high - low;
+      forced_seen = 1'b1;
+      if (delay_max[port] < delay_min[port])
+        fail($sformatf("forced starts %s: no frame after five or more idle beats to compare with",
+                       path));
+      else if (held < forced_min)
+        fail($sformatf("forced starts %s: %0d frames held back, at least %0d required", path,
+                       held, forced_min));
+    end
+  endtask
+
+  task automatic close_segment();
+    if (forced_min > 0) forced_verdict();
+    forced_min = 0;
+    segment_frames = '{0, 0};
+    delay_min = '{1.0e9, 1.0e9};
+    delay_max = '{-1.0e9, -1.0e9};
+  endtask
+
   // control thread
   real watchdog_us = 1000.0;
   real quiet_from = 0.0;
@@ -934,10 +1007,8 @@ module esc_tb;
           pc++;
         end
         OP_WATCHDOG: watchdog_us = real'(w[23:0]);
-        OP_DELAY_SEGMENT: begin
-          delay_min = '{1.0e9, 1.0e9};
-          delay_max = '{-1.0e9, -1.0e9};
-        end
+        OP_DELAY_SEGMENT: close_segment();
+        OP_FORCED_MIN: forced_min = int'(w[23:0]);
         OP_FIGURES: figures = int'(w[23:0]);
         OP_TEST_MODE: begin
           test_mode = w[0];
@@ -1011,6 +1082,7 @@ module esc_tb;
   endtask
 
   task automatic report();
+    close_segment();
     for (int port = 0; port < 2; port++) begin
       for (int i = exp_next[port]; i < exp_count[port]; i++) begin
         if ((exp_flags[port][i] & F_OPTIONAL) == 0) begin
@@ -1018,10 +1090,24 @@ module esc_tb;
           fail($sformatf("p%0d_tx: frame %0d never sent", port, exp_id[port][i]));
         end
       end
-      $display("p%0d_tx: %0d frames as expected, %0d cut as allowed, %0d ended dry, %0d fragments, %0d missing, delay %0.1f to %0.1f ns, gaps from %0d beats",
+      $display("p%0d_tx: %0d frames as expected, %0d cut as allowed, %0d ended dry, %0d fragments, %0d missing, gaps from %0d beats",
                port, frames_good[port], frames_cut[port], frames_dry[port], frames_short[port],
-               frames_missing[port], delay_min[port], delay_max[port], tx_min_gap[port]);
+               frames_missing[port], tx_min_gap[port]);
     end
+    for (int port = 1; port >= 0; port--) begin
+      string path;
+      path = port == 1 ? "p0 to p1" : "p1 to p0";
+      if (judged_frames[port] == 0)
+        $display("forwarding delay %s: no frame after five or more idle beats", path);
+      else
+        $display("forwarding delay %s: %0d frames, %0.3f to %0.3f ns, variation up to %0.3f ns in a segment",
+                 path, judged_frames[port], judged_min[port], judged_max[port],
+                 judged_spread[port]);
+    end
+    if (judged_frames[0] > 0 || judged_frames[1] > 0)
+      $display("FIGURE fwd_delay_var_ns %0.3f",
+               judged_spread[0] > judged_spread[1] ? judged_spread[0] : judged_spread[1]);
+    if (forced_seen) $display("FIGURE fwd_forced_var_ns %0.3f", forced_spread);
     scan_out_verdict();
     if ((figures & 1) != 0) begin
       real percent;
