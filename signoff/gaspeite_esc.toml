@@ -32,6 +32,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# forwarding delay of frames received after five or more idle beats, in every bench run
+[[goal]]
+figure = "bench_max_fwd_delay_var_ns"
+max = 32
+
 [[timing.macro_pin]]
 name = ["u_pad_p0_tx_*/pad", "u_pad_p1_tx_*/pad", "u_pad_sync_out/pad", "u_pad_spi_miso/pad"]
 reason = "the output pads drive the 10 pF board load, above their Liberty limit of 2.6 pF but inside their delay tables, which reach 30 pF"
