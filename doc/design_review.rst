@@ -157,9 +157,11 @@ each before the RTL was written.
      - Every transmit side keeps at least four idle beats and delays the next
        frame's start by one beat when needed.
      - ``gaps``: received gaps of four beats, every transmitted gap checked
-       to be four beats or more. The drift in this run never forces the
-       one-beat delay, so a transmit side that kept only three idle beats
-       could still pass. This weakness is open.
+       to be four beats or more, then 40 frames of 1,518 bytes a port with
+       four-beat gaps from receive clocks 100 ppm fast, in which at least 13
+       starts a path must be held back. A transmit side that keeps three
+       idle beats, or that starts without waiting for the gap, fails both
+       checks. The forwarding delay then varies by 47.6 ns.
    * - S3
      - A pending commit applied at a frame start that fell inside the host's
        update of the next table, activating a window with the new logical
