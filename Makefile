@@ -241,13 +241,14 @@ ci-flow: checks
 	$(MAKE) early
 
 # whole sign-off with the flow's own checks of the final netlist; it runs long,
-# so start it with nohup or in the background and read build/signoff-full.log
+# so start it with nohup or in the background and read build/signoff-full.log;
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: $(GDS)
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(RESULTS)/final.v
 	$(MAKE) scan-test SCAN_NETLIST=$(RESULTS)/final.v
 	$(MAKE) pads-check-final
 	@mkdir -p build
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(TOOL_THREADS) > build/signoff-full.log 2>&1 || status=$$?; \
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) > build/signoff-full.log 2>&1 || status=$$?; \
 	  tail -n 5 build/signoff-full.log; exit $$status
 
 bench:
