@@ -12,7 +12,8 @@ Hand-off views
 database, in one session a corner. None of them is committed. They are
 rebuilt from the checkout. The figures of these notes and of the targets
 table come from the layout of commit 54f11e7, on which sign-off runs
-``full4`` and ``full5`` were made.
+``full4`` and ``full5`` were made, and which the release build of run
+``full6`` repeats.
 
 =========================  =============================================================
 view                       content

@@ -100,3 +100,12 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - 0
      - 0 router, 0 at sign-off
      - 1,030,224 um2, 56.3%
+   * - :doc:`r10_release_1_0`
+     - 1df94e9
+     - clean rebuild with record, release run, release 1.0
+     - +0.042
+     - 0
+     - +0.058
+     - 0
+     - 0 router, 0 at sign-off
+     - 1,030,224 um2, 56.3%

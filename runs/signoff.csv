@@ -1,5 +1,7 @@
 name,figure,value
 gaspeite_esc,bench_core_cycles_per_word,5.9993
+gaspeite_esc,bench_fwd_delay_var_ns,16.358
+gaspeite_esc,bench_fwd_forced_var_ns,47.607
 gaspeite_esc,bench_line_rate_pct,100
 gaspeite_esc,cell_area_um2,1.03022e+06
 gaspeite_esc,core_area_um2,5.57715e+06
