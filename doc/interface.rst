@@ -88,4 +88,23 @@ mid-frame                                the specification's Frames and errors s
                                          gives.
 ``rst_n`` asserted during an SPI         The transaction is ignored from then on, and every
 transaction                              transaction that started before the release too.
+a ``CONTROL`` write and a frame end in   The frame uses the old value of ``SYNC_READ``,
+one core cycle                           because the register loads at the same edge at
+                                         which the frame's trigger is registered. A frame
+                                         that ends later uses the new value. The frame
+                                         end here is the rewrite's finish of the last
+                                         word, inside the core; seen at the pins, the
+                                         specification's Frames and errors section gives
+                                         a window in which the order is free.
+a ``CONTROL`` write while a frame        The frame uses the value that ``SYNC_READ`` has
+passes                                   when the rewrite finishes its last word, whatever
+                                         it was at the frame's start.
+a trigger and ``rst_n`` or a ``PIPE``    ``rst_n`` ends the pulse and clears ``SYNC_READ``.
+reset during a pulse                     A ``PIPE`` reset leaves the pulse running and
+                                         ``SYNC_READ`` set, and the frame in flight
+                                         triggers nothing.
+a ``SYNC_LENGTH`` write during a pulse   The running count is kept. The next trigger
+                                         loads the new length.
+a trigger between the two byte writes    The trigger loads the length as it stands, one
+of ``SYNC_LENGTH``                       byte old and one byte new.
 =======================================  ===================================================

@@ -105,8 +105,8 @@ output and state registers, the crossbar's request and side registers, the
 shadow and active window tables, the event counters, the sync length, and the
 SPI bridge's hand-off registers. Each bank clock is gated by its accesses.
 
-``rst_n`` resets every domain. Bits of the ``CONTROL`` register reset one
-domain alone.
+``rst_n`` resets every domain. Bits 4:0 of the ``CONTROL`` register reset
+one domain each. Bit 5 (``SYNC_READ``) resets nothing.
 
 =========  ===========================================================================
 bit        what it holds in reset
@@ -141,8 +141,8 @@ next frame start after release.
 With ``test_mode`` = 1 every reset synchronizer is bypassed and ``rst_n``
 drives the resets directly. The ``CONTROL`` bits then hold no domain in reset,
 and the status byte shows memory ready. When ``test_mode`` falls with
-``rst_n`` high and ``CONTROL`` clear, no domain is reset and frames in flight
-pass whole.
+``rst_n`` high and ``CONTROL`` bits 4:0 clear, no domain is reset and frames
+in flight pass whole.
 
 ``spi_cs_n`` high clears the SPI bit counter and shift register directly,
 with no synchronizer, because ``spi_sclk`` is stopped and low while
@@ -290,9 +290,29 @@ full, so its memory accesses, counters and sync pulse are those of a frame
 that was sent.
 
 ``sync_out`` is high for ``SYNC_LENGTH`` core cycles after a processed frame
-that had at least one served write hit ends with a good FCS and no cut. A new
-trigger while the pulse is high restarts the count. ``SYNC_LENGTH`` = 0
-disables the pulse.
+ends with a good FCS and no cut and had at least one served write hit, or,
+with ``SYNC_READ`` set, at least one served read hit (LRD, or the read part of
+LRW). A frame with both kinds of hit triggers once. A new trigger while the
+pulse is high restarts the count. ``SYNC_LENGTH`` = 0 disables the pulse.
+
+A frame takes ``SYNC_READ`` as it stands in the core cycle in which the
+rewrite finishes the frame's last word. The trigger is registered at the end
+of that cycle, and ``sync_out`` rises one cycle later. A write of ``CONTROL``
+that loads at the end of that cycle or later applies from the next frame on,
+so every frame uses one value of the bit. Both points are inside the core.
+Seen at the pins, ``CONTROL`` loads four or five core cycles after the last
+rising ``spi_sclk`` edge of its data byte, and the rewrite finishes a frame
+less than 600 ns after the frame's last beat at ``p0_rx_data``. A write whose
+last ``spi_sclk`` edge comes 1 us or more before the frame's last beat
+therefore applies to that frame, one whose edge comes 1 us or more after it
+applies from the next frame on, and a write between the two applies to one
+or the other.
+``SYNC_READ`` is reset by ``rst_n`` alone. A ``PIPE`` reset leaves it and a
+running pulse unchanged, and clears the hits collected for the frame in
+flight, which then triggers nothing. ``rst_n`` ends a running pulse at once.
+A receive-side reset cuts its frame, and a cut frame triggers nothing.
+Release 1.0 has no ``SYNC_READ``: its ``CONTROL`` bit 5 reads 0 and ignores
+writes, so its pulse follows write hits alone.
 
 Counters are 16 bits, saturate at 0xFFFF, are reset by ``rst_n`` and are
 cleared by any write to their low byte. A clear wins over an event in the same
@@ -358,9 +378,11 @@ address        name     bytes   access    content
 =============  =======  ======  ========  ===============================================
 0x0000         ID       4       RO        0x47534331
 0x0004         CONTROL  1       RW        bit 0 PIPE, 1 P0_RX, 2 P1_RX, 3 P0_TX, 4 P1_TX
-                                          (1 holds the domain in reset); reset 0x00
+                                          (1 holds the domain in reset), bit 5 SYNC_READ
+                                          (1 lets read hits start the sync pulse);
+                                          bits 7:6 read 0; reset 0x00
 0x0005         STATUS   1       RO        bit 0 commit pending, bits 5:1 the CONTROL
-                                          bits
+                                          bits 4:0; bits 7:6 read 0
 0x0006         COMMIT   1       WO        bit 0 = 1 makes a commit pending; reads 0x00
 0x0007         WINDOWS  1       RO        ``NUM_WINDOWS``, the number of windows (6)
 0x0008         SYNC_LENGTH  2   RW        core cycles of the sync pulse; reset 100
