@@ -179,3 +179,134 @@ each before the RTL was written.
        reports not-ready until ``spi_cs_n`` has been high after the release.
      - ``spi``: a reset ending in each transaction phase, and a reset pulse
        inside a burst
+
+Review of release 1.1
+---------------------
+
+``SYNC_READ`` and the ECO method that adds it to the released layout were
+reviewed before the RTL change was written, by a reader who had no part in
+the change and was given the requirements, the specification's new text and
+the ECO method. Run names ``eco*`` are records under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Uniform random patterns reach the ``CONTROL`` read-back at address
+       0x0004 with a chance of 2^-17 a pattern, so the changed read-data
+       endpoint would be missed in most runs. Register write strobes and the
+       held test inputs all read as constant 0, so one could be reused for
+       another.
+     - high
+     - Patterns come in blocks of 64 with biases from 0.03 to 0.97, under two
+       fixed seeds. A net is reused only where both signatures agree and each
+       holds at least 16 ones and 16 zeros, so constant and rare nets are
+       copied, never reused. A third seed checks every endpoint of the
+       patched netlist, and the equivalence proof follows.
+     - ECO run: the changed endpoints are ``reg_rdata[5]`` and ``sync_pulse``
+       with the two new registers; the closing check failed once on a wrong
+       reuse and passes now; ``errors`` reads ``CONTROL`` 0x3F back
+   * - E2
+     - With ``test_mode`` held at 0, a synchronizer's second stage and the
+       test multiplexer behind it have one signature. A new register reset
+       from the stage would bypass the multiplexer in test mode.
+     - medium
+     - A new register takes its reset net from the released registers that
+       share its reset in the new netlist, its scan enable from its chain
+       neighbour and its clock from a leaf of its own tree, all by structure.
+     - ECO run (each new flop's reset net is one of its group's); scan flush
+       of the ECO netlist
+   * - E3
+     - The cycle at which ``SYNC_READ`` is taken lies inside the core, so a
+       pin-level test cannot check it.
+     - medium
+     - The specification adds the window seen at the pins: a write whose last
+       ``spi_sclk`` edge comes 1 us before the frame's last beat applies to
+       it, 1 us after applies from the next frame on, and the order is free
+       in between.
+     - ``commit``: writes 3.7 us into a 12.1 us read frame, setting and
+       clearing the bit; the exact cycle is not tested (testbench limits)
+   * - E4
+     - Firmware of release 1.0 that writes 0xFF to ``CONTROL`` and later
+       clears bits 4:0 by read-modify-write leaves ``SYNC_READ`` set on 1.1.
+     - medium
+     - The integration notes tell firmware to write bits 7:5 as 0 and give
+       the sequence. The bit stays at ``CONTROL`` bit 5, as the change asks.
+     - ``errors``: ``CONTROL`` read back after writes of 0xFF, 0xC0 and 0xE0
+   * - E5
+     - The method has no repair after routing, so a hold miss on a new scan
+       link or a slew miss on a reloaded net would first show at sign-off.
+     - medium
+     - A new flop joins the chain in front of a flop of its own clock leaf,
+       so the shift link has no skew. The ECO script reports both modes at
+       both corners before and after, and stops nothing; sign-off judges.
+       No repair cell was needed.
+     - ECO run record: slack before and after; sign-off ``slack`` and
+       ``electrical`` of the ECO configuration
+   * - E6
+     - The planned ``[frozen]`` table checks no connection of released cells,
+       so a scan link skipped by mistake would pass it.
+     - medium
+     - ``netlist`` is kept as well. Only the two changed endpoints and the
+       two chain neighbours are excepted among the released cells. The scan
+       flush also needs each chain's new length.
+     - sign-off ``frozen`` of the ECO configuration
+   * - E7
+     - Gates of the resynthesized netlist are numbered again, so their names
+       can equal released names and an exception could hide a moved cell.
+     - medium
+     - Every new gate takes an ``eco_`` prefix. The except list is written
+       from the logic patch before the layout runs, and an exception that
+       matches no change fails sign-off.
+     - sign-off ``frozen`` (item ``listed``) and goals on the frozen figures
+   * - E8
+     - Removing released gates one level deep leaves dead gates behind.
+     - low
+     - The removal repeats until no released gate drives only removed
+       inputs.
+     - ECO run (8 gates removed); sign-off ``structure``
+   * - E9
+     - A new cell placed by its nearest free site can land in an exclusive
+       placement region of another unit.
+     - low
+     - The legalizer keeps non-members out of the regions, and the floorplan
+       check runs on the ECO layout.
+     - ``make eco-floorplan-check``
+   * - E10
+     - The method said both that fillers give way under new cells and that
+       they return after routing.
+     - low
+     - Fillers are taken out for the legalizer and put back under their own
+       names, save those that overlap a new cell. Sign-off does not count
+       fillers as start cells.
+     - sign-off ``frozen`` (placement: only the removed gates change)
+   * - E11
+     - ``STATUS`` bits 7:6 were not specified, and a six-bit ``CONTROL`` in
+       the old concatenation shows ``SYNC_READ`` in bit 6.
+     - low
+     - ``STATUS`` bits 7:6 read 0.
+     - ``errors`` and ``resets_rx``: ``STATUS`` reads with ``SYNC_READ`` set
+   * - E12
+     - The specification still said that every ``CONTROL`` bit resets a
+       domain.
+     - low
+     - The text says bits 4:0.
+     - none needed
+   * - E13
+     - A ``SYNC_LENGTH`` write during a pulse, or a trigger between its two
+       byte writes, had no stated outcome.
+     - low
+     - Two rows in the interface chapter's table.
+     - not tested (testbench limits)
+   * - E14
+     - The rebuilt start database was never compared with the release.
+     - low
+     - The ECO starts only if the final DEF has the checksum of the released
+       one (``eco/start.sha256``).
+     - ``make eco-start``
