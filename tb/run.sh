@@ -1,16 +1,17 @@
 #!/usr/bin/env bash
 # builds the bench and runs the runs listed in design.json
-# usage: tb/run.sh [RUN...]   (names as in +test=NAME; default all)
+# usage: tb/run.sh [RUN...]   (names as in +test=NAME; default all; DESIGN_JSON names another design file)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/verif/bench
+design=${DESIGN_JSON:-design.json}
+out=${BENCH_OUT:-build/verif/bench}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 
-mapfile -t sources < <(python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))')
-mapfile -t plusargs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+mapfile -t sources < <(python3 -c 'import json; d = json.load(open("'"$design"'")); print("\n".join(d["files"] + d["bench"]["files"]))')
+mapfile -t plusargs < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["bench"]["plusargs"]))')
+period=$(python3 -c 'import json; print(json.load(open("'"$design"'"))["clocks"][0]["period_ns"])')
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --timescale 1ns/1ps \
   -j 4 --top-module esc_tb +define+FUNCTIONAL \
