@@ -8,9 +8,10 @@ work reads.
 Hand-off views
 --------------
 
-``make views`` writes every view into ``build/views/`` from the final routed
-database, in one session a corner. None of them is committed. They are
-rebuilt from the checkout. The figures of these notes and of the targets
+``make views`` writes every view of release 1.0 into ``build/views/`` from
+the final routed database, in one session a corner, and ``make eco-views``
+writes those of release 1.1 into ``build/eco/views/`` from the database of
+the ECO. None of them is committed. They are rebuilt from the checkout. The figures of these notes and of the targets
 table come from the layout of commit 54f11e7, on which sign-off runs
 ``full4`` and ``full5`` were made, and which the release build of run
 ``full6`` repeats.
@@ -197,6 +198,24 @@ its regenerated FCS. The host brings the chip up over SPI in this order:
 A shadow write while a commit is pending cancels it, so the host must finish
 the whole table before it writes ``COMMIT``. ``ACTIVEn`` reads back the table
 in use.
+
+Sync pulse on read hits
+-----------------------
+
+Release 1.1 adds ``SYNC_READ`` (``CONTROL`` bit 5). Drives that latch their
+outputs when the master reads their inputs can then take ``sync_out`` from an
+input frame (LRD, or LRW) as well as from an output frame. Firmware sets the
+bit once, after step 3 of the start-up, by writing ``CONTROL`` with bit 5 set
+and the domain bits it wants. A frame that is in flight when the write lands
+may use either value, so the first pulse from a read frame should be
+expected from the next frame on. ``rst_n`` clears the bit, and firmware must
+set it again after every chip reset. A ``PIPE`` reset leaves it set.
+
+Release 1.0 ignores bit 5 and reads it as 0. Firmware written for 1.0 runs
+unchanged on 1.1 as long as it writes bits 7:5 of ``CONTROL`` as 0. Firmware
+that writes 0xFF to hold every domain and later clears bits 4:0 by
+read-modify-write leaves ``SYNC_READ`` set on 1.1, so that read frames start
+pulses that 1.0 did not give. Such firmware must write 0x1F in place of 0xFF.
 
 Test
 ----
