@@ -300,7 +300,7 @@ ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter-out %stdcell_slow_1p08V_125C.lib,$(SYNTH_LIBS))
 ECO_SCAN_PAIRS := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
 
-.PHONY: eco-ci eco-sources eco-synth eco-start eco-plan eco-patch-check eco eco-gds eco-views eco-floorplan-check eco-equivalence eco-scan-test eco-pads-check eco-bench \
+.PHONY: eco-picture eco-ci eco-sources eco-synth eco-start eco-plan eco-patch-check eco eco-gds eco-views eco-floorplan-check eco-equivalence eco-scan-test eco-pads-check eco-bench \
   eco-function eco-signoff
 
 eco-sources:
@@ -340,12 +340,12 @@ eco-patch-check: $(ECO_FLOW)/eco_plan.tcl
 # a sub-make on the ECO's results builds only its GDS and views, from the database made here
 ifneq ($(RESULTS),$(ECO_FLOW))
 $(ECO_FLOW)/eco.stamp: FORCE | $(ECO_FLOW)/eco_plan.tcl
-	$(call stamp,$| $(RESULTS)/final.odb $(RESULTS)/scan_chains.txt $(SETUP) $(FLOW_LIB)/scan.tcl eco/eco.tcl $(SDC_FILES))
+	$(call stamp,$| $(RESULTS)/final.odb $(RESULTS)/scan_chains.txt $(RESULTS)/place.def $(SETUP) $(FLOW_LIB)/scan.tcl eco/eco.tcl $(SDC_FILES))
 
 $(ECO_FLOW)/final.odb: $(ECO_FLOW)/eco.stamp
 	@rm -f $(ECO_FLOW)/stream.gds $(ECO_FLOW)/sealring.gds $(ECO_FLOW)/$(DESIGN).gds
 	$(call run,eco,RESULTS=$(ECO_FLOW) ECO_START=$(RESULTS)/final.odb ECO_PLAN=$(ECO_FLOW)/eco_plan.tcl \
-	  ECO_CHAINS=$(RESULTS)/scan_chains.txt $(LAYOUT) eco/eco.tcl)
+	  ECO_CHAINS=$(RESULTS)/scan_chains.txt ECO_REGIONS=$(RESULTS)/place.def $(LAYOUT) eco/eco.tcl)
 	@cat $(ECO_FLOW)/reports/eco_timing_start.rpt $(ECO_FLOW)/reports/eco_timing_final.rpt
 
 endif
@@ -358,8 +358,23 @@ eco-gds: eco
 eco-views: eco-gds
 	$(MAKE) --no-print-directory views RESULTS=$(ECO_FLOW) VIEWS=$(ECO_DIR)/views -o $(ECO_FLOW)/final.odb
 
+# the new cells of the ECO, marked in the area that holds them (generated, committed as doc/eco_cells.png)
+eco-picture: eco
+	$(call run,eco_picture,ECO_DEF=$(ECO_FLOW)/final.def ECO_REPORT=$(ECO_FLOW)/reports/eco_patch.rpt \
+	  PICTURE_OUT=doc/eco_cells.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -no_splash -threads $(TOOL_THREADS) -exit $(FLOW_LIB)/eco_picture.tcl)
+
+# the floorplan check gives the same items on the ECO's final DEF as on the release's; both lack the
+# placement regions, which only the placed DEF keeps, and the ECO script checks its new cells against them
 eco-floorplan-check: eco
-	FLOORPLAN_DEF=$(ECO_FLOW)/final.def $(OPENROAD) -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl
+	@FLOORPLAN_DEF=$(RESULTS)/final.def $(OPENROAD) -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl \
+	  2>&1 | grep '^PASS\|^FAIL\|passed' > $(ECO_FLOW)/reports/floorplan_release.rpt || true
+	@FLOORPLAN_DEF=$(ECO_FLOW)/final.def $(OPENROAD) -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl \
+	  2>&1 | grep '^PASS\|^FAIL\|passed' > $(ECO_FLOW)/reports/floorplan_eco.rpt || true
+	@test -s $(ECO_FLOW)/reports/floorplan_eco.rpt
+	diff $(ECO_FLOW)/reports/floorplan_release.rpt $(ECO_FLOW)/reports/floorplan_eco.rpt
+	@cat $(ECO_FLOW)/reports/floorplan_eco.rpt
+	@grep 'placement regions' $(LOGS)/eco.log
 
 eco-equivalence: eco
 	$(call run,eco_equivalence,RTL_FILES="$(ECO_RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" TOP=$(DESIGN) \

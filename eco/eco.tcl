@@ -378,6 +378,35 @@ if {$moved} {
   error "eco: $moved start cells moved"
 }
 
+# the release's placement regions hold only their members, and none of those is new; the routed
+# database keeps no regions, so their boxes come from the release's placed DEF
+set regions {}
+set input [open $::env(ECO_REGIONS) r]
+set inside 0
+while {[gets $input line] >= 0} {
+  if {[string match "REGIONS *" $line]} {
+    set inside 1
+  } elseif {[string match "END REGIONS*" $line]} {
+    break
+  } elseif {$inside && [regexp {^\s*- (\S+) \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> region x0 y0 x1 y1]} {
+    lappend regions [list $region $x0 $y0 $x1 $y1]
+  }
+}
+close $input
+if {[llength $regions] == 0} {
+  error "eco: no placement regions in $::env(ECO_REGIONS)"
+}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  foreach region $regions {
+    lassign $region region x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      error "eco: [$inst getName] stands in region $region"
+    }
+  }
+}
+puts "eco: new cells outside the [llength $regions] placement regions of the release"
+
 set boxes {}
 foreach inst $new_insts {
   set box [$inst getBBox]
@@ -482,8 +511,9 @@ while {[gets $input line] >= 0} {
     set flop [string trim $line]
     if {[info exists before($flop)]} {
       lappend lines "  $before($flop)"
-      set fields [lindex $lines $header]
-      lset lines $header [lreplace $fields end end [expr {[lindex $fields end] + 1}]]
+      set text [lindex $lines $header]
+      regexp {(\d+)$} $text length
+      lset lines $header [regsub {\d+$} $text [expr {$length + 1}]]
       unset before($flop)
     }
   }
