@@ -90,15 +90,16 @@ foreach entry $eco_cells {
   }
   lappend new_insts $inst
 }
-array set flop_pins {}
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
 foreach entry $eco_flops {
   lassign $entry name master pins
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
   if {$inst eq "NULL"} {
     error "eco: cannot create $name of $master"
   }
   lappend new_insts $inst
-  set flop_pins($name) $pins
 }
 
 # placement targets: the centre of the start cells that each new cell connects to, then of its new neighbours
@@ -112,7 +113,7 @@ foreach entry $eco_flops {
   lassign $entry name master pins
   foreach {pin net} $pins {
     if {[lindex $net 0] in {clock same}} continue
-    lappend connections [list $name $pin $net]
+    lappend connections [list [db_name $name] $pin $net]
   }
 }
 foreach entry $connections {
@@ -245,7 +246,8 @@ foreach inst [$block getInsts] {
 }
 set flop_clock_nets [lsort -unique $flop_clock_nets]
 foreach entry $eco_flops {
-  lassign $entry name master pins
+  lassign $entry register master pins
+  set name [db_name $register]
   set inst [$block findInst $name]
   foreach {pin net} $pins {
     if {[lindex $net 0] eq "same"} {
@@ -284,7 +286,7 @@ foreach entry $eco_flops {
       [$inst findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
       [$neighbour findITerm SCD] disconnect
       [$neighbour findITerm SCD] connect [[$inst findITerm Q] getNet]
-      lappend chain_insert [list [string map {\\ {}} $name] [string map {\\ {}} [$neighbour getName]]]
+      lappend chain_insert [list $register [string map {\\ {}} [$neighbour getName]]]
       puts "eco: $name on clock leaf [$leaf getName] ($root), in the chain before [$neighbour getName]"
     }
   }
@@ -311,6 +313,16 @@ foreach entry $eco_reconnect {
   lappend touched [[$iterm getNet] getName]
   $iterm disconnect
   $iterm connect [connect_target $net $name]
+}
+
+# every net that takes a new load stays within the fanout limit
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$iterm isOutputSignal] && [$net getSigType] in {SIGNAL CLOCK} && [loads_of $net] > $max_fanout} {
+      error "eco: [$net getName] drives [loads_of $net] loads, over the limit of $max_fanout"
+    }
+  }
 }
 
 # cells of the changed cones that now drive nothing

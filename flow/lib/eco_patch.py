@@ -362,6 +362,7 @@ def main():
     parser.add_argument('--scan-pairs', nargs='*', default=[], help='plain:scan flop masters')
     parser.add_argument('--constants', nargs='*', default=[], help='PORT=0 or PORT=1')
     parser.add_argument('--prefix', default='eco')
+    parser.add_argument('--max-fanout', type=int, default=8)
     parser.add_argument('--plan', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--damage', action='store_true',
@@ -405,12 +406,15 @@ def main():
     new_registers = sorted({point.rpartition('/')[0] for point in added})
 
     # existing nets by signature
+    # a reused net keeps room for two new loads under the fanout limit
     by_value = {}
     equivalents = {}
     for net, value in old_values.items():
         if net.startswith("1'b") or not informative(value):
             continue
         if net in old.netlist.ports and old.netlist.ports[net] == 'output':
+            continue
+        if len(old.loads[net]) > args.max_fanout - 2:
             continue
         by_value.setdefault(value, net)
         equivalents.setdefault(value, []).append(net)
@@ -431,9 +435,12 @@ def main():
             if key.startswith("1'b"):
                 return None
             name, pin = key.rsplit('/', 1)
-            if name in old.netlist.insts:
-                return old.netlist.insts[name][1].get(pin)
-            return None
+            if name not in old.netlist.insts:
+                return None
+            leaf_net = old.netlist.insts[name][1].get(pin)
+            if leaf_net is not None and len(old.loads[leaf_net]) > args.max_fanout - 2 and value in by_value:
+                return by_value[value]
+            return leaf_net
         if value in by_value:
             if args.damage and not damaged:
                 others = [candidate for candidate in by_value.values() if candidate != by_value[value]]
@@ -484,7 +491,7 @@ def main():
         return output_net
 
     def register_net(name, pin):
-        return f'{args.prefix}_{name}_{pin}'
+        return re.sub(r'[^\w.]', '_', f'{args.prefix}_{name}_{pin}')
 
     reconnect = []
     for point in changed:
