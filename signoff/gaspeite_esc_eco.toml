@@ -20,7 +20,10 @@ except = [
   "eco_inv_1",
   "eco_inv_2",
   "eco_inv_3",
-  "eco_inv_4",
+  "u_core.u_regs.eco__2003_",
+  "u_core.u_regs.eco__2004_",
+  "u_core.u_regs.eco__2254_",
+  "u_core.u_regs.eco__2255_",
   "u_core.u_regs.eco__2259_",
   "u_core.u_regs.eco__2262_",
   "u_core.u_regs.eco__2364_",
@@ -50,13 +53,14 @@ except = [
   # neighbours that now shift from the new flops
   "u_core.u_regs.reg_rdata[5]$_DFF_PN0_",
   "u_core.u_rewrite.sync_pulse$_DFF_PN0_",
+  "u_core.u_windows.lane_mask[42]$_DFF_P_",
   "u_core.u_rewrite.acc_read$_DFF_PN0_",
-  "u_core.u_windows.g_window[0].write_q$_DFF_P_",
 ]
 reason = "the ECO adds the cells of SYNC_READ, removes the released gates that its new cones replace, and rewires the inputs of four released registers; no other cell or connection of release 1.0 may change"
 
-# frozen figures, bounded from the synthesized patch before the run: 21 gates and 2 flops added,
-# 8 gates removed, 57 nets rerouted by the ECO script
+# frozen figures, bounded before the first layout run from the synthesized patch, which then added
+# 21 gates and 2 flops and removed 8 gates, and from the 57 nets that the script ripped up; the
+# patch now adds 24 gates, since a net at the fanout limit is no longer reused, and rips up 61
 [[goal]]
 figure = "cells_moved"
 max = 0
