@@ -46,19 +46,24 @@ Method
    copy stops at every net that equals a released net under both seeds, or
    its complement (through a new inverter). Only nets with at least 16 ones
    and 16 zeros in each signature are taken, so constant and rare nets, such
-   as register write strobes and the held test inputs, are always copied.
+   as register write strobes and the held test inputs, are always copied. A
+   net is taken only if it drives six loads or fewer, which leaves room for
+   two new loads under the fanout limit of eight; otherwise its driver is
+   copied too.
    Released gates left driving only replaced inputs are removed, again and
    again until none is left. A third seed then checks every endpoint of the
    patched released netlist against the new netlist. ``flow/lib/eco_patch.py``
    does this and writes the plan and its report.
 5. New gates take the prefix ``eco_`` after their unit's path, new registers
-   keep the register names of the new netlist, and every new register is the
-   scan twin of its synthesized flop.
+   keep the register names of the new netlist, with brackets escaped as the
+   flow keeps them, and every new register is the scan twin of its
+   synthesized flop.
 6. ``eco/eco.tcl`` reads the released database and the plan. Each new cell
    gets a target at the centre of the released cells on its nets, and of its
    new neighbours. Where the plan allows several equal released nets (a
    buffered reset or clock branch), each pin takes the nearest one that
-   drives fewer than eight loads.
+   drives fewer than eight loads. The script fails if any net that takes a
+   new load then drives more than eight.
 7. A new register takes its reset from the released registers that share its
    reset in the new netlist, its clock from the nearest leaf of its own
    clock tree (the gated clock of its group, where it has one) with room
@@ -95,8 +100,8 @@ before the layout ran, and the four released registers whose inputs change:
 the two changed endpoints and the two chain neighbours. An exception that
 matches no change fails. The goals bound the frozen figures, set from the
 patch before the first layout run: no cell moved, at most 30 cells added
-(23 in the patch), 12 removed (8) and 120 nets rerouted (57 ripped up by the
-script). Eight one-line faults of the new logic (``eco/faults``) must each
+(23 in the patch then, 26 now), 12 removed (8) and 120 nets rerouted (57
+ripped up by the script then, 61 now). Eight one-line faults of the new logic (``eco/faults``) must each
 fail the bench.
 
 ``make eco`` runs steps 1 to 9, ``make eco-gds`` adds the GDS, and

@@ -24,11 +24,15 @@ set y0 1e12
 set x1 0
 set y1 0
 foreach name [lsort -unique $names] {
-  set inst [$block findInst $name]
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set inst [$block findInst $escaped]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
   if {$inst eq "NULL"} {
     error "picture: no cell $name"
   }
-  select -type Inst -name [string map {\[ \\\[ \] \\\]} $name] -highlight 0
+  select -type Inst -name [string map {[ \\[ ] \\]} [$inst getName]] -highlight 0
   set box [$inst getBBox]
   set x0 [expr {min($x0, [$box xMin])}]
   set y0 [expr {min($y0, [$box yMin])}]
