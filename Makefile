@@ -300,7 +300,7 @@ ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter-out %stdcell_slow_1p08V_125C.lib,$(SYNTH_LIBS))
 ECO_SCAN_PAIRS := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
 
-.PHONY: eco-picture eco-ci eco-sources eco-synth eco-start eco-plan eco-patch-check eco eco-gds eco-views eco-floorplan-check eco-equivalence eco-scan-test eco-pads-check eco-bench \
+.PHONY: eco-port-report eco-picture eco-ci eco-sources eco-synth eco-start eco-plan eco-patch-check eco eco-gds eco-views eco-floorplan-check eco-equivalence eco-scan-test eco-pads-check eco-bench \
   eco-function eco-signoff
 
 eco-sources:
@@ -357,6 +357,9 @@ eco-gds: eco
 
 eco-views: eco-gds
 	$(MAKE) --no-print-directory views RESULTS=$(ECO_FLOW) VIEWS=$(ECO_DIR)/views -o $(ECO_FLOW)/final.odb
+
+eco-port-report: eco
+	$(MAKE) --no-print-directory port-report RESULTS=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb
 
 # the new cells of the ECO, marked in the area that holds them (generated, committed as doc/eco_cells.png)
 eco-picture: eco

@@ -101,7 +101,8 @@ Port timing as built
 The table gives the worst slack of each port budget in function mode on the
 routed chip, from ``make port-report`` on the layout of commit 54f11e7 (the
 layout of sign-off run ``full4``), with the flow's own extraction and the
-constraints' derates. The receive and transmit budgets are taken against the
+constraints' derates. ``make eco-port-report`` gives the same slacks, to the
+ps, on the layout of release 1.1, whose ECO left every port path alone. The receive and transmit budgets are taken against the
 forwarded clock at its pad, the SPI budgets against ``spi_sclk`` at its pad.
 ``sync_out`` and ``rst_n`` have no board budget and are bounded to 10 ns.
 
