@@ -109,3 +109,12 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - 0
      - 0 router, 0 at sign-off
      - 1,030,224 um2, 56.3%
+   * - :doc:`r11_eco_sync_read`
+     - 06ee2da
+     - ECO of release 1.1 on the routed database, whole sign-off (``eco5``)
+     - +0.042
+     - 0
+     - +0.058
+     - 0
+     - 0 router, 0 at sign-off
+     - 1,030,459 um2, 56.3%
