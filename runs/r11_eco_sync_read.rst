@@ -133,6 +133,42 @@ had lost the anchors of its own pins through a name mismatch, which the
 escaped names mended. The exceptions of ``[frozen]`` were written again from
 the new plan.
 
+Second whole sign-off
+---------------------
+
+Run ``eco5`` (``make eco-signoff ECO_SIGNOFF_FLAGS=--record`` in the project
+folder, commit 06ee2da, about 49 minutes for the sign-off itself) ended in SIGNOFF
+PASS with 31 checks passed and rebuilt, levels and record not applicable
+(``signoff/reports/eco5_excerpt.txt``). Its frozen figures, against those of
+the first layout (``eco3``), and the goals set before the first layout run:
+
+================  ===========  ===========  ======
+figure            ``eco3``     ``eco5``     goal
+================  ===========  ===========  ======
+cells added       23           26           30
+cells removed     8            8            12
+cells resized     0            0            none
+cells moved       0            0            0
+nets rerouted     78           84           120
+================  ===========  ===========  ======
+
+Timing of sign-off before (release 1.0, run ``full6``) and after (``eco5``),
+worst slack in ns:
+
+======  ======  ==============  ==============  ==============  ==============
+mode    corner  setup before    setup after     hold before     hold after
+======  ======  ==============  ==============  ==============  ==============
+func    slow    +0.042          +0.042          +0.279          +0.279
+func    fast    +2.788          +2.788          +0.095          +0.095
+shift   slow    +1.406          +1.400          +0.279          +0.279
+shift   fast    +6.318          +6.318          +0.058          +0.058
+======  ======  ==============  ==============  ==============  ==============
+
+Power on the workload rose from 103.56 to 103.57 mW, the worst IR drop from
+2.131 to 2.132 mV, and the signal wire by 5,126 um. The faults check applied
+each of the eight one-line faults of ``eco/faults`` to a copy and saw the
+bench fail on every one (8 of 8).
+
 Checks seen to fail
 -------------------
 
