@@ -275,9 +275,12 @@ the ECO method. Run names ``eco*`` are records under ``runs/``.
      - A new cell placed by its nearest free site can land in an exclusive
        placement region of another unit.
      - low
-     - The legalizer keeps non-members out of the regions, and the floorplan
-       check runs on the ECO layout.
-     - ``make eco-floorplan-check``
+     - The routed database keeps no regions, so the ECO script reads their
+       boxes from the release's placed DEF and fails if a new cell stands in
+       one. The floorplan check must give the same items on the ECO's final
+       DEF as on the release's.
+     - ECO run (seen to fail on a region added over the new cells);
+       ``make eco-floorplan-check``
    * - E10
      - The method said both that fillers give way under new cells and that
        they return after routing.
