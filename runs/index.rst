@@ -118,3 +118,12 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - 0
      - 0 router, 0 at sign-off
      - 1,030,459 um2, 56.3%
+   * - :doc:`r12_release_1_1`
+     - 9c3ec8b
+     - clean rebuild of release 1.0 and its ECO, both sign-offs, release run of the ECO
+     - +0.042
+     - 0
+     - +0.058
+     - 0
+     - 0 router, 0 at sign-off
+     - 1,030,459 um2, 56.3%
