@@ -2,10 +2,11 @@ Interface
 =========
 
 This chapter gives what is seen at the pins of ``gaspeite_esc`` and in its
-registers. Frame format, core words, hit rules, the SPI protocol and the
-register map are in the specification chapter. This chapter adds the pin
-timing and the outcome wherever two requests can meet on one address or
-resource.
+registers, in release 1.1. Frame format, core words, hit rules, the SPI
+protocol and the register map are in the specification chapter. This chapter
+adds the pin timing and the outcome wherever two requests can meet on one
+address or resource. Release 1.0 has the same pins and timing, but lacks
+``SYNC_READ`` and with it the rows on that bit below.
 
 Pins
 ----
