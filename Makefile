@@ -240,18 +240,17 @@ ci-flow: checks
 	$(MAKE) scan-test
 	$(MAKE) early
 
-# whole sign-off of release 1.0 and of the ECO of release 1.1, each with the flow's own checks of
-# its final netlist; it runs long, so start it with nohup or in the background and read
-# build/signoff-full.log and build/signoff-eco.log; SIGNOFF_FLAGS and ECO_SIGNOFF_FLAGS pass
-# options to each run (--record writes its figures to runs/signoff.csv)
+# whole sign-off, with the flow's own checks of its final netlist, layout and placement; it runs long,
+# so start it with nohup or in the background and read build/signoff-full.log; SIGNOFF_FLAGS passes
+# options to the run (--record writes its figures to runs/signoff.csv)
 signoff: $(GDS)
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(RESULTS)/final.v
 	$(MAKE) scan-test SCAN_NETLIST=$(RESULTS)/final.v
 	$(MAKE) pads-check-final
+	$(MAKE) floorplan-check
 	@mkdir -p build
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) > build/signoff-full.log 2>&1 || status=$$?; \
-	  tail -n 5 build/signoff-full.log; \
-	  $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+	  tail -n 5 build/signoff-full.log; exit $$status
 
 bench:
 	bash tb/run.sh
@@ -290,131 +289,7 @@ scan-test: $(RESULTS)/gplace.odb
 	$(call run,scan_test,SIMULATE="$(SIMULATE)" SCAN_WORK=$(RESULTS)/scan bash tests/scan/run.sh $(SCAN_NETLIST) $(RESULTS)/scan_chains.txt)
 	@tail -n 3 $(LOGS)/scan_test.log
 
-# functional ECO of release 1.1 on the routed database of release 1.0: the patches of eco/ are
-# applied to copies under build/eco/src, and the frozen targets above stay as they are
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_CONFIG := signoff/$(DESIGN)_eco.toml
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter-out %stdcell_slow_1p08V_125C.lib,$(SYNTH_LIBS))
-ECO_SCAN_PAIRS := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
-
-.PHONY: eco-port-report eco-picture eco-ci eco-sources eco-synth eco-start eco-plan eco-patch-check eco eco-gds eco-views eco-floorplan-check eco-equivalence eco-scan-test eco-pads-check eco-bench \
-  eco-function eco-signoff
-
-eco-sources:
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)/tests
-	@cp -r rtl tb model $(ECO_SRC)/
-	@cp -r tests/cases $(ECO_SRC)/tests/
-	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_SRC) < eco/rtl.patch
-	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_SRC) < eco/tests.patch
-
-eco-synth: eco-sources
-	$(MAKE) --no-print-directory synth RESULTS=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)"
-
-# the ECO starts from the released database alone
-eco-start: $(RESULTS)/final.odb
-	sha256sum --check --strict eco/start.sha256
-
-$(ECO_FLOW)/eco_plan.tcl: eco-synth eco-start $(FLOW_LIB)/eco_patch.py
-	@mkdir -p $(ECO_FLOW)/reports $(ECO_FLOW)/logs
-	$(call run,eco_patch,python3 $(FLOW_LIB)/eco_patch.py --liberty $(ECO_LIBS) --old $(RESULTS)/final.v \
-	  --new $(ECO_FLOW)/synth.v --scan-pairs $(ECO_SCAN_PAIRS) --constants scan_en=0 test_mode=0 \
-	  --plan $@.new --report $(ECO_FLOW)/reports/eco_patch.rpt)
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-	@tail -n 2 $(LOGS)/eco_patch.log
-
-eco-plan: $(ECO_FLOW)/eco_plan.tcl
-
-# the closing check of the logic patch must fail on a plan that reuses a wrong net
-eco-patch-check: $(ECO_FLOW)/eco_plan.tcl
-	@if python3 $(FLOW_LIB)/eco_patch.py --liberty $(ECO_LIBS) --old $(RESULTS)/final.v --new $(ECO_FLOW)/synth.v \
-	  --scan-pairs $(ECO_SCAN_PAIRS) --constants scan_en=0 test_mode=0 --damage \
-	  --plan $(ECO_FLOW)/eco_plan_damaged.tcl --report $(ECO_FLOW)/reports/eco_patch_damaged.rpt > $(LOGS)/eco_patch_damaged.log 2>&1; \
-	  then echo "eco-patch-check: the damaged plan passed its closing check"; exit 1; fi
-	@grep -h 'damaged reuse\|closing check' $(ECO_FLOW)/reports/eco_patch_damaged.rpt
-	@echo "eco-patch-check: the damaged plan failed its closing check, as it must"
-
-# a sub-make on the ECO's results builds only its GDS and views, from the database made here
-ifneq ($(RESULTS),$(ECO_FLOW))
-$(ECO_FLOW)/eco.stamp: FORCE | $(ECO_FLOW)/eco_plan.tcl
-	$(call stamp,$| $(RESULTS)/final.odb $(RESULTS)/scan_chains.txt $(RESULTS)/place.def $(SETUP) $(FLOW_LIB)/scan.tcl eco/eco.tcl $(SDC_FILES))
-
-$(ECO_FLOW)/final.odb: $(ECO_FLOW)/eco.stamp
-	@rm -f $(ECO_FLOW)/stream.gds $(ECO_FLOW)/sealring.gds $(ECO_FLOW)/$(DESIGN).gds
-	$(call run,eco,RESULTS=$(ECO_FLOW) ECO_START=$(RESULTS)/final.odb ECO_PLAN=$(ECO_FLOW)/eco_plan.tcl \
-	  ECO_CHAINS=$(RESULTS)/scan_chains.txt ECO_REGIONS=$(RESULTS)/place.def $(LAYOUT) eco/eco.tcl)
-	@cat $(ECO_FLOW)/reports/eco_timing_start.rpt $(ECO_FLOW)/reports/eco_timing_final.rpt
-
-endif
-
-eco: $(ECO_FLOW)/final.odb
-
-eco-gds: eco
-	$(MAKE) --no-print-directory gds RESULTS=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb
-
-eco-views: eco-gds
-	$(MAKE) --no-print-directory views RESULTS=$(ECO_FLOW) VIEWS=$(ECO_DIR)/views -o $(ECO_FLOW)/final.odb
-
-eco-port-report: eco
-	$(MAKE) --no-print-directory port-report RESULTS=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb
-
-# the new cells of the ECO, marked in the area that holds them (generated, committed as doc/eco_cells.png)
-eco-picture: eco
-	$(call run,eco_picture,ECO_DEF=$(ECO_FLOW)/final.def ECO_REPORT=$(ECO_FLOW)/reports/eco_patch.rpt \
-	  PICTURE_OUT=doc/eco_cells.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -gui -no_init -no_splash -threads $(TOOL_THREADS) -exit $(FLOW_LIB)/eco_picture.tcl)
-
-# the floorplan check gives the same items on the ECO's final DEF as on the release's; both lack the
-# placement regions, which only the placed DEF keeps, and the ECO script checks its new cells against them
-eco-floorplan-check: eco
-	@FLOORPLAN_DEF=$(RESULTS)/final.def $(OPENROAD) -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl \
-	  2>&1 | grep '^PASS\|^FAIL\|passed' > $(ECO_FLOW)/reports/floorplan_release.rpt || true
-	@FLOORPLAN_DEF=$(ECO_FLOW)/final.def $(OPENROAD) -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl \
-	  2>&1 | grep '^PASS\|^FAIL\|passed' > $(ECO_FLOW)/reports/floorplan_eco.rpt || true
-	@test -s $(ECO_FLOW)/reports/floorplan_eco.rpt
-	diff $(ECO_FLOW)/reports/floorplan_release.rpt $(ECO_FLOW)/reports/floorplan_eco.rpt
-	@cat $(ECO_FLOW)/reports/floorplan_eco.rpt
-	@grep 'placement regions' $(LOGS)/eco.log
-
-eco-equivalence: eco
-	$(call run,eco_equivalence,RTL_FILES="$(ECO_RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" TOP=$(DESIGN) \
-	  NETLIST=$(ECO_FLOW)/final.v STAGES=$(ECO_FLOW)/synth_stages PAD_MODELS=tests/equivalence/pads.v \
-	  SUPPLY_PAD_MODELS=tests/equivalence/supply_pads.v \
-	  LIBS="$(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SYNTH_LIBS))" \
-	  WORK=$(ECO_DIR)/equivalence THREADS=$(TOOL_THREADS) $(EQUIVALENCE))
-
-eco-scan-test: eco
-	$(call run,eco_scan_test,SIMULATE="$(SIMULATE)" SCAN_WORK=$(ECO_FLOW)/scan bash tests/scan/run.sh \
-	  $(ECO_FLOW)/final.v $(ECO_FLOW)/scan_chains.txt)
-	@tail -n 3 $(LOGS)/eco_scan_test.log
-
-eco-pads-check: eco-gds
-	python3 tests/pads/check_pads.py --gds $(ECO_FLOW)/$(DESIGN).gds
-	python3 tests/pads/check_pads.py --gds $(ECO_FLOW)/$(DESIGN).gds --self-test
-
-eco-bench: eco-sources
-	DESIGN_JSON=eco/design.json BENCH_OUT=$(ECO_DIR)/bench bash tb/run.sh
-
-# continuous integration of the ECO's sources: the patches must apply, and the patched design and bench pass
-eco-ci: eco-sources
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_ci -j $(TOOL_THREADS)
-
-eco-function: eco-sources
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco_function -j $(TOOL_THREADS)
-
-eco-signoff: eco-gds
-	$(MAKE) --no-print-directory eco-equivalence
-	$(MAKE) --no-print-directory eco-scan-test
-	$(MAKE) --no-print-directory eco-pads-check
-	$(MAKE) --no-print-directory eco-floorplan-check
-	$(MAKE) --no-print-directory eco-patch-check
-	status=0; $(SIGNOFF) run $(ECO_CONFIG) --out build/signoff/eco -j $(TOOL_THREADS) $(ECO_SIGNOFF_FLAGS) > build/signoff-eco.log 2>&1 || status=$$?; \
-	  tail -n 5 build/signoff-eco.log; exit $$status
-
 clean:
-	rm -rf $(RESULTS) build/equivalence build/views build/scan $(ECO_DIR)
+	rm -rf $(RESULTS) build/equivalence build/views build/scan
 
 FORCE:

@@ -21,7 +21,7 @@ REG_ACTIVE = 0x0200
 ID_VALUE = 0x47534331
 SYNC_LENGTH_RESET = 100
 
-PIPE, P0_RX, P1_RX, P0_TX, P1_TX = 1, 2, 4, 8, 16
+PIPE, P0_RX, P1_RX, P0_TX, P1_TX, SYNC_READ = 1, 2, 4, 8, 16, 32
 
 COUNTERS = {
     "FRAMES_P0": 0x10, "FRAMES_P1": 0x12, "FCS_ERR_P0": 0x14,
@@ -240,7 +240,7 @@ class Esc:
     def write_reg(self, address: int, value: int):
         address &= 0xFFFF
         if address == REG_CONTROL:
-            self.control = value & 0x1F
+            self.control = value & 0x3F
         elif address == REG_COMMIT:
             if value & 1:
                 self.pending = True
@@ -352,7 +352,8 @@ class Esc:
         if rx.filler is not None:
             out.append(rx.filler)
         result.out = bytes(out)
-        result.sync = cut is None and rx.fcs_ok and result.writes > 0
+        hits = result.writes + (result.reads if self.control & SYNC_READ else 0)
+        result.sync = cut is None and rx.fcs_ok and hits > 0
         if result.sync:
             self.syncs.append(self.sync_length)
         return result

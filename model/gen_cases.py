@@ -7,7 +7,7 @@ import sys
 from esc_model import (
     COUNTERS, LRD, LRW, LWR, NUM_WINDOWS, P0_RX, P0_TX, P1_RX, P1_TX, PIPE, READ_MEM,
     REG_ACTIVE, REG_COMMIT, REG_CONTROL, REG_STATUS, REG_SYNC_LENGTH,
-    REG_WINDOW, STATUS_FIXED, WRITE_MEM, Window,
+    REG_WINDOW, STATUS_FIXED, SYNC_READ, WRITE_MEM, Window,
 )
 from stimulus import (
     BEAT_NS, FIGURE_CYCLES_PER_WORD, FIGURE_LINE_RATE, OP_RST_PULSE, OP_CORE_PERIOD,
@@ -329,8 +329,62 @@ def run_errors():
     sc.write_reg(COUNTERS["FCS_ERR_P0"] + 1, [0x55])
     sc.write_reg(COUNTERS["HIT_DROP"], [0x55])
     counters_check(sc)
+    sync_read_kinds(sc, region)
+    counters_check(sc)
     sc.finish()
     return sc
+
+
+# sync triggers by kind of hit, with SYNC_READ clear and set
+def sync_read_kinds(sc, region):
+    logical = 0x00061000
+    crowded = logical + 0x180
+    table = {
+        0: Window(logical, 0x200, region, 0, 7, True, False),
+        1: Window(logical + 0x80, 0x100, region + 0x400, 0, 7, True, True),
+    }
+    # window 0 and these four hit every word from crowded on, so window 5 is dropped
+    for n in range(2, NUM_WINDOWS):
+        table[n] = Window(crowded, 0x40, region + 0x600 + 0x40 * (n - 2), 0, 7, True, False)
+
+    # pulses of the overrun step
+    sc.check_sync()
+    set_table(sc, table)
+    sc.write_reg(REG_SYNC_LENGTH, [9, 0])
+
+    # read-back, every domain held in reset for a moment
+    sc.write_reg(REG_CONTROL, [0xFF])
+    sc.read_reg(REG_CONTROL, 2, sync=False, visible=False)
+    sc.write_reg(REG_CONTROL, [0xC0], sync=False, visible=False)
+    released = STATUS_FIXED | 1
+    sc.read_reg(REG_CONTROL, 2, status=(released, released, 0xFD), sync=False, visible=False)
+    sc.ctrl_dirty = [True, True]
+    sc.delay_segment()
+
+    for sync_read in (0, SYNC_READ):
+        sc.write_reg(REG_CONTROL, [0xC0 | sync_read])
+        sc.read_reg(REG_CONTROL, 2, sync=False, visible=False)
+        sc.frame(0, 64, [Datagram(LRD, logical, 32)], gap=60)
+        sc.frame(0, 64, [Datagram(LWR, logical + 0x80, 32)], gap=60)
+        sc.frame(0, 64, [Datagram(LRW, logical, 32)], gap=60)
+        sc.frame(0, 64, [Datagram(LRW, logical + 0x100, 32)], gap=60)
+        sc.frame(0, 64, [Datagram(LRD, logical + 0x10, 8), Datagram(LWR, logical + 0x90, 8)],
+                 gap=60)
+        sc.frame(0, 64, [Datagram(LRD, logical, 32)], gap=60, fcs_xor=0x00800000)
+        sc.frame(0, 64, [Datagram(LRD, crowded, 32)], gap=60)
+        sc.frame(0, 64, [Datagram(LRD, logical + 0x1000, 32)], gap=60)
+        sc.frame(0, 64, [Datagram(LRW, logical + 0x40, 32)], gap=60)
+        sc.frame(0, 300, [Datagram(LRD, logical, 268)], gap=60, stop_at=150, stop_ns=2000,
+                 cut=(16, 18))
+        sc.frame(0, 200, [Datagram(LRD, logical, 168)], gap=60, ethertype=(0x08, 0x00))
+        sc.check_sync()
+
+    # no pulse at SYNC_LENGTH = 0
+    sc.write_reg(REG_SYNC_LENGTH, [0, 0])
+    sc.frame(0, 64, [Datagram(LRD, logical, 32)], gap=60)
+    sc.frame(0, 64, [Datagram(LRW, logical + 0x100, 32)], gap=60)
+    sc.check_sync()
+    sc.write_reg(REG_CONTROL, [0])
 
 
 def run_gaps():
@@ -529,8 +583,73 @@ def run_resets_rx():
     traffic(4)
     sc.read_reg(REG_SYNC_LENGTH, 2)
     counters_check(sc)
+    sync_read_resets(sc, region, logical)
+    counters_check(sc)
     sc.finish()
     return sc
+
+
+# SYNC_READ and the sync pulse across resets, with pulses of 2,000 cycles
+def sync_read_resets(sc, region, logical):
+    table = {
+        0: Window(logical, 0x400, region, 0, 7, True, False),
+        1: Window(logical, 0x400, 0x3800, 0, 7, True, True),
+    }
+    set_table(sc, table)
+    sc.forget_sync()
+    sc.write_reg(REG_SYNC_LENGTH, [0xD0, 0x07])
+    sc.write_reg(REG_CONTROL, [SYNC_READ])
+
+    # PIPE and the port resets in mid-pulse
+    for bits in (PIPE, P0_RX | P1_RX | P0_TX | P1_TX):
+        sc.frame(0, 64, [Datagram(LRD, logical, 32)])
+        sc.wait_frames()
+        sc.write_reg(REG_CONTROL, [SYNC_READ | bits], sync=False)
+        sc.read_reg(REG_CONTROL, 2, sync=False, visible=False)
+        sc.write_reg(REG_CONTROL, [SYNC_READ], sync=False)
+        sc.delay_segment()
+        sc.check_sync()
+
+    # resets with a read frame in flight, then a frame without hits
+    for bits in (PIPE, P0_RX):
+        sc.wild = {0}
+        index = len(sc.starts[0])
+        sc.frame(0, 1518, [Datagram(LRD, logical, 1024)], pulse=False)
+        sc.wait_start(0, index, 3000)
+        sc.write_reg(REG_CONTROL, [SYNC_READ | bits], sync=False, visible=False)
+        sc.wait_frames(settle=200)
+        sc.write_reg(REG_CONTROL, [SYNC_READ], sync=False, visible=False)
+        sc.wait_ns(500)
+        sc.ctrl_dirty = [True, True]
+        sc.wild = set()
+        sc.wild_frames = []
+        sc.delay_segment()
+        sc.frame(0, 128, [Datagram(LRD, logical + 0x800, 96)])
+        sc.frame(0, 128, [Datagram(LRD, logical, 96)])
+        sc.check_sync()
+
+    # chip reset in mid-pulse
+    sc.frame(0, 64, [Datagram(LRD, logical, 32)])
+    sc.wait_frames(settle=5000)
+    reset_at = sc.t_ctrl
+    sc.rstn(0)
+    sc.wait_ns(400)
+    sc.rstn(1)
+    sc.model.reset()
+    sc.wait_ns(1000)
+    sc.ctrl_dirty = [True, True]
+    sc.delay_segment()
+    sc.check_sync(reset_at=reset_at)
+    ready = STATUS_FIXED | 1
+    sc.read_reg(REG_CONTROL, 2, status=(ready, ready, 0xFD), sync=False, visible=False)
+    set_table(sc, table)
+    sc.frame(0, 64, [Datagram(LRD, logical, 32)])
+    sc.frame(0, 64, [Datagram(LRW, logical + 0x10, 32)], gap=60)
+    sc.check_sync()
+    sc.write_reg(REG_CONTROL, [SYNC_READ])
+    sc.frame(0, 64, [Datagram(LRD, logical, 32)])
+    sc.check_sync()
+    sc.write_reg(REG_CONTROL, [0])
 
 
 def run_resets_tx():
@@ -823,8 +942,38 @@ def run_commit():
         sc.frame(0, 64, [Datagram(LRD, logical + 0x10, 32)], gap=20)
     sc.check_sync()
     counters_check(sc)
+    sync_read_timing(sc, first, logical)
+    counters_check(sc)
     sc.finish()
     return sc
+
+
+# read triggers inside a running pulse, and SYNC_READ written inside a frame
+def sync_read_timing(sc, table, logical):
+    set_table(sc, table)
+    sc.write_reg(REG_SYNC_LENGTH, [100, 0])
+    sc.write_reg(REG_CONTROL, [SYNC_READ])
+    sc.frame(0, 64, [Datagram(LWR, logical + 0x40, 32)])
+    for _ in range(3):
+        sc.frame(0, 64, [Datagram(LRD, logical + 0x10, 32)], sync=False)
+    sc.check_sync()
+    sc.frame(0, 64, [Datagram(LRD, logical + 0x10, 32)])
+    for _ in range(2):
+        sc.frame(0, 64, [Datagram(LRW, logical + 0x10, 32)], sync=False)
+    sc.check_sync()
+
+    # the write loads about 3.7 us into a frame of 12.1 us, and the frame
+    # takes the new value
+    for value in (0, SYNC_READ):
+        index = len(sc.starts[0])
+        before = sc.model.control
+        sc.model.control = value
+        sc.frame(0, 1518, [Datagram(LRD, logical, 1486)])
+        sc.model.control = before
+        sc.wait_start(0, index, 2000)
+        sc.write_reg(REG_CONTROL, [value], sync=False, visible=False)
+        sc.check_sync()
+    sc.write_reg(REG_CONTROL, [0])
 
 
 RUNS = {

@@ -307,9 +307,10 @@ class Scenario:
             segments = cut_segments(segments, stop_at, stop_ns)
         return fid, segments
 
-    # frame and its expected output
+    # frame and its expected output; pulse=False drops the sync trigger of a
+    # frame that a reset meets in flight
     def send(self, port, fid, segments, gap=6, sync=True, cut=None, alt_model=None,
-             extra_flags=0):
+             extra_flags=0, pulse=True):
         wire, stops = expand(segments)
         if sync and self.ctrl_dirty[port]:
             self.sync_port(port)
@@ -346,7 +347,7 @@ class Scenario:
         else:
             result = self.model.forward(rx, cut=cut is not None)
             alternatives = None
-        if result.sync:
+        if result.sync and pulse:
             self.triggers.append((self.finishes[port][-1], self.model.sync_length))
         flags = extra_flags
         if wild:
@@ -412,10 +413,10 @@ class Scenario:
         self.expect[tx] += words
 
     def frame(self, port, length, datagrams=(), gap=6, sync=True, cut=None,
-              alt_model=None, extra_flags=0, **kw):
+              alt_model=None, extra_flags=0, pulse=True, **kw):
         fid, segments = self.ethernet(length, datagrams, port=port, **kw)
         return self.send(port, fid, segments, gap=gap, sync=sync, cut=cut,
-                         alt_model=alt_model, extra_flags=extra_flags)
+                         alt_model=alt_model, extra_flags=extra_flags, pulse=pulse)
 
     def sync_port(self, port):
         self.mark += 1
@@ -602,8 +603,9 @@ class Scenario:
             expect += [(value & 0xFF, value & 0xFF, mask), (value >> 8, value >> 8, mask)]
         self.read_reg(0x0010, 20, read=expect, sync=False, visible=False)
 
-    # a trigger while high restarts the count
-    def check_sync(self):
+    # a trigger while high restarts the count. A chip reset at reset_at ends
+    # the pulse that runs then, which rose up to LATENCY_NS after its trigger.
+    def check_sync(self, reset_at=None):
         self.quiet()
         triggers = self.triggers[self.sync_seen:]
         self.sync_seen = len(self.triggers)
@@ -619,14 +621,29 @@ class Scenario:
                 pulses[-1][2] = True
             else:
                 pulses.append([time, time + span, False])
+        ranges = []
+        for begin, end, merged in pulses:
+            if reset_at is not None and begin < reset_at < end + LATENCY_NS:
+                if reset_at < begin + LATENCY_NS or reset_at > end:
+                    raise ModelError("chip reset too close to a pulse edge")
+                ranges.append(((reset_at - begin - LATENCY_NS) / self.core_ns,
+                               (reset_at - begin) / self.core_ns))
+            else:
+                n = round((end - begin) / self.core_ns)
+                ranges.append((n - (3 if merged else 0), n + (3 if merged else 0)))
         low = high = 0
-        if pulses:
-            lengths = [((end - begin) / self.core_ns, merged) for begin, end, merged in pulses]
-            low = min(round(n) - (3 if merged else 0) for n, merged in lengths)
-            high = max(round(n) + (3 if merged else 0) for n, merged in lengths)
+        if ranges:
+            low = int(min(r[0] for r in ranges))
+            high = int(max(r[1] for r in ranges) + 0.999)
         self.wait_ns(high * self.core_ns + 200)
         count = len(pulses)
         self.ctrl += [word(OP_SYNC_CHECK), count << 16 | count, high << 16 | low]
+
+    # pulses so far pass unjudged
+    def forget_sync(self):
+        self.quiet()
+        self.sync_seen = len(self.triggers)
+        self.ctrl += [word(OP_SYNC_CHECK), 0xFFFF << 16, 0xFFFF << 16]
 
     def delay_segment(self):
         self.ctrl.append(word(OP_DELAY_SEGMENT))

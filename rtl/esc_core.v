@@ -32,7 +32,7 @@ module esc_core #(
   // resets
   wire       core_rst_n;
   wire       pipe_rst_n;
-  wire [4:0] control;
+  wire [5:0] control;
   reg        pipe_run;
   reg        p0_rx_run;
   reg        p1_rx_run;
@@ -526,6 +526,7 @@ module esc_core #(
       .out_cut     (egress_cut),
       .out_valid   (egress_valid),
       .sync_pulse  (sync_pulse),
+      .sync_read   (control[5]),
       .scan_en     (scan_en)
   );
 

@@ -9,7 +9,7 @@ module esc_regs #(
     input      [7:0]                reg_wdata,
     output reg                      reg_done,
     output reg [7:0]                reg_rdata,
-    output reg [4:0]                control,
+    output reg [5:0]                control,
     output reg [32*NUM_WINDOWS-1:0] win_start,
     output reg [16*NUM_WINDOWS-1:0] win_length,
     output reg [16*NUM_WINDOWS-1:0] win_phys,
@@ -204,9 +204,9 @@ module esc_regs #(
 
   always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      control <= 5'd0;
+      control <= 6'd0;
     end else if (control_write & (offset == 8'h04)) begin
-      control <= reg_wdata[4:0];
+      control <= reg_wdata[5:0];
     end
   end
 
@@ -316,7 +316,7 @@ module esc_regs #(
     end
   endgenerate
 
-  wire [7:0] status = {2'b00, control, pending};
+  wire [7:0] status = {2'b00, control[4:0], pending};
   reg  [127:0] entry_read;
   reg  [7:0]   counter_byte;
   integer      choice;
@@ -353,7 +353,7 @@ module esc_regs #(
         8'h01: read_value = 8'h43;
         8'h02: read_value = 8'h53;
         8'h03: read_value = 8'h47;
-        8'h04: read_value = {3'b000, control};
+        8'h04: read_value = {2'b00, control};
         8'h05: read_value = status;
         8'h07: read_value = NUM_WINDOWS;
         8'h08: read_value = sync_length[7:0];

@@ -26,6 +26,7 @@ module esc_rewrite (
     output reg        out_cut,
     output reg        out_valid,
     output reg        sync_pulse,
+    input             sync_read,
     input             scan_en
 );
 
@@ -56,6 +57,7 @@ module esc_rewrite (
   reg        acc_write;
   reg        carry;
   reg        frame_write;
+  reg        frame_read;
   reg [31:0] crc;
   reg [1:0]  fcs_seen;
 
@@ -185,6 +187,7 @@ module esc_rewrite (
       acc_write   <= 1'b0;
       carry       <= 1'b0;
       frame_write <= 1'b0;
+      frame_read  <= 1'b0;
     end else begin
       out_sof     <= in_sof;
       out_eof     <= in_eof;
@@ -198,6 +201,7 @@ module esc_rewrite (
       acc_write   <= acc_write_next;
       carry       <= (|in_wkc_lo) & ~(|in_wkc_hi) & low_sum[8];
       frame_write <= (frame_write & ~in_sof) | in_any_write;
+      frame_read  <= (frame_read & ~in_sof) | in_any_read;
     end
   end
 
@@ -230,7 +234,7 @@ module esc_rewrite (
       fcs_seen   <= 2'd0;
     end else begin
       out_valid  <= finish;
-      sync_pulse <= finish & out_eof & frame_write & out_fcs_ok & ~out_cut;
+      sync_pulse <= finish & out_eof & (frame_write | (sync_read & frame_read)) & out_fcs_ok & ~out_cut;
       if (in_valid) begin
         busy <= 1'b1;
         step <= 2'd0;

@@ -117,3 +117,18 @@ max = 6.0
 [[goal]]
 figure = "die_area_um2"
 max = 9468000
+
+# power on the sustained workload in the function mode, at the typical corner
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+
+# release 2.0: chip power 4.5 mW below release 1.1's 103.57 mW, at the same function, pads and outline
+[[goal]]
+figure = "power_mw"
+max = 99.0
+
+# release 2.0: clock trees about a quarter below the 14.94 mW of release 1.0
+[[goal]]
+figure = "clock_power_mw"
+max = 11.0

@@ -132,3 +132,36 @@ reason = "chip reset, released in each domain through a two-flop reset synchroni
 
 [decks]
 extra_rules = false
+
+# one-line faults of the SYNC_READ logic of release 1.1, each of which a bench run must catch
+[[fault]]
+patch = "tests/faults/read_hits_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sync_read_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_flag_sticky.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_trigger_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/control_bit5_not_written.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/control_bit5_not_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sync_read_not_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_shows_bit5.patch"
+fails = "bench"

@@ -106,6 +106,7 @@ module esc_tb;
 
   string test_name = "";
   string case_dir = "";
+  string case_root = "tests/cases";
   int errors = 0;
   bit armed = 1'b0;
   bit finished = 1'b0;
@@ -1130,7 +1131,8 @@ module esc_tb;
     real period;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("period_ns=%f", period)) core_half = period / 2.0;
-    case_dir = {"tests/cases/", test_name, "/"};
+    if ($value$plusargs("cases=%s", case_root)) $display("cases from %s", case_root);
+    case_dir = {case_root, "/", test_name, "/"};
     $readmemh({case_dir, "rx0.hex"}, rx0_mem);
     $readmemh({case_dir, "rx1.hex"}, rx1_mem);
     $readmemh({case_dir, "tx0.hex"}, tx0_mem);

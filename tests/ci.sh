@@ -31,9 +31,6 @@ step latency bash tests/latency/run.sh
 step xcheck make xcheck
 step signoff-function make signoff-function
 
-# release 1.1: the ECO's patches apply, and its design and bench pass on the patched copies
-step eco-function make eco-ci
-
 # flow through global placement, its gate, equivalence, scan flush and early sign-off
 step flow make ci-flow
 
