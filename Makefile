@@ -59,7 +59,7 @@ endef
 
 .PHONY: all synth units floorplan gplace place checks picture cts groute route final stream seal gds views \
   xcheck signoff-function clock-report port-report floorplan-check pads-check pads pads-check-final ci readme-picture \
-  equivalence early ci-flow signoff bench scan-test clean FORCE
+  equivalence early ci-flow signoff bench scan-test power-estimate power-split clean FORCE
 
 all: place
 
@@ -221,6 +221,22 @@ port-report: $(RESULTS)/final.odb
 	$(call run,port_report_slow,CORNER=slow $(LAYOUT) $(FLOW_LIB)/port_report.tcl)
 	$(call run,port_report_fast,CORNER=fast $(LAYOUT) $(FLOW_LIB)/port_report.tcl)
 	@cat $(REPORTS)/port_timing_slow.rpt; tail -n +2 $(REPORTS)/port_timing_fast.rpt
+
+# power of a stage on the activity of a sign-off run's workload, split into the power chapter's
+# groups; an estimate for judging clock trees before routing
+STAGE ?= cts
+ACTIVITY ?= build/signoff/full/activity/activity.tcl
+power-estimate: $(RESULTS)/$(STAGE).odb
+	$(call run,stage_def_$(STAGE),STAGE=$(STAGE) $(LAYOUT) $(FLOW_LIB)/stage_def.tcl)
+	$(call run,power_estimate_$(STAGE),STAGE=$(STAGE) ACTIVITY=$(ACTIVITY) $(OPENROAD) -no_init -no_splash \
+	  -threads $(TOOL_THREADS) -exit $(FLOW_LIB)/power_estimate.tcl)
+	@cat $(REPORTS)/power_estimate_$(STAGE).rpt
+
+# power of a sign-off run by group, tree level and clock
+POWER_RUN ?= build/signoff/full
+power-split:
+	python3 $(FLOW_LIB)/power_split.py --run $(POWER_RUN) --netlist $(RESULTS)/final.v \
+	  --out $(REPORTS)/power_split_$(notdir $(POWER_RUN)).rpt
 
 # equivalence of the last netlist of the placement flow with the RTL
 EQUIVALENCE_NETLIST ?= $(RESULTS)/gplace.v
