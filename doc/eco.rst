@@ -2,8 +2,18 @@ Functional ECO
 ==============
 
 A change of function after sign-off is made on the released layout, never by
-implementing the chip again. Release 1.1 adds ``SYNC_READ`` (``CONTROL`` bit
+implementing the chip again. Release 1.1 added ``SYNC_READ`` (``CONTROL`` bit
 5) this way, on the routed database of release 1.0.
+
+This chapter describes that ECO as release 1.1 made it. Its files (``eco/``,
+``signoff/gaspeite_esc_eco.toml``, ``flow/lib/eco_patch.py``,
+``flow/lib/eco_picture.tcl`` and the ``eco-*`` make targets) are in commit
+9959099, the release 1.1 commit, and a clean checkout of that commit rebuilds
+release 1.1 with ``make signoff``. Release 2.0 folds the change into ``rtl/``,
+``tb/``, ``model/`` and ``tests/cases/`` and implements the chip again, so
+those files were retired from the head. The eight one-line faults of the
+``SYNC_READ`` logic stay, as ``tests/faults/``, in the main sign-off
+configuration.
 
 Frozen design
 -------------

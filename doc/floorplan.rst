@@ -185,6 +185,116 @@ Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the
 supply. The tracks on Metal1 to Metal5 run at 0.48 um in x and 0.42 um in y,
 TopMetal1 at 3.28 um and TopMetal2 at 4 um.
 
+Clock trees
+-----------
+
+Each of the five clocks has one tree, built after placement from its pad. The
+149 clock gates of the RTL sit in the trees as ordinary sinks of the level
+above them and get their own subtrees. A bank clock behind its gate has the
+macro as its only sink and gets one ``sg13g2_buf_4``. The kit's fanout limit
+of 8 binds clock nets too, so every cell of a tree drives at most eight pins.
+Clock nets route on Metal3 to Metal5.
+
+=========================  ================================  ================================
+setting                    release 1.x                       release 2.0
+=========================  ================================  ================================
+tree cells                 ``sg13g2_buf_8``, ``buf_16``      ``sg13g2_buf_2``, ``buf_4``,
+                                                             ``buf_8``, ``buf_16``, sized by load
+root cell                  ``sg13g2_buf_16``                 ``sg13g2_buf_16``
+sinks per leaf             at most 8                         at most 8
+leaf cluster diameter      60 um                             120 um
+distance between cells     up to 1,000 um                    up to 1,000 um
+skew limit                 150 ps                            150 ps
+hold margin                50 ps, 150 ps at bank clocks      50 ps, 150 ps at bank clocks
+=========================  ================================  ================================
+
+Power of the trees
+~~~~~~~~~~~~~~~~~~
+
+The power figure is sign-off's, on the sustained workload in the function
+mode at the typical corner. ``make power-split`` divides a sign-off run's
+power by group. A cell's own power is what it draws inside (its internal
+power), and its driven power charges the wire and pins of the net that it
+drives. Run ``base2`` is release 1.1's RTL through the unchanged flow of
+release 1.x, and it is the baseline of release 2.0:
+
+==========================  ======  ==========  ===========  =========
+group (run ``base2``)       cells   own mW      driven mW    total mW
+==========================  ======  ==========  ===========  =========
+tree root and trunk            116       0.701        0.838      1.538
+tree middle                    674       1.660        1.804      3.465
+tree leaves                  2,779       6.371        2.761      9.133
+clock gates                    149       0.230        0.021      0.251
+flops                        8,514      15.034        0.430     15.470
+combinational logic         27,537       0.321        0.769      1.093
+hold buffers                 4,263       0.310        0.071      0.382
+repair buffers              10,408       0.107        0.704      0.813
+SRAMs                            8       0.758        0.002      0.766
+pads, board loads               96          0        48.191     48.191
+pads, pad cells                 96      21.854            0     21.854
+total                                                          102.957
+==========================  ======  ==========  ===========  =========
+
+The trees and gates take 14.39 mW, of which ``clk_core`` takes 11.51. Leaves
+are tree cells that drive a flop, gate or macro clock pin, root and trunk are
+the other cells with at least 64 sinks below them, and the middle is the
+rest. Leakage adds 0.02 mW in all and is counted in the totals.
+
+The leaves cost the most. Every tree cell was a ``buf_8`` or ``buf_16``, and
+a 60 um cluster held only two or three flops on average (``clk_core``: 1,836
+leaves for 6,497 sinks), so each flop paid for about a third of a ``buf_8``.
+In the kit's typical Liberty, one edge costs a ``buf_8`` about 0.038 pJ
+inside, a ``buf_4`` 0.019 pJ and a ``buf_2`` 0.010 pJ (at 0.1 ns input slew),
+and their inputs load the level above with 8.6, 3.7 and 2.6 fF. At 100 MHz
+and two edges a cycle, a ``buf_8`` leaf on an ungated clock draws 7.6 uW
+inside plus 1.2 uW for its input pin, against 2.0 plus 0.4 uW for a
+``buf_2``.
+
+Plan
+~~~~
+
+The power comes from the implementation alone: the RTL, the gates and the
+flops stay as they are. The changes below were tried on the tree stage of
+``base2``'s placement and judged with ``make power-estimate``, which applies
+a sign-off run's workload activity to the placed design. Its figures run
+about 1 mW high against sign-off's (104.04 mW at the tree stage of ``base2``,
+whose sign-off read 102.96 mW), so the savings are read as differences.
+
+====================================  ===========  ============  ===================================
+change                                tree mW      chip mW       cells
+====================================  ===========  ============  ===================================
+none (``base2``, tree stage)          15.17        104.04        2,779 leaves, 790 others
+``buf_2`` and ``buf_4`` allowed,      11.11        99.82         2,865 leaves (1,815 ``buf_2``,
+sized by load                         (-4.06)      (-4.22)       160 ``buf_4``), 833 others
+and clusters of up to 120 um          10.30        98.96         1,789 leaves (384 ``buf_2``,
+                                      (-0.81)      (-0.86)       707 ``buf_4``), 641 others
+====================================  ===========  ============  ===================================
+
+From sign-off's 14.39 and 102.96 mW for ``base2``, the two changes should
+give about 9.5 mW for the trees and 98.1 mW for the chip, against the
+release 2.0 limits of 11.0 and 99.0 mW. Most of the saving is inside the
+leaves (buf_8 to buf_2 or buf_4, and a third fewer of them) and in the
+middle levels, which drive fewer and smaller leaf inputs. The flops' own
+power fell by 0.1 to 0.2 mW in every trial, so the slower leaf edges cost
+the flops nothing measurable.
+
+Other changes were tried and not taken. A slew aim of 150 ps at the flops
+took the ``clk_core`` latency from 2.6 to 3.2 ns and left scan-in hold
+failing after repair, and a skew limit of 250 ps (98.92 mW) or clusters of
+150 um (99.29 mW) saved no more while adding skew. The clock gates stay
+where placement put them and are not copied: they take 0.25 mW together, and
+the subtrees behind them toggle only when their groups load.
+
+The tree's latency limits the function mode's worst path. Each scan-in pin
+feeds the head of its chain, and the shift mode's input delay of 0 ns makes
+that flop's hold binding, so hold repair delays the path by about the chain
+head's clock insertion at the fast corner. In the function mode the same path
+is bounded to 10 ns after the receive budget of 5.2 ns, and the delay cells
+that hold needs cost 2.7 times as much at the slow corner. In ``base2`` it is
+``p0_rx_data[1]`` to the ``SCD`` pin of ``u_core.u_rx0.u_buffer.read_data[8]``
+at +0.043 ns. A tree with more latency at the chain heads costs this path
+directly, so the plan keeps the leaves' slew aim and the trunk's cells.
+
 Power grid
 ----------
 
