@@ -127,3 +127,12 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - 0
      - 0 router, 0 at sign-off
      - 1,030,459 um2, 56.3%
+   * - :doc:`r13_clock_power`
+     - e140294, eaf0040
+     - baseline of release 2.0 (``base2``), tree trials, candidate ``c1``
+     - +0.043, +0.050
+     - 0
+     - +0.087, +0.102
+     - 0
+     - 0 router, 0 at sign-off
+     - 1,033,704 um2, 56.4%; 977,136 um2, 55.4%
