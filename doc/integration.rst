@@ -8,13 +8,11 @@ work reads.
 Hand-off views
 --------------
 
-``make views`` writes every view of release 1.0 into ``build/views/`` from
-the final routed database, in one session a corner, and ``make eco-views``
-writes those of release 1.1 into ``build/eco/views/`` from the database of
-the ECO. None of them is committed. They are rebuilt from the checkout. The figures of these notes and of the targets
-table come from the layout of commit 54f11e7, on which sign-off runs
-``full4`` and ``full5`` were made, and which the release build of run
-``full6`` repeats.
+``make views`` writes every view of the chip into ``build/views/`` from the
+final routed database, in one session a corner. None of them is committed.
+They are rebuilt from the checkout. The figures of these notes are those of
+release 2.0 and come from the layout of commit cc93d3e (run ``c1``), which
+the release build of run ``full8`` repeats byte for byte.
 
 =========================  =============================================================
 view                       content
@@ -66,63 +64,67 @@ derates, so the skew column is an upper bound. The port columns cover only
 the registers that capture an input pin or launch an output pin of that
 clock, which is the insertion a board budget sees. The forwarded clocks are
 measured to their output pins, with the 10 pF board load. The figures come
-from ``make clock-report`` on the layout of commit 54f11e7, the layout of
-sign-off run ``full4``, with the flow's own extraction.
+from ``make clock-report`` on the layout of commit cc93d3e, with the flow's
+own extraction.
 
-==============  ======  =====  =======  =======  =======  ============  ============
-clock           corner  sinks  min ns   max ns   skew ns  port min ns   port max ns
-==============  ======  =====  =======  =======  =======  ============  ============
-``clk_core``    slow    6,496  2.155    2.853    0.699    2.179         2.730
-``p0_rx_clk``   slow      879  1.491    1.840    0.349    1.495         1.838
-``p1_rx_clk``   slow      807  1.373    1.676    0.303    1.386         1.655
-``tx_ref_clk``  slow      256  1.665    1.978    0.312    1.665         1.951
-``spi_sclk``    slow       82  1.082    1.293    0.211    1.083         1.293
-``p0_tx_clk``   slow      pin  5.568    6.242
-``p1_tx_clk``   slow      pin  5.580    6.258
-``clk_core``    fast    6,496  0.937    1.313    0.376    0.943         1.263
-``p0_rx_clk``   fast      879  0.642    0.792    0.150    0.644         0.789
-``p1_rx_clk``   fast      807  0.587    0.718    0.131    0.596         0.710
-``tx_ref_clk``  fast      256  0.733    0.870    0.138    0.733         0.864
-``spi_sclk``    fast       82  0.461    0.551    0.090    0.461         0.551
-``p0_tx_clk``   fast      pin  2.460    2.759
-``p1_tx_clk``   fast      pin  2.459    2.758
-==============  ======  =====  =======  =======  =======  ============  ============
+==============  ======  =====  =======  =======  =======  ============  ============  ========
+clock           corner  sinks  min ns   max ns   skew ns  port min ns   port max ns   tree mW
+==============  ======  =====  =======  =======  =======  ============  ============  ========
+``clk_core``    slow    6,498  2.189    2.813    0.625    2.245         2.716         7.42
+``p0_rx_clk``   slow      879  1.522    1.856    0.334    1.522         1.854         0.87
+``p1_rx_clk``   slow      807  1.485    1.810    0.325    1.506         1.784         0.76
+``tx_ref_clk``  slow      256  1.622    1.964    0.342    1.622         1.957         0.54
+``spi_sclk``    slow       82  1.023    1.243    0.221    1.024         1.243         0.01
+``p0_tx_clk``   slow      pin  5.592    6.269
+``p1_tx_clk``   slow      pin  5.511    6.175
+``clk_core``    fast    6,498  0.960    1.247    0.287    0.963         1.172
+``p0_rx_clk``   fast      879  0.652    0.795    0.143    0.656         0.794
+``p1_rx_clk``   fast      807  0.637    0.775    0.138    0.644         0.767
+``tx_ref_clk``  fast      256  0.712    0.857    0.146    0.712         0.844
+``spi_sclk``    fast       82  0.439    0.536    0.097    0.439         0.536
+``p0_tx_clk``   fast      pin  2.451    2.748
+``p1_tx_clk``   fast      pin  2.425    2.718
+==============  ======  =====  =======  =======  =======  ============  ============  ========
+
+The last column is the power of each tree with its clock gates on the
+workload at the typical corner, from ``make power-split`` on sign-off run
+``c1``, without the clock pads. The forwarded clocks' power is in their
+output pads.
 
 The constraints time each port budget of the interface chapter from the mean
 insertion of its port registers at each corner, so the budgets at the pins
 already hold the insertion above, and a board needs no allowance of its own
 for it. The spread between the earliest and latest port register, up to
-0.55 ns on ``clk_core`` at the slow corner, is what the board sees of the
+0.47 ns on ``clk_core`` at the slow corner, is what the board sees of the
 skew.
 
 Port timing as built
 ~~~~~~~~~~~~~~~~~~~~
 
 The table gives the worst slack of each port budget in function mode on the
-routed chip, from ``make port-report`` on the layout of commit 54f11e7 (the
-layout of sign-off run ``full4``), with the flow's own extraction and the
-constraints' derates. ``make eco-port-report`` gives the same slacks, to the
-ps, on the layout of release 1.1, whose ECO left every port path alone. The receive and transmit budgets are taken against the
+routed chip, from ``make port-report`` on the layout of commit cc93d3e, with
+the flow's own extraction and the constraints' derates. The receive and
+transmit budgets are taken against the
 forwarded clock at its pad, the SPI budgets against ``spi_sclk`` at its pad.
 ``sync_out`` and ``rst_n`` have no board budget and are bounded to 10 ns.
 
 ==================================  =============  ===========  ===========  ===========  ===========
 ports                               budget         setup slow   hold slow    setup fast   hold fast
 ==================================  =============  ===========  ===========  ===========  ===========
-``p0_rx_data``, ``p0_rx_valid``     2.0 to 5.2 ns  7.067        0.975        9.098        0.362
-``p1_rx_data``, ``p1_rx_valid``     2.0 to 5.2 ns  7.913        0.806        9.446        0.311
-``p0_tx_data``, ``p0_tx_valid``     0.0 to 5.2 ns  7.210        1.537        9.105        0.348
-``p1_tx_data``, ``p1_tx_valid``     0.0 to 5.2 ns  7.027        1.428        9.015        0.300
-``spi_cs_n``, ``spi_mosi``          0 to 20 ns     24.917       0.761        27.681       0.284
-``spi_miso``                        0 to 20 ns     23.376       5.237        26.948       2.005
-``sync_out``                        10 ns bound    1.863                     6.385
-``rst_n``                           10 ns bound    1.594                     6.549
+``p0_rx_data``, ``p0_rx_valid``     2.0 to 5.2 ns  7.642        0.967        9.355        0.387
+``p1_rx_data``, ``p1_rx_valid``     2.0 to 5.2 ns  7.608        0.766        9.342        0.298
+``p0_tx_data``, ``p0_tx_valid``     0.0 to 5.2 ns  7.209        1.501        9.080        0.334
+``p1_tx_data``, ``p1_tx_valid``     0.0 to 5.2 ns  7.209        1.492        9.111        0.322
+``spi_cs_n``, ``spi_mosi``          0 to 20 ns     24.500       0.965        27.501       0.346
+``spi_miso``                        0 to 20 ns     23.267       5.296        26.896       2.036
+``sync_out``                        10 ns bound    2.192                     6.609
+``rst_n``                           10 ns bound    2.272                     6.773
 ==================================  =============  ===========  ===========  ===========  ===========
 
 Slacks are in ns. Bits 7:0 of both receive buses also reach the scan chain
-heads, which function mode bounds to 10 ns from the pin. That bound has
-0.050 ns of slack at the slow corner on port 0 and 0.128 ns on port 1. It is
-the chip's worst setup path, and sign-off reads it as 0.042 ns.
+heads, which function mode bounds to 10 ns from the pin. That bound is the
+chip's worst setup path, which sign-off reads as 0.050 ns at the slow corner
+(``p1_rx_data[3]`` to the head ``u_core.u_regs.counters[34]``).
 
 Reset
 ~~~~~
