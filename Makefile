@@ -223,7 +223,8 @@ port-report: $(RESULTS)/final.odb
 	@cat $(REPORTS)/port_timing_slow.rpt; tail -n +2 $(REPORTS)/port_timing_fast.rpt
 
 # power of a stage on the activity of a sign-off run's workload, split into the power chapter's
-# groups; an estimate for judging clock trees before routing
+# groups; an estimate for judging clock trees before routing, which fails without the activity
+# file (by default that of make signoff)
 STAGE ?= cts
 ACTIVITY ?= build/signoff/full/activity/activity.tcl
 power-estimate: $(RESULTS)/$(STAGE).odb

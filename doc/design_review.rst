@@ -313,3 +313,91 @@ the ECO method. Run names ``eco*`` are records under ``runs/``.
      - The ECO starts only if the final DEF has the checksum of the released
        one (``eco/start.sha256``).
      - ``make eco-start``
+
+Review of release 2.0
+---------------------
+
+The power plan of release 2.0 (the floorplan chapter, Clock trees) was
+reviewed against the requirements, the specification's clock and reset text
+and the plan alone, with the baseline ``base2``, the tree trials and the
+candidate ``c1`` as evidence. No fault made the plan miss a limit. The faults
+below lie in its margins, its reasoning and its record. Trials ``e*`` and
+runs ``base2`` and ``c1`` are in run record r13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The function mode's worst path, ``p1_rx_data[3]`` to the ``SCD`` pin
+       of the chain head ``u_core.u_regs.counters[34]``, signs off at +0.050
+       ns, but the flow reads it at +0.137 ns, 87 ps better, because
+       sign-off times the slow corner with 12% more capacitance. The
+       post-route repair's 0.1 ns setup margin allows for 60 ps, so 13 ps of
+       it is left. The chain heads keep 0.16 to 0.21 ns more shift-mode hold
+       at the fast corner than the repair asks for, one ``dlygate4sd3_1``
+       step (0.24 ns fast, 0.64 ns slow). The plan said the latency was kept,
+       but the mean ``clk_core`` arrival rose from 2.518 to 2.628 ns (slow).
+     - medium
+     - The plan states the rise and the margin as measured. A post-route
+       setup margin of 0.15 ns was tried on ``c1``'s routed layout (trial
+       e10) and gave +0.028 ns at sign-off with 817 more hold buffers, so it
+       was not taken. A post-route repair on extractions scaled as sign-off
+       scales them, and finer cells for the last hold step at a chain head,
+       are left open.
+     - ``full8`` setup +0.050 ns against release 1.1's +0.042; e10 by
+       ``signoff run --only slack``
+   * - P2
+     - The plan rejected a 250 ps skew limit on trial e7, which kept 60 um
+       clusters. With 120 um clusters (e8) the estimate was 98.14 mW, 9.41
+       mW in the trees, 0.81 mW below the chosen plan, and the plan did not
+       give the reason against it: hold missed by 23 ps after the tree stage.
+     - medium
+     - The plan quotes e8 with its hold and latency. e8 was routed, and
+       sign-off read setup +0.014 ns and hold +0.062 ns, against release
+       1.1's +0.042 and +0.095 (``c1``: +0.050 and +0.102), so the plan
+       stands.
+     - e8 routed, ``signoff run --only slack``
+   * - P3
+     - The plan priced every leaf at the full clock rate. On the workload
+       only 695 of ``base2``'s 2,779 leaves switch at that rate, and they draw
+       7.54 of the leaves' 9.13 mW.
+     - low
+     - ``make power-split`` sorts the leaves by rate, and the plan gives the
+       split for ``base2`` and ``c1``.
+     - ``make power-split`` on ``base2`` and ``full8``
+   * - P4
+     - The settings table gave the hold margin as 50 ps, and 150 ps at bank
+       clocks, on two bases.
+     - low
+     - It reads 50 ps over the constraints at registers and 100 ps at the
+       bank clock pins, and the chapter gives the banks' own hold
+       requirement.
+     - ``full8`` hold +0.102 ns, at a bank pin
+   * - P5
+     - The settings described leaves filled to eight flops. In ``c1`` they
+       hold 4.9 on average, 698 are still ``buf_8`` or ``buf_16``, and the
+       trunk holds a ``buf_2`` and a ``buf_4``.
+     - low
+     - The chapter and the settings give the measured figures.
+     - ``make power-split`` on ``full8``
+   * - P6
+     - The trials ran on release 1.1's activity, not ``base2``'s, the
+       estimate's offset mixed the estimate's error with the stage's missing
+       hold buffers and wires, and ``make power-estimate`` has no activity
+       until a ``make signoff`` has run.
+     - low
+     - The chapter names the activity and gives the offset for each stage.
+       The target fails with a message when the activity file is missing.
+     - r13: the routed e4 read 98.49 mW, ``c1`` signed off at 98.02 mW
+   * - P7
+     - The plan gave no before and after figures for the trees themselves.
+     - low
+     - The chapter's result table gives skew, latency, slew, gate enable
+       setup and bank pin hold for ``base2`` and ``c1``.
+     - ``flow/lib/tree_margins.tcl``, sign-off ``clocks`` of ``full8``

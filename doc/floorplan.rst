@@ -205,8 +205,13 @@ sinks per leaf             at most 8                         at most 8
 leaf cluster diameter      60 um                             120 um
 distance between cells     up to 1,000 um                    up to 1,000 um
 skew limit                 150 ps                            150 ps
-hold margin                50 ps, 150 ps at bank clocks      50 ps, 150 ps at bank clocks
+hold repair margin         50 ps over the constraints at     as in 1.x
+                           registers, 100 ps at the bank
+                           clock pins
 =========================  ================================  ================================
+
+The banks ask for about 1.0 ns of hold at their data, mask and address pins
+at the slow corner and 0.39 ns at the fast corner, in the kit's Liberty.
 
 Power of the trees
 ~~~~~~~~~~~~~~~~~~
@@ -241,14 +246,27 @@ the other cells with at least 64 sinks below them, and the middle is the
 rest. Leakage adds 0.02 mW in all and is counted in the totals.
 
 The leaves cost the most. Every tree cell was a ``buf_8`` or ``buf_16``, and
-a 60 um cluster held only two or three flops on average (``clk_core``: 1,836
-leaves for 6,497 sinks), so each flop paid for about a third of a ``buf_8``.
-In the kit's typical Liberty, one edge costs a ``buf_8`` about 0.038 pJ
-inside, a ``buf_4`` 0.019 pJ and a ``buf_2`` 0.010 pJ (at 0.1 ns input slew),
-and their inputs load the level above with 8.6, 3.7 and 2.6 fF. At 100 MHz
-and two edges a cycle, a ``buf_8`` leaf on an ungated clock draws 7.6 uW
-inside plus 1.2 uW for its input pin, against 2.0 plus 0.4 uW for a
-``buf_2``.
+a 60 um cluster held 3.2 flops on average (49 of 2,771 leaves drove eight),
+so each flop paid for about a third of a ``buf_8``. In the kit's typical
+Liberty, one edge costs a ``buf_8`` about 0.038 pJ inside, a ``buf_4`` 0.019
+pJ and a ``buf_2`` 0.010 pJ (at 0.1 ns input slew), and their inputs load the
+level above with 8.6, 3.7 and 2.6 fF. At 100 MHz and two edges a cycle, a
+``buf_8`` leaf on an ungated clock draws 7.6 uW inside plus 1.2 uW for its
+input pin, against 2.0 plus 0.4 uW for a ``buf_2``. Only a quarter of the
+leaves switch at that rate. ``make power-split`` sorts the leaves by the rate
+of their output on the workload:
+
+=======================  =====================  =====================
+leaves                   ``base2``              ``c1``
+=======================  =====================  =====================
+at the clock's full      695, 7.54 mW           527, 4.72 mW
+rate
+behind a gate or idle    2,084, 1.60 mW         1,262, 0.88 mW
+=======================  =====================  =====================
+
+A gated leaf passes only the edges that its gate lets through, 0.3% to 66%
+of its clock's edges on the workload, so the plan is judged on the leaves at
+the full rate.
 
 Plan
 ~~~~
@@ -256,9 +274,12 @@ Plan
 The power comes from the implementation alone: the RTL, the gates and the
 flops stay as they are. The changes below were tried on the tree stage of
 ``base2``'s placement and judged with ``make power-estimate``, which applies
-a sign-off run's workload activity to the placed design. Its figures run
-about 1 mW high against sign-off's (104.04 mW at the tree stage of ``base2``,
-whose sign-off read 102.96 mW), so the savings are read as differences.
+a sign-off run's workload activity to the placed design. The trials took the
+activity of release 1.1's run ``eco6``, whose registers, gates and pads carry
+the same names. The estimate reads high against sign-off: by 0.53 mW on the
+routed layout of release 1.1, and by 1.08 mW at the tree stage of ``base2``,
+which still lacks the later hold buffers and routed wires. The savings are
+read as differences.
 
 ====================================  ===========  ============  ===================================
 change                                tree mW      chip mW       cells
@@ -280,20 +301,66 @@ the flops nothing measurable.
 
 Other changes were tried and not taken. A slew aim of 150 ps at the flops
 took the ``clk_core`` latency from 2.6 to 3.2 ns and left scan-in hold
-failing after repair, and a skew limit of 250 ps (98.92 mW) or clusters of
-150 um (99.29 mW) saved no more while adding skew. The clock gates stay
-where placement put them and are not copied: they take 0.25 mW together, and
-the subtrees behind them toggle only when their groups load.
+failing after repair, with 60 um clusters (99.75 mW, hold -0.145 ns) and with
+120 um (98.18 mW, -0.126 ns). A skew limit of 250 ps saved 0.8 mW more with
+120 um clusters (98.14 mW, 9.41 mW in the trees), but hold missed by 23 ps
+after the tree stage, the latency at ``clk_core``'s registers rose to 2.85 to
+3.04 ns, and once routed the trial signed off at +0.014 ns of setup and
++0.062 ns of hold, below release 1.1's +0.042 and +0.095 ns. Clusters
+of 150 um (99.29 mW) added skew and saved less than 120 um. The clock gates
+stay where placement put them and are not copied: they take 0.25 mW together,
+and the subtrees behind them toggle only when their groups load.
 
 The tree's latency limits the function mode's worst path. Each scan-in pin
 feeds the head of its chain, and the shift mode's input delay of 0 ns makes
 that flop's hold binding, so hold repair delays the path by about the chain
 head's clock insertion at the fast corner. In the function mode the same path
 is bounded to 10 ns after the receive budget of 5.2 ns, and the delay cells
-that hold needs cost 2.7 times as much at the slow corner. In ``base2`` it is
-``p0_rx_data[1]`` to the ``SCD`` pin of ``u_core.u_rx0.u_buffer.read_data[8]``
-at +0.043 ns. A tree with more latency at the chain heads costs this path
-directly, so the plan keeps the leaves' slew aim and the trunk's cells.
+that hold needs cost 2.7 times as much at the slow corner, against 2.3 for
+the tree. In ``base2`` it is ``p0_rx_data[1]`` to the ``SCD`` pin of
+``u_core.u_rx0.u_buffer.read_data[8]`` at +0.043 ns. A tree with more latency
+at the chain heads costs this path directly, so the plan keeps the leaves'
+slew aim and the trunk's cells. The chosen tree still added about 0.1 ns at
+the slow corner (mean ``clk_core`` arrival 2.518 to 2.628 ns), which the
+repair absorbed.
+
+Result
+~~~~~~
+
+Run ``c1`` built the plan, and the release build repeats its layout. Leaves
+now hold 4.9 flops on average and 364 of 1,781 drive eight. 698 leaves are
+still ``buf_8`` or ``buf_16``, where the load or the slew aim asks for them,
+and the ``clk_core`` trunk holds one ``buf_2`` and one ``buf_4`` among its
+cells. Timing margins of the trees are from sign-off, except the gate and
+bank rows, which ``flow/lib/tree_margins.tcl`` reads with the flow's own
+extraction:
+
+======================================  ==============  ==============
+figure                                  ``base2``       ``c1``
+======================================  ==============  ==============
+trees and gates, mW                     14.39           9.60
+chip, mW                                102.96          98.02
+tree cells                              3,569           2,430
+``clk_core`` mean arrival, slow, ns     2.518           2.628
+clock skew, ns                          0.288           0.317
+clock slew at the flops, typical, ps    36.0            70.8
+gate enable setup, slow, ns             2.786           2.492
+bank pin hold, fast, ns                 0.100           0.116
+bank pins under 0.15 ns of hold, fast   146 of 1,104    233 of 1,104
+worst setup, function mode, slow, ns    +0.043          +0.050
+worst hold, fast, ns                    +0.087          +0.102
+======================================  ==============  ==============
+
+The worst setup path of ``c1`` runs from ``p1_rx_data[3]`` to the ``SCD`` pin
+of ``u_core.u_regs.counters[34]``. Its margin is thinner than the flow
+shows. The flow's extraction reads it at +0.137 ns against sign-off's +0.050,
+since sign-off times the slow corner with 12% more capacitance, and the
+post-route repair's setup margin of 0.1 ns covers a gap of only about 60 ps.
+The chain heads also keep 0.16 to 0.21 ns more shift-mode hold slack at the
+fast corner than the repair's 0.05 ns, because a ``dlygate4sd3_1`` step is
+0.24 ns there and 0.64 ns at the slow corner. A larger post-route setup
+margin (0.15 ns) was tried on the same layout and made the path worse
+(+0.028 ns at sign-off, with 817 more hold buffers), so it was not taken.
 
 Power grid
 ----------

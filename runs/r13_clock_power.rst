@@ -177,6 +177,27 @@ shift hold keeps 0.26 to 0.30 ns with the flow's extraction in all three runs,
 more than the repair's 0.05 ns margin, because the delay cells come in steps
 of about 0.24 ns at the fast corner.
 
+After the review
+----------------
+
+Two trials followed the review of the plan (design review P1 and P2), each
+timed by ``signoff run --only slack`` on its own final DEF, with the
+configuration's ``[files]`` pointed at the trial:
+
+=======  ===============================================  ==========  ========  ========
+trial    change                                           flow slack  setup     hold
+=======  ===============================================  ==========  ========  ========
+e8       e4 with a skew limit of 250 ps, routed            +0.009     +0.014    +0.062
+e10      ``c1``'s routed layout, post-route setup margin   +0.112     +0.028    +0.102
+         0.15 ns in place of 0.1
+=======  ===============================================  ==========  ========  ========
+
+e8's routed estimate was 97.66 mW with 8.95 mW in the trees, 0.83 mW below
+e4's, but both slacks fell below release 1.1's. In e10 the repair could not
+reach its margin on three endpoints (RSZ-0062), then inserted 817 hold
+buffers and routed 1,608 nets again, and the worst path lost 22 ps. Neither
+was taken.
+
 Failed or left out
 ------------------
 

@@ -75,7 +75,8 @@ set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # With only buf_8 and buf_16, leaves of two or three flops each took 9 of the tree's 14 mW.
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
-# a flop's pin and its wire are about 3 fF and 20 um: 120 um clusters fill to the fanout limit of 8
+# 120 um clusters hold 4.9 flops on average against 3.2 at 60 um; a wider span or skew limit
+# raised the latency at the scan chain heads, whose hold padding then broke the scan-in bounds
 set cts_cluster_diameter 120
 # the clk_core pad sits at the south-west corner of a 2.3 mm core, and spans of 150 um stacked
 # 16 levels and 3.2 ns of latency, so the buffers stand up to 1 mm apart

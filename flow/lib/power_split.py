@@ -182,6 +182,33 @@ def main():
         else:
             add('combinational logic', name, values)
 
+    # leaves by the rate of their clock: at the full rate of an ungated clock, or behind a gate
+    periods = {}
+    for line in open('%s/power/clocks.log' % args.run):
+        fields = line.split()
+        if len(fields) == 4 and fields[0] == 'CLOCK':
+            periods[fields[1]] = float(fields[2])
+    density = {}
+    pattern = re.compile(r'^set "::so::activity\((.*)\.X\)" \{(\S+) (\S+)\}')
+    for line in open('%s/activity/activity.tcl' % args.run):
+        match = pattern.match(line)
+        if match:
+            density[match.group(1).replace('\\', '')] = float(match.group(2))
+    leaf_rates = collections.defaultdict(lambda: [0, 0.0])
+    for name, (cell, internal, switching, leakage) in power.items():
+        if name not in clock_cells or name not in instances or not is_tree_cell(name):
+            continue
+        net = output_net(name)
+        if not any(not is_tree_cell(load) for load, _ in loads.get(net, [])):
+            continue
+        clock = source_of(name)
+        if name not in density or clock not in periods:
+            raise SystemExit('power split: no activity or clock period for leaf %s' % name)
+        full = density[name] >= 0.95 * 2.0 / periods[clock]
+        entry = leaf_rates[('full rate' if full else 'gated or idle', cell)]
+        entry[0] += 1
+        entry[1] += internal + switching + leakage
+
     report = json.load(open('%s/report.json' % args.run))
     figures = report.get('figures', {})
     if 'power_mw' not in figures:
@@ -211,6 +238,10 @@ def main():
             count, internal, switching, leakage = by_clock[clock][level]
             lines.append('%-12s %-22s %7d %10.3f %10.3f %10.3f' % (clock, level, count, internal * 1e3, switching * 1e3,
                                                                 (internal + switching + leakage) * 1e3))
+    lines.append('')
+    lines.append('leaves by rate (full rate: at least 95% of two edges a period of their clock)')
+    for (rate, cell), (count, watts) in sorted(leaf_rates.items()):
+        lines.append('  %-16s %-18s %6d %10.3f mW' % (rate, cell, count, watts * 1e3))
     lines.append('')
     lines.append('clock tree cells by type')
     for (level, cell), count in sorted(cell_types.items()):
