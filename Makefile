@@ -59,7 +59,7 @@ endef
 
 .PHONY: all synth units floorplan gplace place checks picture cts groute route final stream seal gds views \
   xcheck signoff-function clock-report port-report floorplan-check pads-check pads pads-check-final ci readme-picture \
-  equivalence early ci-flow signoff bench scan-test power-estimate power-split clean FORCE
+  equivalence early ci-flow signoff bench scan-test power-estimate power-split worst-path tree-margins clean FORCE
 
 all: place
 
@@ -238,6 +238,18 @@ POWER_RUN ?= build/signoff/full
 power-split:
 	python3 $(FLOW_LIB)/power_split.py --run $(POWER_RUN) --netlist $(RESULTS)/final.v \
 	  --out $(REPORTS)/power_split_$(notdir $(POWER_RUN)).rpt
+
+# worst setup path of the function mode with the same endpoint's shift-mode hold, and the clock gate
+# and bank pin margins of the routed design, one corner a session; PATH_FROM and PATH_TO pick a path
+worst-path: $(RESULTS)/final.odb
+	$(call run,worst_path_slow,CORNER=slow $(LAYOUT) $(FLOW_LIB)/worst_path.tcl)
+	$(call run,worst_path_fast,CORNER=fast $(LAYOUT) $(FLOW_LIB)/worst_path.tcl)
+	@grep -h 'worst function path' $(REPORTS)/worst_path_slow.rpt $(REPORTS)/worst_path_fast.rpt
+
+tree-margins: $(RESULTS)/final.odb
+	$(call run,tree_margins_slow,CORNER=slow $(LAYOUT) $(FLOW_LIB)/tree_margins.tcl)
+	$(call run,tree_margins_fast,CORNER=fast $(LAYOUT) $(FLOW_LIB)/tree_margins.tcl)
+	@cat $(REPORTS)/tree_margins_slow.rpt; tail -n +2 $(REPORTS)/tree_margins_fast.rpt
 
 # equivalence of the last netlist of the placement flow with the RTL
 EQUIVALENCE_NETLIST ?= $(RESULTS)/gplace.v

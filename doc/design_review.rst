@@ -400,4 +400,4 @@ runs ``base2`` and ``c1`` are in run record r13.
      - low
      - The chapter's result table gives skew, latency, slew, gate enable
        setup and bank pin hold for ``base2`` and ``c1``.
-     - ``flow/lib/tree_margins.tcl``, sign-off ``clocks`` of ``full8``
+     - ``make tree-margins``, sign-off ``clocks`` of ``full8``

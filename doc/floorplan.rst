@@ -332,7 +332,7 @@ now hold 4.9 flops on average and 364 of 1,781 drive eight. 698 leaves are
 still ``buf_8`` or ``buf_16``, where the load or the slew aim asks for them,
 and the ``clk_core`` trunk holds one ``buf_2`` and one ``buf_4`` among its
 cells. Timing margins of the trees are from sign-off, except the gate and
-bank rows, which ``flow/lib/tree_margins.tcl`` reads with the flow's own
+bank rows, which ``make tree-margins`` reads with the flow's own
 extraction:
 
 ======================================  ==============  ==============

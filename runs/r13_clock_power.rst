@@ -152,9 +152,9 @@ launch is a port, 5.2 ns after its receive clock, so no clock latency counts
 at either end in the function mode. The delay on it is hold padding for the
 shift mode, where the input changes at 0 ns and the chain head's clock
 arrives after its insertion delay. Figures below are sign-off's for the slack
-and the flow's extraction (``make`` on ``flow/lib/worst_path.tcl``) for the
+and the flow's extraction for the
 clock arrival at the chain head and the shift-mode hold slack, both at the
-fast corner:
+fast corner (``make worst-path PATH_FROM=... PATH_TO=...``):
 
 =========  ===========================  =====================================  ======  ==========  ==========
 run        from                         to (``SCD`` of)                        slack   clock fast  shift hold
