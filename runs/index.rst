@@ -136,3 +136,12 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - 0
      - 0 router, 0 at sign-off
      - 1,033,704 um2, 56.4%; 977,136 um2, 55.4%
+   * - :doc:`r14_release_2_0`
+     - cc93d3e
+     - clean rebuild with record, release run, release 2.0
+     - +0.050
+     - 0
+     - +0.102
+     - 0
+     - 0 router, 0 at sign-off
+     - 977,136 um2, 55.4%

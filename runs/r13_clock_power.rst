@@ -156,13 +156,13 @@ and the flow's extraction for the
 clock arrival at the chain head and the shift-mode hold slack, both at the
 fast corner (``make worst-path PATH_FROM=... PATH_TO=...``):
 
-=========  ===========================  =====================================  ======  ==========  ==========
-run        from                         to (``SCD`` of)                        slack   clock fast  shift hold
-=========  ===========================  =====================================  ======  ==========  ==========
-1.1, eco6  ``p0_rx_data[1]``            ``u_core.u_return.queue[2][2]``        +0.042  1.126 ns    +0.279
-base2      ``p0_rx_data[1]``            ``u_core.u_rx0.u_buffer.read_data[8]`` +0.043  1.111 ns    +0.301
-c1         ``p1_rx_data[3]``            ``u_core.u_regs.counters[34]``         +0.050  1.136 ns    +0.259
-=========  ===========================  =====================================  ======  ==========  ==========
+=========  =================  ======================================  ======  ==========  ==========
+run        from               to (``SCD`` of)                         slack   clock fast  shift hold
+=========  =================  ======================================  ======  ==========  ==========
+1.1, eco6  ``p0_rx_data[1]``  ``u_core.u_return.queue[2][2]``         +0.042  1.126 ns    +0.279
+base2      ``p0_rx_data[1]``  ``u_core.u_rx0.u_buffer.read_data[8]``  +0.043  1.111 ns    +0.301
+c1         ``p1_rx_data[3]``  ``u_core.u_regs.counters[34]``          +0.050  1.136 ns    +0.259
+=========  =================  ======================================  ======  ==========  ==========
 
 In ``c1`` the path runs from the pin (5.446 ns with the input's transition)
 through the input pad (0.869 ns) and seven buffers and delay cells of the
