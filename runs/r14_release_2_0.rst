@@ -35,8 +35,9 @@ slow view, so no corner is mixed. ``signoff lock`` passed in the project
 folder.
 
 After the design commit, one comment in the flow settings changed. The same
-clone, moved to commit ec2ddb5, ran ``make gds`` again, and its final DEF
-was compared with ``full8``'s (below).
+clone, moved to commit ec2ddb5, ran ``make gds`` again from synthesis in
+226 s, and its final DEF is identical, byte for byte, with ``full8``'s
+(sha256 3bcee7f6...).
 
 ================================  ============  ============  ============
 figure                            1.1 (eco6)    base2         2.0 (full8)
