@@ -201,7 +201,7 @@ was taken.
 Failed or left out
 ------------------
 
-* laypnr's timer could not serve the power estimate (``tools/README.rst``),
+* The layout tool's timer could not serve the power estimate (``tools/README.rst``),
   so it runs in OpenROAD on the stage's DEF.
 * The trial runner stopped once after e4's global route, on the estimate of a
   stage without a DEF's global routes, and e4 was routed again from there.
