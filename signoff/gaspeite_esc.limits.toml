@@ -113,10 +113,10 @@ min = 100
 figure = "bench_core_cycles_per_word"
 max = 6.0
 
-# outline fixed at RTL freeze: square die of 3,077 um, core sized for 52% utilization
+# release 3.0: square die of at most 2,738 um (7.50 mm2), against 3,077 um (9.47 mm2) in releases 1.x and 2.0
 [[goal]]
 figure = "die_area_um2"
-max = 9468000
+max = 7500000
 
 # power on the sustained workload in the function mode, at the typical corner
 [power]
