@@ -241,10 +241,13 @@ power-split:
 
 # worst setup path of the function mode with the same endpoint's shift-mode hold, and the clock gate
 # and bank pin margins of the routed design, one corner a session; PATH_FROM and PATH_TO pick a path
+# SPEF (sign-off's extraction, say) replaces final.spef at the slow corner. It holds one corner's
+# parasitics, so the fast run is given an empty SPEF and keeps the flow's own.
 worst-path: $(RESULTS)/final.odb
-	$(call run,worst_path_slow,CORNER=slow $(LAYOUT) $(FLOW_LIB)/worst_path.tcl)
-	$(call run,worst_path_fast,CORNER=fast $(LAYOUT) $(FLOW_LIB)/worst_path.tcl)
+	$(call run,worst_path_slow,CORNER=slow SPEF=$(SPEF) $(LAYOUT) $(FLOW_LIB)/worst_path.tcl)
+	$(call run,worst_path_fast,CORNER=fast SPEF= $(LAYOUT) $(FLOW_LIB)/worst_path.tcl)
 	@grep -h 'worst function path' $(REPORTS)/worst_path_slow.rpt $(REPORTS)/worst_path_fast.rpt
+	@grep -h '^worst \(register\|flop\) path' $(REPORTS)/worst_path_slow.rpt
 
 tree-margins: $(RESULTS)/final.odb
 	$(call run,tree_margins_slow,CORNER=slow $(LAYOUT) $(FLOW_LIB)/tree_margins.tcl)

@@ -3,12 +3,7 @@
 # last margin there is bought on the routed design.
 extract_routed $results/eco.spef
 
-foreach mode {func shift} {
-  set_mode $mode
-  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] \
-    [get_pins -hierarchical */u_macro/A_CLK]
-}
-set_scene func_[lindex $corners 0]
+bank_hold_uncertainty
 
 set block [ord::get_db_block]
 array set placed {}

@@ -12,22 +12,26 @@ set cell_lefs [list \
   $platform/lef/bondpad_70x70.lef \
   $kit/sg13g2_sram/lef/$sram.lef]
 
+# The layout times the cells with the Liberty that sign-off reads, the flow platform's revision 0.1.3.
+# The kit's 0.1.4 has other pin capacitances, and moved one path of release 2.0 by 0.12 ns.
 set corners {slow fast}
 set liberty(slow) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
 set liberty(fast) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]
 set liberty(typ) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib]
 
 set wire_rc $platform/setRC.tcl
 set rcx_rules $platform/IHP_rcx_patterns.rules
+# extracted capacitance by corner, as sign-off scales it
+set corner_cap_scale {slow 1.12 fast 0.88 typ 1}
 
 # cells that no step may add
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}

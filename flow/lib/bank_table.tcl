@@ -43,7 +43,7 @@ foreach file [list $database $spef] {
   }
 }
 load_stage final $corners 1
-read_spef $spef
+read_corner_spefs $spef
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

@@ -29,12 +29,7 @@ report_clock_latency > $reports/cts.latency.rpt
 # hold margin at the banks
 # The SRAM asks about 1 ns of hold at its data and mask pins, so its clock pins carry a larger hold
 # uncertainty than the registers while the flow repairs hold.
-foreach mode {func shift} {
-  set_mode $mode
-  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] \
-    [get_pins -hierarchical */u_macro/A_CLK]
-}
-set_scene func_[lindex $corners 0]
+bank_hold_uncertainty
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

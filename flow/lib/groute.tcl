@@ -11,12 +11,7 @@ global_route -congestion_report_file $reports/groute.congestion.rpt
 repair_antennas $antenna_cell -ratio_margin 30
 
 # hold margin at the banks, as at the clock tree
-foreach mode {func shift} {
-  set_mode $mode
-  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] \
-    [get_pins -hierarchical */u_macro/A_CLK]
-}
-set_scene func_[lindex $corners 0]
+bank_hold_uncertainty
 
 estimate_parasitics -global_routing
 report_stage groute_before_repair

@@ -140,5 +140,50 @@ proc extract_routed {spef} {
   if {$dropped == 0 && [dict size $bare] > 0} {
     error "extraction: [dict size $bare] nets without a wire, none of them found in $spef"
   }
-  read_spef $spef
+  read_corner_spefs $spef
+}
+
+# sign-off scales the extracted capacitance by corner, so each corner reads a scaled copy
+proc corner_spef {spef corner} {
+  set scale [dict get $::corner_cap_scale $corner]
+  set file [file rootname $spef]_$corner.spef
+  set input [open $spef r]
+  set text [read $input]
+  close $input
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    error "extraction: $spef has no line *C_UNIT 1 PF to scale"
+  }
+  set output [open $file w]
+  puts -nonewline $output $text
+  close $output
+  return $file
+}
+
+# Bank names hold dots, not hierarchy, so a hierarchical search finds no bank clock pin. Until
+# release 3.0 it found none and the margin below was never set.
+proc bank_hold_uncertainty {} {
+  set pins [get_pins -quiet {*.u_macro/A_CLK}]
+  set banks 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram} {
+      incr banks
+    }
+  }
+  if {[llength $pins] != $banks || $banks == 0} {
+    error "hold margin: [llength $pins] bank clock pins found for $banks banks"
+  }
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin - $::hold_margin}] $pins
+  }
+  set_scene func_[lindex $::scene_corners 0]
+}
+
+proc read_corner_spefs {spef} {
+  foreach corner $::scene_corners {
+    set file [corner_spef $spef $corner]
+    foreach mode {func shift} {
+      read_spef -corner ${mode}_$corner $file
+    }
+  }
 }

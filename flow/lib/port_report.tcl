@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_views [list $corner]
 read_db $results/final.odb
 read_constraints
-read_spef $results/final.spef
+read_corner_spefs $results/final.spef
 set_mode func
 set_scene func_$corner
 
