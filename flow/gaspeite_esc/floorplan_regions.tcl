@@ -1,5 +1,5 @@
 # Synthesis names only registers after their unit, so the regions also take cells by connection:
-# the flops within one gate of a pad or a bank output, and the logic that feeds a unit alone.
+# the flops within one gate of a pad or a bank output.
 proc registers_at {net toward depth} {
   set found {}
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 9} {
@@ -24,49 +24,6 @@ proc registers_at {net toward depth} {
     }
   }
   return $found
-}
-
-proc with_fanin {insts} {
-  array set member {}
-  foreach inst $insts {
-    set member([$inst getId]) 1
-  }
-  set work $insts
-  while {[llength $work] > 0} {
-    set inst [lindex $work end]
-    set work [lrange $work 0 end-1]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      foreach driver [$net getITerms] {
-        set candidate [$driver getInst]
-        if {![$driver isOutputSignal] || [info exists member([$candidate getId])] ||
-            [$candidate getGroup] ne "NULL" || ![$candidate isCore] || [[$candidate getMaster] isSequential]} continue
-        set inside 1
-        foreach output [$candidate getITerms] {
-          if {![$output isOutputSignal]} continue
-          set load_net [$output getNet]
-          if {$load_net eq "NULL" || [llength [$load_net getBTerms]] > 0} {
-            set inside 0
-            break
-          }
-          foreach load [$load_net getITerms] {
-            if {[$load isInputSignal] && ![info exists member([[$load getInst] getId])]} {
-              set inside 0
-              break
-            }
-          }
-          if {!$inside} break
-        }
-        if {$inside} {
-          set member([$candidate getId]) 1
-          lappend insts $candidate
-          lappend work $candidate
-        }
-      }
-    }
-  }
-  return $insts
 }
 
 proc fence_cells {block name box insts} {
@@ -102,20 +59,6 @@ foreach side {west north east south} {
     }
   }
   fence_cells $block pads_$side [dict get $pad_strips $side] $members
-}
-
-# ports in the band behind their pads
-dict for {side patterns} $port_cells {
-  set members {}
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[$inst getGroup] eq "NULL" && [string match $pattern [$inst getName]]} {
-        lappend members $inst
-        break
-      }
-    }
-  }
-  fence_cells $block port_$side [dict get $port_bands $side] [with_fanin $members]
 }
 
 # each bank's own cells and read-data register along its pin edge

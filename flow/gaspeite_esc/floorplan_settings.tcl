@@ -34,7 +34,6 @@ set row_height 3.78
 
 # standard-cell area in um2 from synthesis at six windows (banks and pads aside), fixed at RTL freeze
 set cell_area 795055.0
-set utilization 0.52
 
 # banks, as the macro's LEF draws them
 set bank_master RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -60,10 +59,15 @@ set core_ring_clearance 7.0
 set ring_gap [expr {$core_ring_offset + 2 * $core_ring_width + $core_ring_spacing + $core_ring_clearance}]
 set pad_offset [expr {$seal_band + $bond_band}]
 
+# Release 3.0 takes the largest square die on the 1 um pad grid within its area goal; releases 1.x
+# and 2.0 sized the die for a core utilization of 52%, which gave 3,077 um. The utilization follows.
+set die_area_max 7500000.0
+set die_size [expr {int(floor(sqrt($die_area_max)))}]
 set bank_area [expr {$bank_count * $bank_length * $bank_depth}]
-set core_needed [expr {sqrt(($cell_area + $bank_area) / $utilization)}]
 set core_margin [expr {$pad_offset + $pad_depth + $ring_gap}]
-set die_size [expr {int(ceil($core_needed + 2 * $core_margin))}]
+if {2 * ($pad_offset + $pad_depth) + $pads_per_side * $pad_width > $die_size} {
+  error "floorplan: $pads_per_side pads of $pad_width um do not fit a side of a $die_size um die"
+}
 
 # rows sit on multiples of the row height from the die corner
 set core_x0 [snap_up $core_margin $site_width]
@@ -74,6 +78,7 @@ set core_width [format_um [expr {$core_x1 - $core_x0}]]
 set core_height [format_um [expr {$core_y1 - $core_y0}]]
 set pad_row_length [expr {$die_size - 2 * ($pad_offset + $pad_depth)}]
 set pad_pitch [expr {double($pad_row_length) / $pads_per_side}]
+set utilization [expr {($cell_area + $bank_area) / ($core_width * $core_height)}]
 
 # bank ring: equal inset and channel, pairs a pair gap apart
 set core_short [expr {min($core_width, $core_height)}]
@@ -111,20 +116,26 @@ dict for {bank place} $bank_place {
     south [list $x [format_um [expr {$y1 + $bank_halo}]] $x1 [format_um [expr {$y1 + $bank_reach}]]] \
     west [list [format_um [expr {$x1 + $bank_halo}]] $y [format_um [expr {$x1 + $bank_reach}]] $y1]] $side]
 }
+# Each pair's first bank reaches past the square inside the ring, over the channel of the side before it,
+# and the channels are narrower than a strip, so the strips keep inside the ring and a corner of it goes
+# to the north or south strip
+set ring_x0 [format_um [expr {$west_x + $bank_depth + $bank_halo}]]
+set ring_x1 [format_um [expr {$east_x - $bank_halo}]]
+set ring_y0 [format_um [expr {$south_y + $bank_depth + $bank_reach}]]
+set ring_y1 [format_um [expr {$north_y - $bank_reach}]]
+dict for {bank strip} $bank_strips {
+  lassign $strip x0 y0 x1 y1
+  if {[lindex [dict get $bank_place $bank] 0] in {north south}} {
+    dict set bank_strips $bank [list [format_um [expr {max($x0, $ring_x0)}]] $y0 [format_um [expr {min($x1, $ring_x1)}]] $y1]
+  } else {
+    dict set bank_strips $bank [list $x0 [format_um [expr {max($y0, $ring_y0)}]] $x1 [format_um [expr {min($y1, $ring_y1)}]]]
+  }
+}
 
-# capture and launch flops in a strip along the pads, the rest of each port in the band behind it
+# capture and launch flops in a strip along the pads; the rest of each port is left to the placer, since
+# the band between pads and banks is only as deep as the strip and the halo
 set pad_strip_depth 20.0
-set band_depth [format_um [expr {$bank_inset - $bank_halo}]]
 set pad_strips [side_strips $core_x0 $core_y0 $core_x1 $core_y1 $pad_strip_depth]
-set port_bands [side_strips \
-  [format_um [expr {$core_x0 + $pad_strip_depth}]] [format_um [expr {$core_y0 + $pad_strip_depth}]] \
-  [format_um [expr {$core_x1 - $pad_strip_depth}]] [format_um [expr {$core_y1 - $pad_strip_depth}]] \
-  [format_um [expr {$band_depth - $pad_strip_depth}]]]
-set port_cells [dict create \
-  west {u_core.u_rx0.*} \
-  north {u_core.u_rx1.* u_core.u_spi.*} \
-  east {u_core.u_tx1.*} \
-  south {u_core.u_tx0.*}]
 
 # pads per side from the lower coordinate up, with VDD to IOVSS for that side's supply pads
 set pad_order(west) [concat rst_n clk_core \

@@ -212,12 +212,11 @@ foreach inst [$block getInsts] {
 }
 check "rows and cells keep out of the bank halos" $faults
 
-# regions: pad flops, port bands, bank registers
+# regions: pad flops and bank registers
 set faults {}
 set regions {}
 dict for {side box} $pad_strips {
   dict set regions pads_$side $box
-  dict set regions port_$side [dict get $port_bands $side]
 }
 dict for {bank place} $bank_place {
   lassign $place side
@@ -230,6 +229,27 @@ dict for {bank place} $bank_place {
     west {set strip [list [expr {$bx1 + $bank_halo}] $by0 [expr {$bx1 + $reach}] $by1]}
   }
   dict set regions bank$bank $strip
+}
+
+# strips stay inside the ring, whose corners go to the north and south strips
+set ring_edges [dict create]
+dict for {bank place} $bank_place {
+  lassign $place side
+  lassign [dict get $bank_boxes $bank] bx0 by0 bx1 by1
+  dict lappend ring_edges $side [dict get [dict create west $bx1 east $bx0 south $by1 north $by0] $side]
+}
+set reach [expr {$bank_halo + $bank_strip_depth}]
+set ring_x0 [expr {[tcl::mathfunc::max {*}[dict get $ring_edges west]] + $bank_halo}]
+set ring_x1 [expr {[tcl::mathfunc::min {*}[dict get $ring_edges east]] - $bank_halo}]
+set ring_y0 [expr {[tcl::mathfunc::max {*}[dict get $ring_edges south]] + $reach}]
+set ring_y1 [expr {[tcl::mathfunc::min {*}[dict get $ring_edges north]] - $reach}]
+dict for {bank place} $bank_place {
+  lassign [dict get $regions bank$bank] x0 y0 x1 y1
+  if {[lindex $place 0] in {north south}} {
+    dict set regions bank$bank [list [expr {max($x0, $ring_x0)}] $y0 [expr {min($x1, $ring_x1)}] $y1]
+  } else {
+    dict set regions bank$bank [list $x0 [expr {max($y0, $ring_y0)}] $x1 [expr {min($y1, $ring_y1)}]]
+  }
 }
 dict for {name box} $regions {
   set region [$block findRegion $name]
@@ -255,7 +275,7 @@ dict for {name box} $regions {
     lappend faults "region $name holds no cell"
   }
 }
-check "pad flops at their pads, ports in their bands, bank registers along the pin edges" $faults
+check "pad flops at their pads, bank registers along the pin edges" $faults
 
 # pad ring
 set io_start [expr {$pad_offset + $pad_depth}]
