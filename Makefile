@@ -58,7 +58,7 @@ define run
 endef
 
 .PHONY: all synth units floorplan gplace place checks picture cts groute route final stream seal gds views \
-  xcheck signoff-function clock-report port-report floorplan-check pads-check pads pads-check-final ci readme-picture \
+  xcheck signoff-function clock-report port-report floorplan-check pads-check pads pads-check-final ci readme-picture density \
   equivalence early ci-flow signoff bench scan-test power-estimate power-split worst-path tree-margins clean FORCE
 
 all: place
@@ -306,6 +306,10 @@ pads-check: $(RESULTS)/place.odb
 # pad list and bonding diagram from the final GDS, and their check against it with its damaged copies
 pads: $(GDS)
 	python3 flow/lib/pads.py --gds $(GDS)
+
+# density of each filled layer over the die and in 800 um windows at a 400 um step, as the kit's deck counts it
+density: $(GDS)
+	python3 $(FLOW_LIB)/density.py $(GDS)
 
 pads-check-final: $(GDS)
 	python3 tests/pads/check_pads.py --gds $(GDS)

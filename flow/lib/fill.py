@@ -160,15 +160,17 @@ fill_layer("Activ", [(31, 0), (14, 0)], 1.1 - 0.4, all_cells.sized(um(1.2 - 0.4)
 # Metal1 to Metal5: 0.45 um from drawn metal; large squares first, then bars along the routing direction
 # in the channels between wires, then small squares. Metal5 also fills over the banks, which leave it
 # free, so its large squares stand 1.5 um apart to keep its density under the 60% limit.
-metal_layers = [("Metal1", 8, "x", 0.45), ("Metal2", 10, "y", 0.45), ("Metal3", 30, "x", 0.45),
-                ("Metal4", 50, "y", 0.45), ("Metal5", 67, "x", 1.5)]
-for name, layer, direction, large_gap in metal_layers:
+# Metal2 keeps only the kit's 0.42 um: on the 2,738 um die one 800 um window of logic came to 24.99%
+# with 0.45, against a floor of 25%.
+metal_layers = [("Metal1", 8, "x", 0.45, 0.45), ("Metal2", 10, "y", 0.42, 0.42), ("Metal3", 30, "x", 0.45, 0.45),
+                ("Metal4", 50, "y", 0.45, 0.45), ("Metal5", 67, "x", 1.5, 0.45)]
+for name, layer, direction, large_gap, gap in metal_layers:
     blocked = io_cells + (banks if layer != 67 else pya.Region())
     bar = (4.0, 1.0) if direction == "x" else (1.0, 4.0)
     levels = [rectangle(name + "_FILL_L", (layer, 22), 3.0, 3.0, large_gap),
-              rectangle(name + "_FILL_B", (layer, 22), bar[0], bar[1], 0.45),
-              rectangle(name + "_FILL_S", (layer, 22), 1.0, 1.0, 0.45)]
-    fill_layer(name, [(layer, 0), (layer, 2)], 0.45 - 0.45 / 2, blocked, levels)
+              rectangle(name + "_FILL_B", (layer, 22), bar[0], bar[1], gap),
+              rectangle(name + "_FILL_S", (layer, 22), 1.0, 1.0, gap)]
+    fill_layer(name, [(layer, 0), (layer, 2)], gap - gap / 2, blocked, levels)
 
 # TopMetal1 and TopMetal2: 5 um squares, 3 um apart and 3.5 um from drawn metal
 for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
