@@ -275,7 +275,7 @@ dict for {name box} $regions {
     lappend faults "region $name holds no cell"
   }
 }
-check "pad flops at their pads, bank registers along the pin edges" $faults
+check "pad flops in their side's strip, bank registers in their strips" $faults
 
 # pad ring
 set io_start [expr {$pad_offset + $pad_depth}]
