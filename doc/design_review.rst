@@ -401,3 +401,91 @@ runs ``base2`` and ``c1`` are in run record r13.
      - The chapter's result table gives skew, latency, slew, gate enable
        setup and bank pin hold for ``base2`` and ``c1``.
      - ``make tree-margins``, sign-off ``clocks`` of ``full8``
+
+Review of release 3.0
+---------------------
+
+The floorplan of release 3.0 (the floorplan chapter) was reviewed against the
+requirements, the plan and release 2.0's figures, with the candidates of run
+record r15 and the full sign-off of candidate ``d1`` as evidence. No fault
+made the plan miss a limit. The faults below lie in its reasoning, its record
+and its hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The channel table gave each channel's share of its drawn tracks (51%
+       to 67%). The global router takes 65% of Metal2's capacity and 15% of
+       Metal4's away, so the north and south channels have 98 usable tracks
+       for 110 and 108 wires, and the placer also puts about 350 cells in
+       each. Their mouths were the most congested edges of ``d1``'s global
+       route (119 wires against 85, 106 against 75).
+     - medium
+     - The chapter gives the usable tracks, the shares over them (110% and
+       112%), the cells in the channels and the routed crossings. Blockages
+       over the channels (``fpD``) cut their overflow by a third and lost
+       0.16 ns of setup, so they were not taken.
+     - ``d1`` and ``full9`` detailed route with no violation, sign-off
+       ``routing``; ``fpD`` in r15
+   * - S2
+     - The bonding diagram drew the lead frame at a fixed distance from the
+       die edge, so a smaller die moved the leads inwards and the wire check
+       never saw the longer wires that the same package gives.
+     - medium
+     - The lead frame is fixed in the package, with its tips where they
+       stood round the 3,077 um die, and the pad list gives each wire's
+       length. On 3.0 they run from 1,682 to 2,179 um (1,512 to 1,945 um on
+       2.0), the steepest at 39.8 degrees, and none cross.
+     - ``make pads`` and ``make pads-check-final`` on ``full9``
+   * - S3
+     - The hand-off (bank table, clock and port reports, integration notes,
+       pad list, layout picture) still gave release 2.0's figures.
+     - medium
+     - Every hand-off file is remade from the 3.0 build, and each names
+       its run.
+     - ``make bank-table``, ``clock-report``, ``port-report``, ``pads``,
+       ``readme-picture`` on ``full9``
+   * - S4
+     - The floorplan check's item said the pad flops lie at their pads. They
+       lie in their side's strip, up to 1,422 um from the pad's centre,
+       against 855 um in release 2.0.
+     - low
+     - The item reads "pad flops in their side's strip", and the chapter
+       gives the distance. The port budgets are met (receive setup +7.42
+       ns, hold +0.29 ns at the fast corner).
+     - ``make floorplan-check``, ``make port-report`` on ``full9``
+   * - S5
+     - The chapter's introduction described the corner-box plan, which was
+       rejected.
+     - low
+     - It describes the plan taken.
+     - reading
+   * - S6
+     - The clock tree table gave the 0.1 ns hold margin at the bank clock
+       pins as applied since release 1.0, but its pattern matched no pin
+       before release 3.0.
+     - low
+     - The table says that 3.0 is the first release whose repair applies
+       it, and the flow stops if it finds fewer pins than banks.
+     - ``full9`` hold, bank pin hold in ``make tree-margins``
+   * - S7
+     - The pad ring's 7 to 8 um between pads rests on no rule of the kit:
+       none asks for space between pads beyond abutment, and the pad rules
+       of the kit's extra deck are not run at sign-off.
+     - low
+     - The chapter says so, and keeps a filler between every two pads as
+       before, since some supply pads break the rules where they abut.
+     - open: the extra deck's pad rules are not run
+   * - S8
+     - The specification still gave release 2.0's pad pitch and
+       utilization.
+     - low
+     - It gives both dies' pitch (87.42 and 101.54 um).
+     - reading

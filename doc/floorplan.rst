@@ -2,35 +2,41 @@ Floorplan and power grid
 ========================
 
 ``gaspeite_esc`` is a square die with a ring of 96 pads. Inside the ring the
-eight SRAM banks form a clockwise pinwheel about 120 um inside the core edge,
-two banks a side, each with its pins facing the centre. The band between the
-core edge and the banks holds the port logic, the centre holds the frame
-pipeline, and each side leaves one channel into the centre between two pairs
-of banks. Every size below follows from the floorplan settings
-(``flow/gaspeite_esc/floorplan_settings.tcl``), which the floorplan, the power
-grid and the floorplan check all read, so a change is made there alone.
+eight SRAM banks form a clockwise pinwheel, two banks a side, each with its
+pins facing the centre. Release 3.0 puts the chip on a die of 2,738 um, the
+largest square within 7.5 mm2, against 3,077 um in releases 1.x and 2.0. The
+pinwheel keeps its shape and its centre, and loses the band between the core
+edge and the banks, which held the port logic. The port logic therefore moves
+into the square inside the ring, where the placer puts it, and only the
+capture and launch flops stay in strips along the pads. Every size below
+follows from
+the floorplan settings (``flow/gaspeite_esc/floorplan_settings.tcl``), which
+the floorplan, the power grid and the floorplan check all read, so a change is
+made there alone.
 
 Die and core
 ------------
 
-The core is sized for a utilization of 52% counting cells and banks, which is
-how the placer and sign-off count it. Until a full synthesis gives the figure,
-the cells are taken as 0.65 mm2 (about 32,000 cells). Each bank measures
-784.48 by 336.46 um in its LEF.
+The die is the largest square on the 1 um pad grid whose area is within the
+die goal of 7,500,000 um2. The core then follows from the same margin as
+before, and the utilization follows from the core.
 
-====================================  ==================================================
-quantity                              value
-====================================  ==================================================
-cell area, planning figure            650,000 um2
-bank area, 8 banks                    2,111,569 um2
-core area needed at 52%               (650,000 + 2,111,569) / 0.52 = 5,310,710 um2
-core side needed                      2,304.50 um
-margin, die edge to core              70 seal + 70 bond pad + 180 pad + 36 ring gap = 356 um
-die                                   ceil(2,304.50 + 2 x 356) = 3,017 by 3,017 um
-core                                  (356.16, 359.10) to (2,660.64, 2,657.34) um
-core size                             2,304.48 by 2,298.24 um, 5.296 mm2
-utilization at the planning figure    52.1%
-====================================  ==================================================
+====================================  ==========================================  ==========================
+quantity                              release 3.0                                 releases 1.x, 2.0
+====================================  ==========================================  ==========================
+die                                   floor(sqrt(7,500,000)) = 2,738 um,          3,077 um, sized for 52%
+                                      7,496,644 um2                               utilization
+margin, die edge to core              70 seal + 70 bond pad + 180 pad +           as 3.0
+                                      36 ring gap = 356 um
+core                                  (356.16, 359.10) to (2,381.76, 2,381.40)    (356.16, 359.10) to
+                                                                                  (2,720.64, 2,717.82)
+core size                             2,025.60 by 2,022.30 um, 4.096 mm2          2,364.48 by 2,358.72 um,
+                                                                                  5.577 mm2
+cell area at synthesis                795,055 um2                                 as 3.0
+bank area, 8 banks                    2,111,569 um2                               as 3.0
+utilization at synthesis              (795,055 + 2,111,569) / 4,096,371 = 71.0%   52.1%
+area outside the banks and halos      1,802,252 um2                               3,283,064 um2
+====================================  ==========================================  ==========================
 
 The core corners are rounded inwards to the 0.48 um site width in x and to the
 3.78 um row height in y, both counted from the die corner, so the rows and the
@@ -38,19 +44,31 @@ Metal1 to Metal5 tracks (0.48 um in x, 0.42 um in y, from the die corner) line
 up. The ring gap of 36 um holds the core ring (4 um offset, two 10 um rings
 5 um apart) and 7 um of clearance to the pads.
 
-When synthesis gives the cell area, only the planning figure changes. The die
-then follows, and so do the pad pitch and every bank position.
+The cells take 44% of the core outside the banks and their halos at
+synthesis, and 52.9% at the end of the flow with the clock trees and the
+repair and hold buffers (953,874 um2, run ``d1``). The requirements' starting
+utilization of 52% sized the die of releases 1.x and 2.0. Release 3.0 takes
+its die from the area goal instead, so the plan's utilization is 71.0%,
+counting the banks, and the floorplan check holds the placement to that. The limit is the shape, not the area: the banks' pinwheel is as wide
+as before, and the 339 um that the die loses come out of the band between the
+pads and the banks.
 
 Pad ring
 --------
 
 Each side holds 24 pads in a row 180 um deep whose outer edge lies 140 um
 inside the die edge. The outer 70 um are left for the seal ring and the next
-70 um for the bond pads. The row between the corner cells is 2,377 um long,
-which gives a pitch of 99.04 um. A pad is 80 um wide and sits in the middle of
-its slot, rounded to the 1 um pad site, so 19 or 20 um of I/O filler lies
-between any two pads. That filler also keeps the supply pads off their
-neighbours, which some of the kit's supply pads need. The corners hold
+70 um for the bond pads. The row between the corner cells is 2,098 um long,
+which gives a pitch of 87.42 um (101.54 um on the 3,077 um die). A pad is
+80 um wide and sits in the middle of its slot, rounded to the 1 um pad site,
+so 7 or 8 um of I/O filler lies between any two pads. The bond pads'
+openings are then 21.3 um apart. No rule of the kit's DRC decks or I/O
+documents asks for space between pads beyond abutment. Some of the kit's
+supply pads still break its rules where they abut another pad, which sign-off
+would not see, since it reads no cut inside a pad, so a filler stays between
+every two pads. The pad rules of the kit's extra deck are not run at sign-off.
+With the pads abutted the ring would need a die of
+2 x (140 + 180) + 24 x 80 = 2,560 um. The corners hold
 ``sg13g2_Corner``, and fillers from ``sg13g2_Filler10000`` down to
 ``sg13g2_Filler200`` close each row.
 
@@ -108,27 +126,46 @@ the chains are stitched. Scan in needs no logic, as the chains start at the
 Banks
 -----
 
-Bank N is ``u_core.u_bankN.u_sram.u_macro``. The ring of banks sits
-120.96 um (32 rows) inside the core edge on every side, and the two banks of a
-pair lie 20 um apart, so that their halos meet. What is left of the core side
-after two inset bands, two banks, the pair gap and the short side of a turned
-bank is the channel into the centre.
+Bank N is ``u_core.u_bankN.u_sram.u_macro``. The macro's 350 signal pins lie
+along one long edge (the bottom in R0) on Metal2, and the banks block Metal1
+to Metal4, so every pin edge must face open core. With two banks a side that
+means a pinwheel: each pair starts at one end of its side and runs clockwise,
+north from the west end, east from the north end, south from the east end,
+west from the south end. Along each axis the core then holds two insets from
+the core edge, the pair (2 x 784.48 + 20 um), the short side of a turned bank
+(336.46 um) and one channel. The insets and the channel share what is left:
 
-======================  ==================================================================
-quantity                value
-======================  ==================================================================
-inset from core edge    (2,298.24 - 2 x 784.48 - 336.46 - 20) / 3, down to a row: 120.96 um
-channel, north, south   2,304.48 - 2 x 120.96 - 2 x 784.48 - 20 - 336.46 = 137.14 um
-channel, east, west     2,298.24 - 2 x 120.96 - 2 x 784.48 - 20 - 336.46 = 130.90 um
-halo                    10 um on every side, no rows and a placement blockage
-pair gap                20 um
-======================  ==================================================================
+======================  ==================================================  ==========================
+quantity                release 3.0                                         release 2.0
+======================  ==================================================  ==========================
+inset from core edge    (2,022.30 - 1,925.42) / 3, down to a row: 30.24 um  143.64 um (38 rows)
+                        (8 rows)
+channel, north, south   2,025.60 - 2 x 30.24 - 1,925.42 = 39.70 um         151.78 um
+channel, east, west     2,022.30 - 2 x 30.24 - 1,925.42 = 36.40 um         146.02 um
+band, core edge to      30.24 - 10 = 20.24 um                               133.64 um
+bank halo
+square inside the ring  1,292.20 by 1,288.90 um between the pin edges       1,404.28 by 1,398.52 um
+halo                    10 um on every side, no rows and a placement        as 3.0
+                        blockage
+pair gap                20 um                                               as 3.0
+======================  ==================================================  ==========================
 
-Each pair starts at one end of its side and runs clockwise: north from the
-west end, east from the north end, south from the east end, west from the
-south end. The macro's pins lie along one long edge (the bottom in R0), so the
-orientation that turns that edge to the centre follows from the side. The
-turns are the rotations R0, R270, R180 and R90 rather than their mirror
+The square inside the ring is the pair, plus the channel, less the short side
+of a bank, so it hardly depends on the die. The die's 339 um come out of the
+insets and the channels. The banks could not stand closer together: any
+arrangement with every pin edge open to the centre needs one long edge of
+core per bank, and two per side is the most that fits, since three banks
+(2,353 um) are longer than the core.
+
+Each pair's first bank reaches past the square by the short side of a turned
+bank, over the channel of the side before it. There its pin edge faces the end
+of the neighbouring bank across that channel. The macro puts 88 of its 207
+functional pins, and 60 of its 143 test pins, into each end's 336 um, so 88
+wires of each such bank turn along a channel into the square. The channels
+therefore carry these wires and the pad wires of their side, but no frame
+data.
+
+The turns are the rotations R0, R270, R180 and R90 rather than their mirror
 images, since the control pins sit in the middle of the edge and data bit 0
 and bit 63 at its ends, which makes both choices equal in wire length.
 Turning the pin edge toward the logic that the macro talks to is the
@@ -138,20 +175,20 @@ Complexities in Modern Large-Scale Mixed-Size Placement.
 ====  =====  ======  ===================  ================  ==========
 bank  side   orient  lower left (um)      outline (um)      pin edge
 ====  =====  ======  ===================  ================  ==========
-0     north  R0      (477.12, 2199.92)    784.48 x 336.46   south
-1     north  R0      (1281.60, 2199.92)   784.48 x 336.46   south
-2     east   R270    (2203.22, 1751.90)   336.46 x 784.48   west
-3     east   R270    (2203.22, 947.42)    336.46 x 784.48   west
-4     south  R180    (1755.20, 480.06)    784.48 x 336.46   north
-5     south  R180    (950.72, 480.06)     784.48 x 336.46   north
-6     west   R90     (477.12, 480.06)     336.46 x 784.48   east
-7     west   R90     (477.12, 1284.54)    336.46 x 784.48   east
+0     north  R0      (386.40, 2014.70)    784.48 x 336.46   south
+1     north  R0      (1190.88, 2014.70)   784.48 x 336.46   south
+2     east   R270    (2015.06, 1566.68)   336.46 x 784.48   west
+3     east   R270    (2015.06, 762.20)    336.46 x 784.48   west
+4     south  R180    (1567.04, 389.34)    784.48 x 336.46   north
+5     south  R180    (762.56, 389.34)     784.48 x 336.46   north
+6     west   R90     (386.40, 389.34)     336.46 x 784.48   east
+7     west   R90     (386.40, 1193.82)    336.46 x 784.48   east
 ====  =====  ======  ===================  ================  ==========
 
 Placement regions
 -----------------
 
-Three kinds of region keep cells where the timing wants them. A cell of a
+Two kinds of region keep cells where the timing wants them. A cell of a
 region must lie inside it, and the placer keeps every other cell out of it.
 
 =================  ==============================================  ===========================================
@@ -159,21 +196,61 @@ region             box                                             cells
 =================  ==============================================  ===========================================
 ``pads_<side>``    20 um deep along the core edge                  capture and launch flops of the side's pads,
                                                                    with the scan-out multiplexers
-``port_<side>``    from 20 um to 110.96 um inside the core edge    west ``u_core.u_rx0``, north ``u_core.u_rx1``
-                                                                   and ``u_core.u_spi``, east ``u_core.u_tx1``,
-                                                                   south ``u_core.u_tx0``
-``bank<N>``        40 um deep, beyond the halo on the pin edge     ``u_core.u_bankN`` and its read-data register
+``bank<N>``        40 um deep, beyond the halo on the pin edge,    ``u_core.u_bankN`` and its read-data register
+                   within the square inside the ring
 =================  ==============================================  ===========================================
 
-The four boxes of one kind do not overlap: each side's strip stops short of
-the corner that the next side clockwise takes. The band ends 10 um before the
-banks, at their halo.
+The port budgets bind only the capture and launch flops, which stay in the
+strips along their side's pads. A strip runs the whole side, so it keeps a
+flop at the core edge but not beside its own pad. The farthest, the capture
+flop of ``p0_rx_data[15]`` on the west side, lies 1,422 um (Manhattan) from
+its pad's centre after placement in run ``d1``, against 855 um at most in
+release 2.0 (``p1_rx_data[15]``). The port report shows the budgets still met
+(Integration notes, Ports). The rest of each port runs on its own clock, and in
+release 2.0 its paths kept more than 7 ns of their 16 ns period. Release 2.0
+fenced each port into the band behind its pads. At 3.0 that band is only
+20.24 um deep, and the port logic (51,000 to 78,000 um2 a port) must move into
+the square. Two plans were judged at placement and global route and then
+through to sign-off's timing (run record r15): each port fenced into a box of
+360 by 360 um in the corner of the square where its side's channel enters, and
+the ports left to the placer. The placer's plan was taken:
+
+================================  ====================  =====================
+figure (r15, same flow)           ports in corner       ports left to the
+                                  boxes (``fpA3``)      placer (``fpB3``)
+================================  ====================  =====================
+wire length after placement       3.95 m                3.56 m
+setup, function, slow             +0.302 ns             +0.593 ns
+hold, fast                        +0.049 ns             +0.103 ns
+power                             97.01 mW              96.39 mW
+clock power                       8.57 mW               8.11 mW
+================================  ====================  =====================
+
+Left to itself the placer puts each port next to the logic that it feeds
+rather than beside its pads: the west receive port lies along the south of the
+square, beside the parser, and the south transmit port in the north-east,
+beside the return path. Only the wires from a port to its pad flops then run
+far, one for each bit, at 62.5 MHz.
+
+The bank strips stay inside the square. The channels are narrower than a
+strip, so a full strip of a pair's first bank would reach over the channel
+into the next bank's halo, and at each inner corner two strips would overlap.
+The strips of the north and south banks are therefore cut to the square's
+width, and those of the east and west banks to its height less the north and
+south strips.
+
+The boxes of one kind do not overlap, and no box overlaps one of another kind.
+The pad strips follow the core edge, each stopping short of the corner that
+the next side clockwise takes, and end 0.24 um before the bank halos. The strip
+must stay 20 um deep: on the west and east sides it is a column of rows, and a
+scan flop is 16.8 to 18.24 um wide. A strip of three rows (11.34 um), which
+would have widened every channel by 15 um, failed legalization (run record
+r15, ``fpC``).
 
 Synthesis names registers after their unit but not the gates between them, so
 the regions also take cells by connection. A pad strip takes the flops within
 one gate of the pad's core pin, on nets of up to eight loads, which leaves out
-clocks, resets and the test pins. A port band takes the unit's named cells and
-then every gate whose outputs feed only cells already taken. A bank strip takes
+clocks, resets and the test pins. A bank strip takes
 the unit's named cells and the flops within one gate of the bank's outputs.
 The request registers stay outside the strips, at the crossbar, so that the
 wire to the bank covers hold.
@@ -183,7 +260,67 @@ Routing
 
 Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the
 supply. The tracks on Metal1 to Metal5 run at 0.48 um in x and 0.42 um in y,
-TopMetal1 at 3.28 um and TopMetal2 at 4 um.
+TopMetal1 at 3.28 um and TopMetal2 at 4 um. Metal1, Metal3 and Metal5 run
+east-west, Metal2 and Metal4 north-south.
+
+Channels
+~~~~~~~~
+
+Each channel lies between a pair's first bank and the end of the bank before
+it. A channel across the north or south side runs north-south and carries its
+wires on Metal2 and Metal4, one across the east or west side runs east-west on
+Metal3 and Metal5. The wires that must use a channel are the 88 functional
+pins of the bank that overhangs it, the pad wires of ports whose pads lie
+beyond banks that they cannot cross, and the clock of that side:
+
+The global router takes 65% of Metal2's tracks, 50% of Metal3's and 15% of
+Metal4's and Metal5's out of its capacity, to leave room for pin access and
+detailed routing, so a channel's usable tracks are fewer than its drawn ones:
+
+=========  ========================  ========  ==============  ==========  ===============================  ==========
+channel    between                   width     tracks, drawn   usable at   wires that need it               share of
+                                                               global                                       usable
+                                                               route
+=========  ========================  ========  ==============  ==========  ===============================  ==========
+north      bank 1's east end and     39.70 um  82 + 82 on      98          88 of bank 2, 22 of the north    112%
+           bank 2's pin edge                   Metal2, 4                   pads (``p1_rx_*``, SPI)
+east       bank 3's south end and    36.40 um  86 + 86 on      116         88 of bank 4                     76%
+           bank 4's pin edge                   Metal3, 5
+south      bank 5's west end and     39.70 um  82 + 82 on      98          88 of bank 6, 20 of the south    110%
+           bank 6's pin edge                   Metal2, 4                   pads (``p0_tx_*``, ``sync_out``)
+west       bank 7's north end and    36.40 um  86 + 86 on      116         88 of bank 0                     76%
+           bank 0's pin edge                   Metal3, 5
+=========  ========================  ========  ==============  ==========  ===============================  ==========
+
+The north and south channels are therefore over their usable tracks before
+any cell is placed in them, and the placer also fills their rows: about 350
+cells in each (buffers, delay cells, 60 tie cells for the bank's test pins
+and the request registers of banks 2 and 6). Their mouths are the most
+congested edges of the global route, with 119 wires against a capacity of 85
+at the north and 106 against 75 at the south (run ``d1``). The detailed
+router uses every drawn track: in the final layout 119 wires cross the north
+channel and 110 the south one, and the route has no violation. A trial with
+placement blockages over the four channels (``fpD`` in run record r15) cut
+their overflow at global route from 320 to 234 tracks in the north and from
+387 to 231 in the south, but lost 0.16 ns of setup, so the channels keep their
+rows.
+
+The west and east pads need no channel. Their wires run east-west, so they
+cross the turned banks of their side on Metal5, which the banks leave free
+but for the vias of their TopMetal1 straps. The north and south pads sit
+beyond banks that lie along their side, and their wires would need a
+north-south layer above Metal4, so they run along the 20 um band (about 48
+tracks on each of Metal3 and Metal5) to their side's channel.
+
+Crossbar
+~~~~~~~~
+
+The crossbar and the frame pipeline take the middle of the square, with the
+ports and the registers around them. Each bank has about 200 request
+and return wires, on the 207 functional pins of its edge, and the crossbar
+reaches every edge of the square directly. The square is 1,289 to 1,292 um
+across, against 1,399 to 1,404 um in release 2.0, so the farthest bank pin is
+slightly nearer the crossbar than before.
 
 Clock trees
 -----------
@@ -205,9 +342,10 @@ sinks per leaf             at most 8                         at most 8
 leaf cluster diameter      60 um                             120 um
 distance between cells     up to 1,000 um                    up to 1,000 um
 skew limit                 150 ps                            150 ps
-hold repair margin         50 ps over the constraints at     as in 1.x
-                           registers, 100 ps at the bank
-                           clock pins
+hold repair margin         50 ps over the constraints at     as in 1.x; release 3.0 is the
+                           registers; 100 ps at the bank     first whose repair applies the
+                           clock pins was meant, but its     bank pins' margin
+                           pin pattern found no pin
 =========================  ================================  ================================
 
 The banks ask for about 1.0 ns of hold at their data, mask and address pins
@@ -362,6 +500,28 @@ fast corner than the repair's 0.05 ns, because a ``dlygate4sd3_1`` step is
 margin (0.15 ns) was tried on the same layout and made the path worse
 (+0.028 ns at sign-off, with 817 more hold buffers), so it was not taken.
 
+Release 3.0
+~~~~~~~~~~~
+
+The trees keep release 2.0's settings. The ``clk_core`` pad stays in slot 1
+of the west side, its centre 92 um above the core's south edge, and the root
+buffer drives the trunk from there. On the smaller core the farthest sink lies
+up to about 3,950 um of Manhattan distance from the pad, against 4,600 um
+before, and the tree's arrivals fell accordingly:
+
+======================================  ==============  ==============
+figure (flow's extraction)              release 2.0     release 3.0
+                                        (``c1``)        (``d1``)
+======================================  ==============  ==============
+``clk_core`` arrival, slow, ns          2.29 to 2.91    1.84 to 2.27
+``clk_core`` arrival, fast, ns          0.94 to 1.19    0.75 to 0.93
+tree and gate power (sign-off), mW      9.60            8.11
+======================================  ==============  ==============
+
+A shorter tree lowers the hold that a chain head asks of its scan-in pin in
+the shift mode, whose input delay is 0 ns, so the hold padding on those paths
+shrinks, and with it the function mode's worst path under its 10 ns bound.
+
 Power grid
 ----------
 
@@ -435,6 +595,12 @@ analysis gave a worst drop of 10.8 mV on ``VDD`` (0.90%), beside bank 2, and
 deep then held a single VDD strap. The drop scales with the current, so the
 grid holds 3% up to about three times that load.
 
+The grid of release 3.0 has the same straps on the smaller core, and the core
+draws the same current, which now reaches every cell over a shorter path from
+the ring. On the workload sign-off read a worst drop of 1.72 mV (0.14%) on
+``VDD`` and 1.48 mV on ``VSS`` in run ``d1``, against 1.81 mV on ``VDD`` in
+release 2.0 (``full8``).
+
 Seal ring and fill
 ------------------
 
@@ -457,10 +623,12 @@ layers              shapes                                               kept fr
 ==================  ===================================================  ===================================
 Activ, GatPoly      3.8 um Activ squares at 5 um pitch, each crossed     cell outlines by 1.2 um, NWell and
                     by a 4.2 by 2 um GatPoly bar                         pSD by 1.1 um
-Metal1 to Metal4    3 um squares, then 4 by 1 um bars along the          drawn metal by 0.45 um, pads, bond
+Metal1, 3, 4        3 um squares, then 4 by 1 um bars along the          drawn metal by 0.45 um, pads, bond
                     routing direction, then 1 um squares, 0.45 um apart  pads and banks
-Metal5              as Metal1 to Metal4, with the 3 um squares 1.5 um    drawn metal by 0.45 um, pads and
-                    apart                                                bond pads
+Metal2              as Metal1, but 0.42 um apart, the kit's minimum      drawn metal by 0.42 um, pads, bond
+                                                                         pads and banks
+Metal5              as Metal1, with the 3 um squares 1.5 um apart        drawn metal by 0.45 um, pads and
+                                                                         bond pads
 TopMetal1, 2        5 um squares, 3 um apart                             drawn metal by 3.5 um, pads and
                                                                          bond pads
 ==================  ===================================================  ===================================
@@ -472,30 +640,32 @@ in the ring gap and in the bank halos. The Metal5 fill also covers the banks,
 which use no Metal5, so its large squares are spaced wider than on the other
 layers to keep its global density under 60%.
 
-The density rules of the kit and the figures of the filled chip, with the
-lowest and highest 800 um window. They were measured on the GDS filled by the
-script of commit 02511fe; the later change, which keeps fill out of the gaps
-between the seal ring's concentric rings, removes only fill within 37 um of
-the die edge, and the figures were not measured again:
+The density rules of the kit and the figures of the filled chip of release
+3.0, with the lowest and highest 800 um window at the deck's 400 um step, as
+``make density`` reads them from the GDS of run ``d2`` (the layout of ``d1``
+with the fill below):
 
 ===========  ============  ==========  ==========  ================  ================
 layer        global limit  window      global      lowest window     highest window
 ===========  ============  ==========  ==========  ================  ================
-Activ        35 to 55%     25 to 65%   37.7%       32.5%             45.3%
-GatPoly      15% or more               18.0%
-Metal1       35 to 60%     25 to 75%   42.0%       35.8%             51.3%
-Metal2       35 to 60%     25 to 75%   38.4%       27.5%             42.7%
-Metal3       35 to 60%     25 to 75%   52.9%       30.6%             67.0%
-Metal4       35 to 60%     25 to 75%   55.2%       30.5%             67.7%
-Metal5       35 to 60%     25 to 75%   52.1%       34.8%             59.3%
-TopMetal1    25 to 70%                 44.0%
-TopMetal2    25 to 70%                 39.6%
+Activ        35 to 55%     25 to 65%   37.5%       33.4%             41.4%
+GatPoly      15% or more               15.5%
+Metal1       35 to 60%     25 to 75%   41.5%       36.7%             46.3%
+Metal2       35 to 60%     25 to 75%   36.1%       25.5%             41.3%
+Metal3       35 to 60%     25 to 75%   53.4%       28.8%             61.8%
+Metal4       35 to 60%     25 to 75%   55.4%       29.4%             63.3%
+Metal5       35 to 60%     25 to 75%   52.9%       33.3%             58.4%
+TopMetal1    25 to 70%                 44.9%
+TopMetal2    25 to 70%                 40.3%
 ===========  ============  ==========  ==========  ================  ================
 
 Metal2 is the closest to its limits. Its routing covers only about 15% of the
 logic, and the fill reaches the channels between the upright wires through
-its bars. The stream, the seal ring and the fill take about two minutes
-together.
+its bars. On the 2,738 um die the window at (800, 800) um, which lies over
+the crossbar in the middle of the die, came to 24.99% with fill 0.45 um from
+Metal2 (run ``d1``, rule M2Fil.h, 25% at least). The Metal2 fill now keeps only
+the kit's 0.42 um, which gives 25.5% there and passed the deck (``d2``).
+The stream, the seal ring and the fill take about two minutes together.
 
 Floorplan check
 ---------------
@@ -510,7 +680,8 @@ failed items.
 check                                      holds
 =========================================  ====================================================================
 die                                        square, 0 to ``die_size``, core box as derived
-utilization                                cells and banks over the core within 5 points of 52%
+utilization                                cells and banks over the core within 5 points of the plan's, 71.0% at
+                                           the 2,738 um die (52% on the 3,077 um die of releases 1.x and 2.0)
 banks                                      eight, named as planned, inside the core, at the planned corner and
                                            orientation, fixed, signal pins on the edge facing the centre,
                                            halo of 10 um on every side

@@ -145,3 +145,13 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - 0
      - 0 router, 0 at sign-off
      - 977,136 um2, 55.4%
+   * - :doc:`r15_die_shrink`
+     - 85508f0, 99b2876
+     - floorplans for the 2,738 um die (``fpA`` to ``fpD``), candidate
+       ``d1``, fill trial ``d2``
+     - +0.593
+     - 0
+     - +0.103
+     - 0
+     - 0 router; at sign-off 1 density window under 25% (``d1``), 0 (``d2``)
+     - 959,120 um2, 75.0%
