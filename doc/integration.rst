@@ -11,8 +11,8 @@ Hand-off views
 ``make views`` writes every view of the chip into ``build/views/`` from the
 final routed database, in one session a corner. None of them is committed.
 They are rebuilt from the checkout. The figures of these notes are those of
-release 2.0 and come from the layout of commit cc93d3e (run ``c1``), which
-the release build of run ``full8`` repeats byte for byte.
+release 3.0 on the 2,738 um die. They come from the layout of run ``d2``,
+whose final DEF the release build of run ``full9`` repeats byte for byte.
 
 =========================  =============================================================
 view                       content
@@ -22,7 +22,9 @@ view                       content
                            supply pins on their TopMetal2
 ``gaspeite_esc_slow.lib``  timing model of the chip at 1.08 V and 125 C, function mode,
 ``gaspeite_esc_typ.lib``   from the extracted layout, at 1.2 V and 25 C, and at 1.32 V
-``gaspeite_esc_fast.lib``  and -40 C, each written with its own corner loaded
+``gaspeite_esc_fast.lib``  and -40 C, each written with its own corner loaded and its
+                           capacitance scaled as sign-off scales that corner (1.12 slow,
+                           1 typical, 0.88 fast)
 ``gaspeite_esc_*.spef``    the flow's extraction with nominal rules, one file a corner,
                            without records for the port nets, which have no wire
 ``gaspeite_esc.v``         the final netlist with scan, pads and SRAMs, without bond pads, corner cells,
@@ -64,46 +66,46 @@ derates, so the skew column is an upper bound. The port columns cover only
 the registers that capture an input pin or launch an output pin of that
 clock, which is the insertion a board budget sees. The forwarded clocks are
 measured to their output pins, with the 10 pF board load. The figures come
-from ``make clock-report`` on the layout of commit cc93d3e, with the flow's
-own extraction.
+from ``make clock-report`` on the layout of run ``d2``, with the flow's own
+extraction scaled by corner as sign-off scales it.
 
 ==============  ======  =====  =======  =======  =======  ============  ============  ========
 clock           corner  sinks  min ns   max ns   skew ns  port min ns   port max ns   tree mW
 ==============  ======  =====  =======  =======  =======  ============  ============  ========
-``clk_core``    slow    6,498  2.189    2.813    0.625    2.245         2.716         7.42
-``p0_rx_clk``   slow      879  1.522    1.856    0.334    1.522         1.854         0.87
-``p1_rx_clk``   slow      807  1.485    1.810    0.325    1.506         1.784         0.76
-``tx_ref_clk``  slow      256  1.622    1.964    0.342    1.622         1.957         0.54
-``spi_sclk``    slow       82  1.023    1.243    0.221    1.024         1.243         0.01
-``p0_tx_clk``   slow      pin  5.592    6.269
-``p1_tx_clk``   slow      pin  5.511    6.175
-``clk_core``    fast    6,498  0.960    1.247    0.287    0.963         1.172
-``p0_rx_clk``   fast      879  0.652    0.795    0.143    0.656         0.794
-``p1_rx_clk``   fast      807  0.637    0.775    0.138    0.644         0.767
-``tx_ref_clk``  fast      256  0.712    0.857    0.146    0.712         0.844
-``spi_sclk``    fast       82  0.439    0.536    0.097    0.439         0.536
-``p0_tx_clk``   fast      pin  2.451    2.748
-``p1_tx_clk``   fast      pin  2.425    2.718
+``clk_core``    slow    6,498  1.838    2.266    0.428    1.840         2.216         6.55
+``p0_rx_clk``   slow      879  1.479    1.742    0.263    1.479         1.724         0.55
+``p1_rx_clk``   slow      807  1.669    1.968    0.299    1.669         1.949         0.46
+``tx_ref_clk``  slow      256  1.570    1.853    0.283    1.570         1.831         0.53
+``spi_sclk``    slow       82  1.197    1.452    0.255    1.197         1.452         0.02
+``p0_tx_clk``   slow      pin  5.475    6.115
+``p1_tx_clk``   slow      pin  5.479    6.119
+``clk_core``    fast    6,498  0.753    0.933    0.180    0.760         0.906
+``p0_rx_clk``   fast      879  0.614    0.723    0.109    0.614         0.717
+``p1_rx_clk``   fast      807  0.680    0.801    0.121    0.684         0.794
+``tx_ref_clk``  fast      256  0.646    0.767    0.121    0.646         0.765
+``spi_sclk``    fast       82  0.502    0.614    0.112    0.502         0.614
+``p0_tx_clk``   fast      pin  2.383    2.657
+``p1_tx_clk``   fast      pin  2.369    2.642
 ==============  ======  =====  =======  =======  =======  ============  ============  ========
 
 The last column is the power of each tree with its clock gates on the
 workload at the typical corner, from ``make power-split`` on sign-off run
-``c1``, without the clock pads. The forwarded clocks' power is in their
+``full9``, without the clock pads. The forwarded clocks' power is in their
 output pads.
 
 The constraints time each port budget of the interface chapter from the mean
 insertion of its port registers at each corner, so the budgets at the pins
 already hold the insertion above, and a board needs no allowance of its own
 for it. The spread between the earliest and latest port register, up to
-0.47 ns on ``clk_core`` at the slow corner, is what the board sees of the
+0.38 ns on ``clk_core`` at the slow corner, is what the board sees of the
 skew.
 
 Port timing as built
 ~~~~~~~~~~~~~~~~~~~~
 
 The table gives the worst slack of each port budget in function mode on the
-routed chip, from ``make port-report`` on the layout of commit cc93d3e, with
-the flow's own extraction and the constraints' derates. The receive and
+routed chip, from ``make port-report`` on the layout of run ``d2``, with the
+flow's own extraction scaled by corner and the constraints' derates. The receive and
 transmit budgets are taken against the
 forwarded clock at its pad, the SPI budgets against ``spi_sclk`` at its pad.
 ``sync_out`` and ``rst_n`` have no board budget and are bounded to 10 ns.
@@ -111,20 +113,21 @@ forwarded clock at its pad, the SPI budgets against ``spi_sclk`` at its pad.
 ==================================  =============  ===========  ===========  ===========  ===========
 ports                               budget         setup slow   hold slow    setup fast   hold fast
 ==================================  =============  ===========  ===========  ===========  ===========
-``p0_rx_data``, ``p0_rx_valid``     2.0 to 5.2 ns  7.642        0.967        9.355        0.387
-``p1_rx_data``, ``p1_rx_valid``     2.0 to 5.2 ns  7.608        0.766        9.342        0.298
-``p0_tx_data``, ``p0_tx_valid``     0.0 to 5.2 ns  7.209        1.501        9.080        0.334
-``p1_tx_data``, ``p1_tx_valid``     0.0 to 5.2 ns  7.209        1.492        9.111        0.322
-``spi_cs_n``, ``spi_mosi``          0 to 20 ns     24.500       0.965        27.501       0.346
-``spi_miso``                        0 to 20 ns     23.267       5.296        26.896       2.036
-``sync_out``                        10 ns bound    2.192                     6.609
-``rst_n``                           10 ns bound    2.272                     6.773
+``p0_rx_data``, ``p0_rx_valid``     2.0 to 5.2 ns  7.737        0.830        9.415        0.335
+``p1_rx_data``, ``p1_rx_valid``     2.0 to 5.2 ns  7.423        0.736        9.259        0.290
+``p0_tx_data``, ``p0_tx_valid``     0.0 to 5.2 ns  7.222        1.503        9.128        0.327
+``p1_tx_data``, ``p1_tx_valid``     0.0 to 5.2 ns  7.034        1.531        9.134        0.305
+``spi_cs_n``, ``spi_mosi``          0 to 20 ns     24.027       0.917        27.539       0.318
+``spi_miso``                        0 to 20 ns     23.044       5.454        26.853       2.077
+``sync_out``                        10 ns bound    2.687                     6.890
+``rst_n``                           10 ns bound    4.796                     7.945
 ==================================  =============  ===========  ===========  ===========  ===========
 
 Slacks are in ns. Bits 7:0 of both receive buses also reach the scan chain
 heads, which function mode bounds to 10 ns from the pin. That bound is the
-chip's worst setup path, which sign-off reads as 0.050 ns at the slow corner
-(``p1_rx_data[3]`` to the head ``u_core.u_regs.counters[34]``).
+chip's worst setup path, which sign-off reads as 0.593 ns at the slow corner
+(``p1_rx_data[4]`` to the head ``u_core.u_regs.win_stop_bit[11]``, run
+``full9``).
 
 Reset
 ~~~~~
