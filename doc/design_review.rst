@@ -443,7 +443,8 @@ and its hand-off.
        stood round the 3,077 um die, and the pad list gives each wire's
        length. On 3.0 they run from 1,682 to 2,179 um (1,512 to 1,945 um on
        2.0), the steepest at 39.8 degrees, and none cross.
-     - ``make pads`` and ``make pads-check-final`` on ``full9``
+     - ``make pads`` on ``d2``'s GDS, ``make pads-check-final`` in
+       ``full9``'s build
    * - S3
      - The hand-off (bank table, clock and port reports, integration notes,
        pad list, layout picture) still gave release 2.0's figures.
@@ -451,7 +452,7 @@ and its hand-off.
      - Every hand-off file is remade from the 3.0 build, and each names
        its run.
      - ``make bank-table``, ``clock-report``, ``port-report``, ``pads``,
-       ``readme-picture`` on ``full9``
+       ``readme-picture`` on ``d2``'s layout, which ``full9`` repeats
    * - S4
      - The floorplan check's item said the pad flops lie at their pads. They
        lie in their side's strip, up to 1,422 um from the pad's centre,
@@ -460,7 +461,8 @@ and its hand-off.
      - The item reads "pad flops in their side's strip", and the chapter
        gives the distance. The port budgets are met (receive setup +7.42
        ns, hold +0.29 ns at the fast corner).
-     - ``make floorplan-check``, ``make port-report`` on ``full9``
+     - ``make floorplan-check`` in ``full9``'s build, ``make
+       port-report`` on ``d2``'s layout
    * - S5
      - The chapter's introduction described the corner-box plan, which was
        rejected.
@@ -474,7 +476,8 @@ and its hand-off.
      - low
      - The table says that 3.0 is the first release whose repair applies
        it, and the flow stops if it finds fewer pins than banks.
-     - ``full9`` hold, bank pin hold in ``make tree-margins``
+     - ``full9`` hold +0.103 ns; ``make tree-margins`` on ``d2``: bank
+       pin hold +0.152 ns at the fast corner, no pin under 0.15 ns
    * - S7
      - The pad ring's 7 to 8 um between pads rests on no rule of the kit:
        none asks for space between pads beyond abutment, and the pad rules
@@ -484,8 +487,7 @@ and its hand-off.
        before, since some supply pads break the rules where they abut.
      - open: the extra deck's pad rules are not run
    * - S8
-     - The specification still gave release 2.0's pad pitch and
-       utilization.
+     - The specification still gave release 2.0's pad pitch.
      - low
      - It gives both dies' pitch (87.42 and 101.54 um).
      - reading

@@ -155,3 +155,12 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - 0
      - 0 router; at sign-off 1 density window under 25% (``d1``), 0 (``d2``)
      - 959,120 um2, 75.0%
+   * - :doc:`r16_release_3_0`
+     - 2b8e986
+     - clean rebuild with record, release run, release 3.0
+     - +0.593
+     - 0
+     - +0.103
+     - 0
+     - 0 router, 0 at sign-off
+     - 959,123 um2, 75.0%
