@@ -140,8 +140,8 @@ quantity                release 3.0                                         rele
 ======================  ==================================================  ==========================
 inset from core edge    (2,022.30 - 1,925.42) / 3, down to a row: 30.24 um  143.64 um (38 rows)
                         (8 rows)
-channel, north, south   2,025.60 - 2 x 30.24 - 1,925.42 = 39.70 um         151.78 um
-channel, east, west     2,022.30 - 2 x 30.24 - 1,925.42 = 36.40 um         146.02 um
+channel, north, south   2,025.60 - 60.48 - 1,925.42 = 39.70 um              151.78 um
+channel, east, west     2,022.30 - 60.48 - 1,925.42 = 36.40 um              146.02 um
 band, core edge to      30.24 - 10 = 20.24 um                               133.64 um
 bank halo
 square inside the ring  1,292.20 by 1,288.90 um between the pin edges       1,404.28 by 1,398.52 um
@@ -277,20 +277,20 @@ The global router takes 65% of Metal2's tracks, 50% of Metal3's and 15% of
 Metal4's and Metal5's out of its capacity, to leave room for pin access and
 detailed routing, so a channel's usable tracks are fewer than its drawn ones:
 
-=========  ========================  ========  ==============  ==========  ===============================  ==========
-channel    between                   width     tracks, drawn   usable at   wires that need it               share of
-                                                               global                                       usable
+=========  ========================  ========  ==============  ==========  =================================  ==========
+channel    between                   width     tracks, drawn   usable at   wires that need it                 share of
+                                                               global                                         usable
                                                                route
-=========  ========================  ========  ==============  ==========  ===============================  ==========
-north      bank 1's east end and     39.70 um  82 + 82 on      98          88 of bank 2, 22 of the north    112%
+=========  ========================  ========  ==============  ==========  =================================  ==========
+north      bank 1's east end and     39.70 um  82 + 82 on      98          88 of bank 2, 22 of the north      112%
            bank 2's pin edge                   Metal2, 4                   pads (``p1_rx_*``, SPI)
-east       bank 3's south end and    36.40 um  86 + 86 on      116         88 of bank 4                     76%
+east       bank 3's south end and    36.40 um  86 + 86 on      116         88 of bank 4                       76%
            bank 4's pin edge                   Metal3, 5
-south      bank 5's west end and     39.70 um  82 + 82 on      98          88 of bank 6, 20 of the south    110%
+south      bank 5's west end and     39.70 um  82 + 82 on      98          88 of bank 6, 20 of the south      110%
            bank 6's pin edge                   Metal2, 4                   pads (``p0_tx_*``, ``sync_out``)
-west       bank 7's north end and    36.40 um  86 + 86 on      116         88 of bank 0                     76%
+west       bank 7's north end and    36.40 um  86 + 86 on      116         88 of bank 0                       76%
            bank 0's pin edge                   Metal3, 5
-=========  ========================  ========  ==============  ==========  ===============================  ==========
+=========  ========================  ========  ==============  ==========  =================================  ==========
 
 The north and south channels are therefore over their usable tracks before
 any cell is placed in them, and the placer also fills their rows: about 350

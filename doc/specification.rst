@@ -373,32 +373,32 @@ Registers
 Registers are bytes at SPI register addresses. Multi-byte fields are
 little-endian. Unlisted addresses read 0x00 and ignore writes.
 
-=============  =======  ======  ========  ===============================================
-address        name     bytes   access    content
-=============  =======  ======  ========  ===============================================
-0x0000         ID       4       RO        0x47534331
-0x0004         CONTROL  1       RW        bit 0 PIPE, 1 P0_RX, 2 P1_RX, 3 P0_TX, 4 P1_TX
-                                          (1 holds the domain in reset), bit 5 SYNC_READ
-                                          (1 lets read hits start the sync pulse);
-                                          bits 7:6 read 0; reset 0x00
-0x0005         STATUS   1       RO        bit 0 commit pending, bits 5:1 the CONTROL
-                                          bits 4:0; bits 7:6 read 0
-0x0006         COMMIT   1       WO        bit 0 = 1 makes a commit pending; reads 0x00
-0x0007         WINDOWS  1       RO        ``NUM_WINDOWS``, the number of windows (6)
-0x0008         SYNC_LENGTH  2   RW        core cycles of the sync pulse; reset 100
-0x0010         FRAMES_P0   2    RO/clr    frames received on port 0
-0x0012         FRAMES_P1   2    RO/clr    frames received on port 1
-0x0014         FCS_ERR_P0  2    RO/clr    port 0 frames with a bad FCS
-0x0016         FCS_ERR_P1  2    RO/clr    port 1 frames with a bad FCS
-0x0018         CUT_P0      2    RO/clr    port 0 frames cut
-0x001A         CUT_P1      2    RO/clr    port 1 frames cut
-0x001C         DG_OVERRUN  2    RO/clr    datagrams running past the frame end
-0x001E         HIT_DROP    2    RO/clr    words with more than four hitting windows
-0x0020         DRY_P0      2    RO/clr    port 0 transmit frames ended dry or lost
-0x0022         DRY_P1      2    RO/clr    port 1 transmit frames ended dry or lost
-0x0100+16n     WINDOWn     16   RW        shadow window n
-0x0200+16n     ACTIVEn     16   RO        active window n
-=============  =======  ======  ========  ===============================================
+=============  ===========  ======  ========  ===============================================
+address        name         bytes   access    content
+=============  ===========  ======  ========  ===============================================
+0x0000         ID           4       RO        0x47534331
+0x0004         CONTROL      1       RW        bit 0 PIPE, 1 P0_RX, 2 P1_RX, 3 P0_TX, 4 P1_TX
+                                              (1 holds the domain in reset), bit 5 SYNC_READ
+                                              (1 lets read hits start the sync pulse);
+                                              bits 7:6 read 0; reset 0x00
+0x0005         STATUS       1       RO        bit 0 commit pending, bits 5:1 the CONTROL
+                                              bits 4:0; bits 7:6 read 0
+0x0006         COMMIT       1       WO        bit 0 = 1 makes a commit pending; reads 0x00
+0x0007         WINDOWS      1       RO        ``NUM_WINDOWS``, the number of windows (6)
+0x0008         SYNC_LENGTH  2       RW        core cycles of the sync pulse; reset 100
+0x0010         FRAMES_P0    2       RO/clr    frames received on port 0
+0x0012         FRAMES_P1    2       RO/clr    frames received on port 1
+0x0014         FCS_ERR_P0   2       RO/clr    port 0 frames with a bad FCS
+0x0016         FCS_ERR_P1   2       RO/clr    port 1 frames with a bad FCS
+0x0018         CUT_P0       2       RO/clr    port 0 frames cut
+0x001A         CUT_P1       2       RO/clr    port 1 frames cut
+0x001C         DG_OVERRUN   2       RO/clr    datagrams running past the frame end
+0x001E         HIT_DROP     2       RO/clr    words with more than four hitting windows
+0x0020         DRY_P0       2       RO/clr    port 0 transmit frames ended dry or lost
+0x0022         DRY_P1       2       RO/clr    port 1 transmit frames ended dry or lost
+0x0100+16n     WINDOWn      16      RW        shadow window n
+0x0200+16n     ACTIVEn      16      RO        active window n
+=============  ===========  ======  ========  ===============================================
 
 Each window entry, for n from 0 to ``NUM_WINDOWS`` - 1:
 
@@ -423,15 +423,15 @@ Each side has 24 pads, at a pitch of 101.54 um on the 3,077 um die of releases 1
 in its middle. Inputs use ``sg13g2_IOPadIn``, outputs
 ``sg13g2_IOPadOut30mA`` (about 4.1 ns into 10 pF at the slow corner).
 
-=====  ================================================================================  ==========================
-side   signals                                                                           supplies
-=====  ================================================================================  ==========================
-west   ``p0_rx_data[15:0]``, ``p0_rx_valid``, ``p0_rx_clk``, ``clk_core``, ``rst_n``     VDD, VSS, IOVDD, IOVSS
+=====  ==================================================================================  ==========================
+side   signals                                                                             supplies
+=====  ==================================================================================  ==========================
+west   ``p0_rx_data[15:0]``, ``p0_rx_valid``, ``p0_rx_clk``, ``clk_core``, ``rst_n``       VDD, VSS, IOVDD, IOVSS
 south  ``p0_tx_data[15:0]``, ``p0_tx_valid``, ``p0_tx_clk``, ``tx_ref_clk``, ``sync_out``  VDD, VSS, IOVDD, IOVSS
-east   ``p1_tx_data[15:0]``, ``p1_tx_valid``, ``p1_tx_clk``, ``scan_en``, ``test_mode``   VDD, VSS, IOVDD, IOVSS
-north  ``p1_rx_data[15:0]``, ``p1_rx_valid``, ``p1_rx_clk``, ``spi_sclk``, ``spi_cs_n``,  VDD, VSS
+east   ``p1_tx_data[15:0]``, ``p1_tx_valid``, ``p1_tx_clk``, ``scan_en``, ``test_mode``    VDD, VSS, IOVDD, IOVSS
+north  ``p1_rx_data[15:0]``, ``p1_rx_valid``, ``p1_rx_clk``, ``spi_sclk``, ``spi_cs_n``,   VDD, VSS
        ``spi_mosi``, ``spi_miso``
-=====  ================================================================================  ==========================
+=====  ==================================================================================  ==========================
 
 Each side carries its two core supply pads; the 8 core and 6 I/O supply pads
 make 96 pads with the 82 signal pads. ``tx_ref_clk`` sits at the east end of

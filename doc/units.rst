@@ -105,19 +105,19 @@ room.
 
 ``esc_tx_port``
 
-=====================  ===  =============================================================
-port                   dir  meaning
-=====================  ===  =============================================================
-``clk_core``           in
+========================  ===  =============================================================
+port                      dir  meaning
+========================  ===  =============================================================
+``clk_core``              in
 ``rst_n``, ``test_mode``  in
-``run``                in   hold flop ``pN_tx_run``
-``word_W``             in   word to send (core domain)
-``word_push``          in   write the word
-``tx_ref_clk``         in
-``tx_data[15:0]``      out  launch flops in ``tx_ref_clk``
-``tx_valid``           out  launch flop
-``dry_pulse``          out  core domain: a frame ended dry
-=====================  ===  =============================================================
+``run``                   in   hold flop ``pN_tx_run``
+``word_W``                in   word to send (core domain)
+``word_push``             in   write the word
+``tx_ref_clk``            in
+``tx_data[15:0]``         out  launch flops in ``tx_ref_clk``
+``tx_valid``              out  launch flop
+``dry_pulse``             out  core domain: a frame ended dry
+========================  ===  =============================================================
 
 The transmit side starts a frame ``TX_START_DELAY`` cycles of ``tx_ref_clk``
 after it sees the frame's first word in its buffer, or later to keep four idle
@@ -232,50 +232,50 @@ port                             dir  meaning
 ``in_*``                         in   all outputs of ``esc_xbar`` at C+8
 ``out_W``, ``out_valid``         out  to the port 1 transmit buffer, fixed latency
 ``sync_pulse``                   out  a processed frame with a write ended good
-=============================  =====  ====================================================
+===============================  ===  ====================================================
 
 ``esc_return``
 
-===============================  ===  ====================================================
-port                             dir  meaning
-===============================  ===  ====================================================
+==================================================  ======  ====================================================
+port                                                dir     meaning
+==================================================  ======  ====================================================
 ``rx_W``, ``rx_valid``, ``rx_pop``, ``rx_running``  in/out  port 1 receive buffer
-``out_W``, ``out_valid``         out  to the port 0 transmit buffer, fixed latency
-``frame_pulse``, ``fcs_err_pulse``, ``cut_pulse``  out  port 1 counters
-===============================  ===  ====================================================
+``out_W``, ``out_valid``                            out     to the port 0 transmit buffer, fixed latency
+``frame_pulse``, ``fcs_err_pulse``, ``cut_pulse``   out     port 1 counters
+==================================================  ======  ====================================================
 
 ``esc_spi``
 
-===============================  ===  ====================================================
-port                             dir  meaning
-===============================  ===  ====================================================
+========================================  ===  ====================================================
+port                                      dir  meaning
+========================================  ===  ====================================================
 ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``  in
-``spi_miso``                     out  registered in ``spi_sclk``
-``clk_core``, ``rst_n``          in   raw chip reset
-``pipe_ready``                   in   ``PIPE`` out of reset (core domain)
-``req_valid``                    out  core domain, held until ``req_done``
-``req_write``, ``req_reg``       out  write; register (1) or memory (0)
-``req_addr[15:0]``, ``req_wdata[7:0]``  out
-``req_done``                     in   one cycle
-``req_rdata[7:0]``               in   valid with ``req_done``
-===============================  ===  ====================================================
+``spi_miso``                              out  registered in ``spi_sclk``
+``clk_core``, ``rst_n``                   in   raw chip reset
+``pipe_ready``                            in   ``PIPE`` out of reset (core domain)
+``req_valid``                             out  core domain, held until ``req_done``
+``req_write``, ``req_reg``                out  write; register (1) or memory (0)
+``req_addr[15:0]``, ``req_wdata[7:0]``    out
+``req_done``                              in   one cycle
+``req_rdata[7:0]``                        in   valid with ``req_done``
+========================================  ===  ====================================================
 
 ``esc_regs`` (parameter ``NUM_WINDOWS``)
 
-===============================  ===  ====================================================
-port                             dir  meaning
-===============================  ===  ====================================================
-``clk_core``, ``rst_n``          in   raw chip reset
-``reg_valid``, ``reg_write``     in   from the SPI bridge
+======================================  ===  ====================================================
+port                                    dir  meaning
+======================================  ===  ====================================================
+``clk_core``, ``rst_n``                 in   raw chip reset
+``reg_valid``, ``reg_write``            in   from the SPI bridge
 ``reg_addr[15:0]``, ``reg_wdata[7:0]``  in
-``reg_done``, ``reg_rdata[7:0]`` out
-``control[4:0]``                 out  CONTROL bits
-``win_*``                        out  the active table
-``commit_pulse``                 in   from ``esc_ingress``
-``*_pulse``                      in   counter events
-``sync_pulse``                   in   from ``esc_rewrite``
-``sync_out``                     out  registered
-===============================  ===  ====================================================
+``reg_done``, ``reg_rdata[7:0]``        out
+``control[4:0]``                        out  CONTROL bits
+``win_*``                               out  the active table
+``commit_pulse``                        in   from ``esc_ingress``
+``*_pulse``                             in   counter events
+``sync_pulse``                          in   from ``esc_rewrite``
+``sync_out``                            out  registered
+======================================  ===  ====================================================
 
 Instance names
 --------------

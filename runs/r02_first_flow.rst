@@ -4,14 +4,14 @@ r02: first pass to GDS
 The first run of the whole flow, at 8 windows, reached a GDS in about seven
 minutes on 8 threads. It showed where closure work lies.
 
-========================  ======  ======  ======
-stage                     WNS     TNS     hold
-========================  ======  ======  ======
-detailed placement        -0.565  -2.772  -0.600
-clock tree and repair     +0.003  0.000   -0.913
-global route              -1.309  -10.815 +0.018
-final, extracted          -1.093  -4.372  -1.031
-========================  ======  ======  ======
+========================  ======  =======  ======
+stage                     WNS     TNS      hold
+========================  ======  =======  ======
+detailed placement        -0.565  -2.772   -0.600
+clock tree and repair     +0.003  0.000    -0.913
+global route              -1.309  -10.815  +0.018
+final, extracted          -1.093  -4.372   -1.031
+========================  ======  =======  ======
 
 The clock tree of ``clk_core`` had 3.25 to 3.9 ns of insertion delay and
 650 ps of skew, and clock slew at some registers reached 554 ps at the slow

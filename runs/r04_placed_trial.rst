@@ -14,11 +14,11 @@ function mode the worst setup slack is -0.119 ns, from the port 1 receive
 buffer's head register into the return path's queue.
 
 =========================================================  ======  ====
-path                                                        slack   mode
+path                                                       slack   mode
 =========================================================  ======  ====
-``rst_n`` to ``u_core.u_tx1.tx_data[0]`` reset              -0.330  shift
-``u_rx1.u_buffer.read_data[64]`` to ``u_return.queue[0]``   -0.119  func
-``u_xbar.g_bank[7].wdata_q[0]`` to bank 7 data, hold        -0.625  func
+``rst_n`` to ``u_core.u_tx1.tx_data[0]`` reset             -0.330  shift
+``u_rx1.u_buffer.read_data[64]`` to ``u_return.queue[0]``  -0.119  func
+``u_xbar.g_bank[7].wdata_q[0]`` to bank 7 data, hold       -0.625  func
 =========================================================  ======  ====
 
 The placed slack is within 5% of the 10 ns period. Hold is judged after the

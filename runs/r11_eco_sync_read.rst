@@ -174,16 +174,16 @@ Checks seen to fail
 
 Each own check of the ECO was run once on a damaged input and failed:
 
-============================  ===============================================  ===========================
-check                         damage                                           result
-============================  ===============================================  ===========================
-closing check of the plan     a wrong net reused (``--damage``)                1 of 28,315 endpoints differ
-start checksum                one digit of the checksum changed                ``FAILED``, exit 1
-placement regions             a region added over the new cells' area          ``stands in region damage``
-no start cell moved           one released gate moved by a site after          ``1 start cells moved``
+============================  ================================================  ===========================
+check                         damage                                            result
+============================  ================================================  ===========================
+closing check of the plan     a wrong net reused (``--damage``)                 1 of 28,315 endpoints differ
+start checksum                one digit of the checksum changed                 ``FAILED``, exit 1
+placement regions             a region added over the new cells' area           ``stands in region damage``
+no start cell moved           one released gate moved by a site after           ``1 start cells moved``
                               legalization
 scan flush                    chain headers written with braces (run ``eco3``)  2 of 16 chains broken
-============================  ===============================================  ===========================
+============================  ================================================  ===========================
 
 Not run
 -------

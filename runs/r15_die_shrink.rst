@@ -27,9 +27,9 @@ candidate   plan and flow                                          wire length  
             release 2.0's flow
 ``fpB``     as ``fpA``, the ports left to the placer               3,583,558     738 edges,       not routed      not timed
                                                                    um            1,338 tracks
-``fpC``     as ``fpA``, pad strips of three rows (11.34 um) for    legalization  not reached      not reached     not timed
-            15 um wider channels                                   failed
-``fpA2``,   as ``fpA`` and ``fpB``, bank pins' hold margin         final DEF of  as ``fpA``       +0.414 /        not timed
+``fpC``     as ``fpA``, pad strips of three rows (11.34 um) for   legalization  not reached      not reached     not timed
+            15 um wider channels                                  failed
+``fpA2``,   as ``fpA`` and ``fpB``, bank pins' hold margin        final DEF of  as ``fpA``       +0.414 /        not timed
 ``fpB2``    0.15 ns                                                ``fpA``                        +0.100 (A),
                                                                    repeated                       +0.176 /
                                                                                                   +0.075 (B)
