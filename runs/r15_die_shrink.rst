@@ -201,5 +201,6 @@ Not run
 
 Only one placement seed was tried for each plan, and ``fpB``, ``fpD`` and
 the ``*2`` runs were not timed at sign-off. ``fpD``'s wire length after
-placement was not read. The corner boxes of ``fpA`` were not
+placement was not read. Port slack was read only on the chosen layout (port
+report of ``d2``, every budget met), not on the other candidates. The corner boxes of ``fpA`` were not
 tried at other sizes or places.

@@ -80,9 +80,12 @@ clk_core mean arrival, slow / fast, ns    2.628 / 1.115           2.088 / 0.901
 clock skew, ns                            0.317                   0.178
 port register skew, ns                    0.066                   0.064
 clock slew at flops, typ, ps              70.8                    69.6
+logic cells                               27,506                  27,338
+flops and clock gates                     8,663                   8,663
 tree cells                                2,430                   1,975
 hold buffers                              3,701                   3,170
 repair buffers                            9,898                   9,278
+fill cells                                185,142                 80,475
 IR drop, VDD, mV                          1.814                   1.724
 DRC violations                            0                       0
 bond wires, um                            1,512 to 1,945          1,682 to 2,179
