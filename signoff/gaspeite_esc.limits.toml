@@ -31,14 +31,15 @@ top_supply_layer = "TopMetal2"
 [decks]
 density = true
 
+# crossings, asynchronous inputs and the sync output bounded within one core period
 [timing]
-max_delay_ns = 10
+max_delay_ns = 9
 
-# functional clocks
+# functional clocks; release 4.0 is the 111 MHz grade (9 ns) of the 3.0 chip, against 100 MHz in releases 1.x to 3.0
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 10
+period_ns = 9
 
 [[timing.clock]]
 name = ["p0_rx_clk", "p1_rx_clk"]
@@ -123,7 +124,8 @@ max = 7500000
 mode = "func"
 corner = "typ_1p20V_25C"
 
-# release 2.0: chip power 4.5 mW below release 1.1's 103.57 mW, at the same function, pads and outline
+# release 2.0: chip power 4.5 mW below release 1.1's 103.57 mW, at the same function, pads and outline;
+# release 4.0 keeps it at the faster core clock, in the same package
 [[goal]]
 figure = "power_mw"
 max = 99.0
