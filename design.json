@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 9,
+      "target_ns": 9
     },
     {
       "port": "p0_rx_clk",

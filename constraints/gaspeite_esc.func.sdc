@@ -1,4 +1,4 @@
-create_clock -name clk_core -period 10.0 [get_ports clk_core]
+create_clock -name clk_core -period 9.0 [get_ports clk_core]
 create_clock -name p0_rx_clk -period 16.0 [get_ports p0_rx_clk]
 create_clock -name p1_rx_clk -period 16.0 [get_ports p1_rx_clk]
 create_clock -name tx_ref_clk -period 16.0 [get_ports tx_ref_clk]
@@ -40,6 +40,6 @@ set chain_heads [get_pins -quiet */SCD]
 if {[llength $chain_heads]} {
     # scan data pins take no part in the function mode, and stitching puts a chain head of any clock behind each
     # scan-in pin, so these paths are bounded like crossings and have no hold check
-    set_max_delay 10.0 -ignore_clock_latency -from $scan_in -to $chain_heads
+    set_max_delay $core_bound -ignore_clock_latency -from $scan_in -to $chain_heads
     set_false_path -hold -from $scan_in -to $chain_heads
 }
