@@ -4,6 +4,7 @@
 extract_routed $results/eco.spef
 
 bank_hold_uncertainty
+scan_head_hold_uncertainty
 
 set block [ord::get_db_block]
 array set placed {}
@@ -31,8 +32,9 @@ set_mode shift
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 set_scene func_[lindex $corners 0]
 
-# sign-off reads the scan-in bounds up to 60 ps worse than this extraction
-set eco_setup_margin 0.1
+# with the technology LEF's cut resistance this extraction reads the scan-in bounds up to 25 ps worse than
+# sign-off, and the chain heads' hold padding needs what is left of that margin
+set eco_setup_margin 0.03
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 detailed_placement

@@ -30,6 +30,7 @@ report_clock_latency > $reports/cts.latency.rpt
 # The SRAM asks about 1 ns of hold at its data and mask pins, so its clock pins carry a larger hold
 # uncertainty than the registers while the flow repairs hold.
 bank_hold_uncertainty
+scan_head_hold_uncertainty
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

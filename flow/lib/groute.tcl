@@ -12,6 +12,7 @@ repair_antennas $antenna_cell -ratio_margin 30
 
 # hold margin at the banks, as at the clock tree
 bank_hold_uncertainty
+scan_head_hold_uncertainty
 
 estimate_parasitics -global_routing
 report_stage groute_before_repair

@@ -35,6 +35,7 @@ proc read_constraints {} {
   }
   read_modes
   source $::wire_rc
+  cut_resistance
   set_dont_use $::dont_use
 }
 
@@ -157,6 +158,59 @@ proc corner_spef {spef corner} {
   puts -nonewline $output $text
   close $output
   return $file
+}
+
+# The platform's RC script gives each cut a tenth of the technology LEF's resistance, which sign-off extracts
+# with. A clock wire then read 500 ohm against 900 at sign-off, and the hold at a chain head 0.08 ns better.
+proc cut_resistance {} {
+  set input [open $::tech_lef r]
+  set layer ""
+  set cut 0
+  set found 0
+  while {[gets $input line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER { set layer [lindex $words 1]; set cut 0 }
+      TYPE { set cut [expr {[lindex $words 1] eq "CUT"}] }
+      RESISTANCE {
+        if {$cut && [string is double -strict [lindex $words 1]]} {
+          set_layer_rc -via $layer -resistance [expr {[lindex $words 1] * 1e-3}]
+          incr found
+        }
+      }
+    }
+  }
+  close $input
+  if {$found == 0} {
+    error "extraction: no cut resistance in $::tech_lef"
+  }
+}
+
+# The shift mode's hold at the chain heads, from the scan-in pins under the tester's 0 ns minimum, shares its
+# delay with the function mode's 9 ns scan-in bound, so these pins get their own, smaller hold margin there.
+proc scan_head_hold_uncertainty {} {
+  set file $::results/scan_chains.txt
+  if {![file readable $file]} {
+    error "hold margin: no scan chain list $file"
+  }
+  set input [open $file r]
+  set pins {}
+  set head 0
+  while {[gets $input line] >= 0} {
+    if {[string match "chain *" $line]} {
+      set head 1
+    } elseif {$head} {
+      lappend pins [get_pins "[string trim $line]/CLK"]
+      set head 0
+    }
+  }
+  close $input
+  if {[llength $pins] != $::scan_chain_count} {
+    error "hold margin: [llength $pins] chain heads in $file for $::scan_chain_count chains"
+  }
+  set_mode shift
+  set_clock_uncertainty -hold [expr {0.05 + $::scan_head_hold_margin - $::hold_margin}] $pins
+  set_scene func_[lindex $::scene_corners 0]
 }
 
 # Bank names hold dots, not hierarchy, so a hierarchical search finds no bank clock pin. Until

@@ -332,6 +332,43 @@ proc scan_stitch {chain_file} {
     }
   }
 
+  # Each chain starts at the flop of its domain nearest its scan-in pad, taken out of its place in the serpentine
+  # order. The function mode bounds the path from the pad to the chain head, which also carries the shift mode's
+  # hold padding; a head across the core added a long wire to it (release 3.0: -0.41 ns against a 9 ns bound).
+  set heads {}
+  for {set index 0} {$index < [llength $pieces]} {incr index} {
+    set domain [lindex $pieces $index 0]
+    set position [center [pad_of_port $scan_in($index)]]
+    set best ""
+    foreach inst $flops($domain) {
+      if {[lsearch -exact $heads $inst] >= 0 || [first_stage $inst $domain]} {
+        continue
+      }
+      set near [distance [center $inst] $position]
+      if {$best eq "" || $near < $best_near} {
+        set best $inst
+        set best_near $near
+      }
+    }
+    if {$best eq ""} {
+      error "scan: no chain head for chain $index in $domain"
+    }
+    for {set other 0} {$other < [llength $pieces]} {incr other} {
+      set members [lindex $pieces $other 1]
+      set at [lsearch -exact $members $best]
+      if {$at >= 0} {
+        if {$other != $index && [llength $members] < 3} {
+          error "scan: chain $other would lose its head to chain $index"
+        }
+        lset pieces $other 1 [lreplace $members $at $at]
+        break
+      }
+    }
+    lset pieces $index 1 [linsert [lindex $pieces $index 1] 0 $best]
+    lappend heads $best
+    puts "scan: chain $index head [$best getName], [format %.1f [expr {double($best_near) / $dbu}]] um from $scan_in($index)"
+  }
+
   foreach port $::scan_out_ports {
     set out_pin($port) [scan_out_pin $port]
   }
