@@ -59,7 +59,7 @@ endef
 
 .PHONY: all synth units floorplan gplace place checks picture cts groute route final stream seal gds views \
   xcheck signoff-function clock-report port-report floorplan-check pads-check pads pads-check-final ci readme-picture density \
-  equivalence early ci-flow signoff bench scan-test power-estimate power-split worst-path tree-margins clean FORCE
+  equivalence early ci-flow signoff bench scan-test power-estimate power-split worst-path detour-report period-survey tree-margins clean FORCE
 
 all: place
 
@@ -248,6 +248,21 @@ worst-path: $(RESULTS)/final.odb
 	$(call run,worst_path_fast,CORNER=fast SPEF= $(LAYOUT) $(FLOW_LIB)/worst_path.tcl)
 	@grep -h 'worst function path' $(REPORTS)/worst_path_slow.rpt $(REPORTS)/worst_path_fast.rpt
 	@grep -h '^worst \(register\|flop\) path' $(REPORTS)/worst_path_slow.rpt
+
+# routed length against pin half-perimeter of the bank macro nets, their chains and the critical nets,
+# with the critical wire in the channels between the banks
+detour-report: $(RESULTS)/final.odb
+	$(call run,detour_report,CORNER=slow SPEF=$(SPEF) $(LAYOUT) $(FLOW_LIB)/detour_report.tcl)
+	@sed -n '/^channels between/,/^$$/p; /^bank macro chains/,/^$$/p; /^critical nets/,/^$$/p' \
+	  $(REPORTS)/detour_report.rpt
+	@grep -h '^detours:' $(REPORTS)/detour_report.rpt
+
+# worst path of every function-mode endpoint by path class, with a slack histogram: setup at the slow
+# corner, hold at the fast one; SPEF_SLOW and SPEF_FAST name another extraction of each corner
+period-survey: $(RESULTS)/final.odb
+	$(call run,period_survey_slow,CORNER=slow SPEF=$(SPEF_SLOW) $(LAYOUT) $(FLOW_LIB)/period_survey.tcl)
+	$(call run,period_survey_fast,CORNER=fast SPEF=$(SPEF_FAST) $(LAYOUT) $(FLOW_LIB)/period_survey.tcl)
+	@sed -n '/^class/,/^$$/p' $(REPORTS)/period_survey_slow.rpt $(REPORTS)/period_survey_fast.rpt
 
 tree-margins: $(RESULTS)/final.odb
 	$(call run,tree_margins_slow,CORNER=slow $(LAYOUT) $(FLOW_LIB)/tree_margins.tcl)

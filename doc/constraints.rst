@@ -33,7 +33,7 @@ output ports with ``tx_ref_clk`` as master, because ``esc_core`` passes
 ==============  ================  ===========  ==========
 clock           source            function     shift
 ==============  ================  ===========  ==========
-``clk_core``    port              10           40
+``clk_core``    port              9            40
 ``p0_rx_clk``   port              16           40
 ``p1_rx_clk``   port              16           40
 ``tx_ref_clk``  port              16           40
@@ -104,8 +104,8 @@ ports                                              clock      min     max     ki
 ``p1_tx_data[15:0]``, ``p1_tx_valid``              p1_tx_clk  0.0     5.2     output
 ``spi_cs_n``, ``spi_mosi``                         spi_sclk   0.0     20.0    input
 ``spi_miso``                                       spi_sclk   0.0     20.0    output
-``sync_out``                                       none       none    10.0    maximum delay
-``rst_n``                                          none       none    10.0    maximum delay
+``sync_out``                                       none       none    9.0     maximum delay
+``rst_n``                                          none       none    9.0     maximum delay
 =================================================  =========  ======  ======  ==============
 
 Receive
@@ -166,7 +166,7 @@ sync_out
 
 ``sync_out`` comes from a ``clk_core`` flop beside its pad. It has no board
 budget, because it is a pulse of ``SYNC_LENGTH`` core cycles that the drives
-take asynchronously. It is bounded to 10 ns from the ``clk_core`` edge at its pin
+take asynchronously. It is bounded to 9 ns from the ``clk_core`` edge at its pin
 (clock insertion, flop and output pad), one core period, which leaves no
 unconstrained endpoint and keeps the pulse edges within a cycle of the core
 clock.
@@ -176,7 +176,7 @@ rst_n
 
 ``rst_n`` asserts every reset at once and is released through the reset
 synchronizers, or in test mode through their bypass. It has no input delay.
-Every path from it is bounded to 10 ns without clock latency and has no hold
+Every path from it is bounded to 9 ns without clock latency and has no hold
 or removal check. The bound covers the pad and the reset buffer tree to the
 farthest reset pin.
 
@@ -203,10 +203,89 @@ The setup and hold checks of a scan flop's ``SCD`` pin carry no condition on
 the scan enable, so the timer checks them in the function mode as well.
 Each scan-in pin then reaches the head of its chain, whose clock need not be
 the pin's receive clock. These paths carry no data in the function mode.
-Once the chains are stitched, they are bounded to 10 ns from the pin without
-clock latency, and have no hold check. After the receive budget of 5.2 ns,
-the pad and the flop's setup time, about 3.4 ns remain for the wire to the
-chain head at the slow corner.
+Once the chains are stitched, they are bounded to one core period (9 ns)
+from the pin without clock latency, and have no hold check. After the
+receive budget of 5.2 ns, the pad (1.1 ns) and the flop's setup time (0.3 to
+0.5 ns), about 2.3 ns remain at the slow corner for the wire to the chain
+head and for the hold delay that the shift mode needs on the same path.
+
+That hold delay is set by the clock insertion delay at the chain head, about
+0.97 ns at the fast corner for ``clk_core``, against a pad that passes the
+pin in 0.15 ns there. The delay cells that make up the difference are about
+2.9 times slower at the slow corner, so a ``clk_core`` chain head has a
+window of only 0.15 to 0.4 ns of slow-corner delay that meets both checks.
+Stitching therefore starts each chain at the flop of its clock nearest its
+scan-in pad, so that no wire across the core eats into the window, and the
+flow repairs the chain heads' shift-mode hold with a margin of its own.
+
+The 9 ns core clock
+-------------------
+
+Release 4.0 runs ``clk_core`` at 9 ns. Before any new layout, the routed
+layout of release 3.0 (a rebuild of its design commit whose DEF equals run
+``full9``'s) was timed with the 9 ns constraints, by sign-off's timing and
+power checks (run ``t30_9``, ``signoff run --only
+parasitics,slack,power,constrained,sdc,exceptions``) and by the flow's
+endpoint survey (``make period-survey``) on sign-off's own extraction. The
+survey sorts the worst path of each endpoint into classes. A path stops
+meeting at the period of 9 ns less its slack, since all of it lies within
+one cycle.
+
+=====================  =========  =======  ============  ===========  ========================================
+class (slow corner)    endpoints  failing  within 0.5    worst slack  stops at, fix
+=====================  =========  =======  ============  ===========  ========================================
+scan-in bounds         16         15       1             -0.406       9.41 ns, chain heads at their pads
+crossbar merge         3,528      0        32            +0.015       8.99 ns, repair at 9 ns
+window compare         2,449      0        15            +0.262       8.74 ns, repair at 9 ns
+macro read             512        0        191           +0.300       8.70 ns, none (clock-to-output)
+registers              1,346      0        0             +0.885       8.12 ns
+rewrite                264        0        0             +1.247       7.75 ns
+port (``sync_out``)    253        0        0             +1.594       7.41 ns
+parser                 782        0        0             +1.729       7.27 ns
+port logic             2,718      0        0             +1.760       7.24 ns
+reset recovery         2,754      0        0             +5.008       4.0 ns
+macro request          1,128      0        0             +6.433       2.6 ns
+crossings              373        0        0             +7.005       2.0 ns
+=====================  =========  =======  ============  ===========  ========================================
+
+The slack histogram of the same run has 15 endpoints below 0 (all scan-in
+bounds), 11 from 0 to 0.25 ns, 228 from 0.25 to 0.5 ns and 385 from 0.5 to
+0.75 ns, most of them SRAM read data. Hold in the function mode at the fast
+corner is +0.103 ns at worst (window compare), with no class below +0.1 ns.
+
+The plan, by class:
+
+* Scan-in bounds fail because stitching took chain heads where the
+  serpentine order ended, some of them across the core from their scan-in
+  pads (see Scan pins in the function mode). Each chain now
+  starts at the flop of its clock nearest its pad, and the flow repairs the
+  heads' shift-mode hold with its own margin (0.07 ns), so that the hold
+  delay does not take the setup window.
+* The crossbar merge (``held_offset`` to ``out_data``, 19 logic levels) and
+  the window compare were repaired against 10 ns in 3.0. The flow's repair
+  at 9 ns closes them by sizing and buffering. The RTL stays as it is unless
+  the repair fails at global route.
+* The SRAM read path is bounded by the macro's clock-to-output (7.27 ns at
+  the slow corner, 7.64 ns derated) and cannot be repaired, apart from the
+  wire from ``A_DOUT`` to the read-data flop. It meets at 9 ns with 0.3 ns.
+  Useful skew is held in reserve: an earlier bank clock gains the read path
+  what the request path (6.4 ns spare) gives up, and eases hold at the
+  request pins at the fast corner rather than costing it.
+* The channels between the banks carry the request and return wires of
+  banks 0, 1, 4 and 5. Their routed wires are checked for detours on every
+  candidate (``make detour-report``).
+* Crossings and asynchronous inputs have at least 1.6 ns left under their
+  9 ns bounds, so they need no change.
+* Hold: the flow's margin rises from 0.05 to 0.1 ns to keep the function
+  mode's sign-off hold at +0.095 ns or better.
+
+Power at 9 ns was measured on the same 3.0 layout, with sign-off's workload
+run at 9 ns (run ``t30_9``): 98.31 mW against 96.39 mW at 10 ns, of which
+the clock trees and gates take 8.79 mW against 8.11. The pads (70.07 mW) and
+the SRAMs follow the frame rate, which stays at line rate, so only the
+clocked logic grows, and the gated branches less than the period. The 99.0
+mW limit leaves 0.69 mW for everything the 9 ns layout adds, hold and repair
+cells included, so every candidate's power is measured before it is taken.
 
 Crossings
 ---------
@@ -214,15 +293,15 @@ Crossings
 All clocks are asynchronous to each other. Every path between two clocks
 either ends in a two-flop synchronizer or carries data that such a
 synchronizer qualifies and that is held stable meanwhile. Each path is
-bounded by ``set_max_delay 10 -ignore_clock_latency`` with the hold check
-removed. 10 ns is the period of ``clk_core``, the faster clock of every pair,
+bounded by ``set_max_delay 9 -ignore_clock_latency`` with the hold check
+removed. 9 ns is the period of ``clk_core``, the faster clock of every pair,
 so a Gray pointer or toggle settles before the next change is launched, and
 a held word settles before the synchronized flag that qualifies it.
 
 The bounds name the registers of each clock, not the clocks, so that paths
 from ports keep their port budgets. In the shift mode a scan pin is timed
 against every clock, and a clock-based bound would cut its paths into the
-other domains to 10 ns including the tester's 10 ns.
+other domains to 9 ns including the tester's 10 ns.
 
 ==========================  ==================================================
 pair                        what crosses
@@ -251,16 +330,16 @@ exception                                   modes                 reason
 ==========================================  ====================  ==========================================
 ``set_case_analysis`` on ``scan_en``,       function (0),         selects the mode
 ``test_mode``                               shift (1)
-``set_max_delay 10 -ignore_clock_latency``  both                  asynchronous reset, released through
+``set_max_delay 9 -ignore_clock_latency``   both                  asynchronous reset, released through
 and ``set_false_path -hold`` from                                 synchronizers or bypassed in test mode
 ``rst_n``
-``set_max_delay 10`` to ``sync_out``        both                  no board budget, bounded to one core
+``set_max_delay 9`` to ``sync_out``         both                  no board budget, bounded to one core
                                                                   period
-``set_max_delay 10 -ignore_clock_latency``  both                  synchronized crossings, see Crossings
+``set_max_delay 9 -ignore_clock_latency``   both                  synchronized crossings, see Crossings
 and ``set_false_path -hold`` between the
 registers of ``clk_core`` and each other
 clock, both ways
-``set_max_delay 10 -ignore_clock_latency``  function              scan data pins are idle, see Scan pins
+``set_max_delay 9 -ignore_clock_latency``   function              scan data pins are idle, see Scan pins
 and ``set_false_path -hold`` from the scan                        in the function mode
 pins to the ``SCD`` pins
 ==========================================  ====================  ==========================================
