@@ -32,9 +32,9 @@ set_mode shift
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 set_scene func_[lindex $corners 0]
 
-# with the technology LEF's cut resistance this extraction reads the scan-in bounds up to 25 ps worse than
-# sign-off, and the chain heads' hold padding needs what is left of that margin
-set eco_setup_margin 0.03
+# With the technology LEF's cut resistance this extraction reads the scan-in bounds up to 25 ps worse than
+# sign-off, so the repair works to 0 ns and leaves the rest of the window to the chain heads' hold padding.
+set eco_setup_margin 0.0
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 detailed_placement

@@ -88,7 +88,7 @@ set cts_buffer_distance 1000
 set cts_max_skew 0.15
 set setup_margin 0.0
 set hold_margin 0.1
-set scan_head_hold_margin 0.07
+set scan_head_hold_margin 0.08
 set sram_hold_margin 0.1
 
 # cells without function, left out of netlists

@@ -76,6 +76,12 @@ expect ring_gap "$work/gap.def" "pad ring closed"
 sed -E '/^ *- u_core\.u_bank0\.u_sram\.u_macro /s/ \+ HALO [0-9]+ [0-9]+ [0-9]+ [0-9]+//' "$good" >"$work/halo.def"
 expect no_halo "$work/halo.def" "banks placed"
 
+# a chain head moved to the middle of the die
+head=$(awk '/^head / { print $3; exit }' "$work/good.log")
+awk -v head="$head" 'index($0, "- " head " ") && head != "" { sub(/\( [0-9]+ [0-9]+ \)/, "( 1369000 1369000 )") } { print }' \
+  "$good" >"$work/head.def"
+expect far_head "$work/head.def" "chain heads"
+
 # die one micron wider
 awk '/^DIEAREA / { $7 += 1000 } { print }' "$good" >"$work/die.def"
 expect wide_die "$work/die.def" "die square"

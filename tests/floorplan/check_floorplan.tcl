@@ -324,6 +324,65 @@ foreach side {west north east south} {
 }
 check "pads in order on their sides at [format %.2f $pad_pitch] um pitch" $faults
 
+# chain heads: the first scan flop behind each scan-in pad, through buffers and delay cells
+# The nearest clk_core flops stand behind the banks, about 520 um from the pads, and the nearest
+# p1_rx_clk flops up to 800 um. Release 3.0 stitched some heads across the core.
+set scan_in_pins [concat [bus_bits p0_rx_data 0 7] [bus_bits p1_rx_data 0 7]]
+set scan_head_reach 900.0
+set faults {}
+set heads 0
+foreach port $scan_in_pins {
+  set pad NULL
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getInst] isPad] && [[[$iterm getInst] getMaster] getName] ne $bond_master} {
+        set pad [$iterm getInst]
+      }
+    }
+  }
+  if {$pad eq "NULL"} {
+    lappend faults "no pad for $port"
+    continue
+  }
+  set found {}
+  set nets [list [[$pad findITerm p2c] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found $inst
+      } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    lappend faults "$port reaches [llength $found] chain heads"
+    continue
+  }
+  incr heads
+  set head [lindex $found 0]
+  lassign [box_um [$pad getBBox]] px0 py0 px1 py1
+  lassign [box_um [$head getBBox]] hx0 hy0 hx1 hy1
+  set reach [expr {abs(($px0 + $px1 - $hx0 - $hx1) / 2) + abs(($py0 + $py1 - $hy0 - $hy1) / 2)}]
+  puts [format "head %s %s %.1f um" $port [$head getName] $reach]
+  if {$reach > $scan_head_reach} {
+    lappend faults [format "%s head %s is %.1f um from its pad" $port [$head getName] $reach]
+  }
+}
+check "chain heads within $scan_head_reach um of their scan-in pads" $faults
+
 # ring of I/O cells: corners, pads and fillers abut without gaps, each pad with its bond pad
 set faults {}
 set spans {west {} north {} east {} south {}}
