@@ -59,7 +59,7 @@ endef
 
 .PHONY: all synth units floorplan gplace place checks picture cts groute route final stream seal gds views \
   xcheck signoff-function clock-report port-report floorplan-check pads-check pads pads-check-final ci readme-picture density \
-  equivalence early ci-flow signoff bench scan-test power-estimate power-split worst-path detour-report period-survey tree-margins clean FORCE
+  equivalence early ci-flow signoff bench bench-period scan-test power-estimate power-split worst-path detour-report period-survey tree-margins clean FORCE
 
 all: place
 
@@ -295,12 +295,17 @@ signoff: $(GDS)
 	$(MAKE) scan-test SCAN_NETLIST=$(RESULTS)/final.v
 	$(MAKE) pads-check-final
 	$(MAKE) floorplan-check
+	$(MAKE) bench-period
 	@mkdir -p build
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) > build/signoff-full.log 2>&1 || status=$$?; \
 	  tail -n 5 build/signoff-full.log; exit $$status
 
 bench:
 	bash tb/run.sh
+
+# the two runs whose locked cases expect sync_out in 10 ns cycles, on cases written at design.json's period
+bench-period:
+	bash tests/bench_period/run.sh
 
 # four-state run from reset
 xcheck:

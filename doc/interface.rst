@@ -14,7 +14,7 @@ Pins
 =====================  ===  =======  ==============  ==========================================
 pin                    dir  side     clock           timing at the pin
 =====================  ===  =======  ==============  ==========================================
-``clk_core``           in   west     own             10 ns
+``clk_core``           in   west     own             9 ns (release 4.0), 10 ns before
 ``rst_n``              in   west     none            asynchronous, active low
 ``p0_rx_clk``          in   west     own             16 ns, forwarded by the neighbour
 ``p0_rx_data[15:0]``   in   west     ``p0_rx_clk``   valid from 5.2 ns to 2.0 ns after the next

@@ -80,12 +80,15 @@ Clocks and resets
 ===============================  ==========================  ===========  ===========================================
 clock                            source                      period       users
 ===============================  ==========================  ===========  ===========================================
-``clk_core``                     pad                         10 ns        frame pipeline, crossbar, banks, registers
+``clk_core``                     pad                         9 ns         frame pipeline, crossbar, banks, registers
 ``p0_rx_clk``, ``p1_rx_clk``     pads, from the neighbours   16 ns        receive capture, receive buffer write side
 ``tx_ref_clk``                   pad                         16 ns        both transmit sides
 ``p0_tx_clk``, ``p1_tx_clk``     ``tx_ref_clk`` on the pads  16 ns        forwarded transmit clocks
 ``spi_sclk``                     pad                         50 ns min    SPI shift logic
 ===============================  ==========================  ===========  ===========================================
+
+Release 4.0 runs ``clk_core`` at 9 ns (111 MHz). Releases 1.x to 3.0 ran it at
+10 ns, with the same function, pads and package.
 
 All clocks are asynchronous to each other. In scan shift (``scan_en`` = 1,
 ``test_mode`` = 1) every clock pad runs at 40 ns.

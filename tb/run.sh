@@ -20,6 +20,9 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --time
   "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "${sources[@]}" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
+# runs that fail as listed in signoff/pending are reported as listed misses; a listed run that passes fails
+mapfile -t listed < <(sed -n 's/^[^:]*:bench:run\/test=\([^ ]*\) .*/\1/p' signoff/pending 2>/dev/null)
+
 failed=0
 ran=0
 for entry in "${plusargs[@]}"; do
@@ -36,9 +39,20 @@ for entry in "${plusargs[@]}"; do
   last=$(grep -v '^- ' "$out/$name.log" | tail -1)
   ended=$(grep -o 'ended at [0-9.]* us' "$out/$name.log" || true)
   printf '%-12s %-12s %6d ms  %s\n' "$name" "$last" "$wall" "$ended"
+  miss=0
   if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$out/$name.log"; then
-    failed=1
+    miss=1
     grep -m 5 '^ERROR\|BENCH FAIL' "$out/$name.log" | sed 's/^/    /'
+  fi
+  if [[ " ${listed[*]} " == *" $name "* ]]; then
+    if [ "$miss" -eq 1 ]; then
+      echo "    listed miss in signoff/pending"
+    else
+      echo "    passes, but signoff/pending lists it as a miss"
+      failed=1
+    fi
+  elif [ "$miss" -eq 1 ]; then
+    failed=1
   fi
 done
 if [ "$ran" -eq 0 ] || { [ $# -gt 0 ] && [ "$ran" -ne $# ]; }; then

@@ -305,40 +305,41 @@ proc path_length {net from to} {
   error "detour report: the wire of net [$net getName] does not join the chain's pins"
 }
 
-# The east and west macros of the pinwheel reach the top and bottom edges too, so the macros
-# are ranked by how near their centres lie to the edge.
-proc find_channel {side} {
-  set core [$::block getCoreArea]
-  set ranked {}
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
+# Each channel lies between a pair's first bank and the end of the bank before it, so the pinwheel has one
+# at each corner, across the north, east, south and west sides. The north and south pairs also stand a halo
+# apart, and the north pads' wires pass down that gap.
+proc find_channel {side first second} {
+  set boxes {}
+  foreach bank [list $first $second] {
+    set inst [$::block findInst u_core.u_bank$bank.u_sram.u_macro]
+    if {$inst eq "NULL"} {
+      error "detour report: $side channel not found, no macro of bank $bank"
     }
     set box [$inst getBBox]
-    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distance [expr {$side eq "north" ? [$core yMax] - $centre : $centre - [$core yMin]}]
-    lappend ranked [list $distance [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  set ranked [lsort -integer -index 0 $ranked]
-  if {[llength $ranked] < 2} {
-    error "detour report: $side channel not found, the core has [llength $ranked] macros"
+  lassign $boxes a b
+  set x_low [expr {min([lindex $a 2], [lindex $b 2])}]
+  set x_high [expr {max([lindex $a 0], [lindex $b 0])}]
+  set y_low [expr {min([lindex $a 3], [lindex $b 3])}]
+  set y_high [expr {max([lindex $a 1], [lindex $b 1])}]
+  if {$x_low < $x_high} {
+    set box [list $x_low [expr {max([lindex $a 1], [lindex $b 1])}] $x_high [expr {min([lindex $a 3], [lindex $b 3])}]]
+  } elseif {$y_low < $y_high} {
+    set box [list [expr {max([lindex $a 0], [lindex $b 0])}] $y_low [expr {min([lindex $a 2], [lindex $b 2])}] $y_high]
+  } else {
+    error "detour report: $side channel not found, banks $first and $second overlap"
   }
-  if {[llength $ranked] > 2 && [lindex $ranked 1 0] == [lindex $ranked 2 0]} {
-    error "detour report: $side channel not found, [lindex $ranked 1 5] and [lindex $ranked 2 5] lie\
-      equally near the edge"
+  lassign $box x0 y0 x1 y1
+  if {$x0 >= $x1 || $y0 >= $y1} {
+    error "detour report: $side channel not found, banks $first and $second do not face each other"
   }
-  lassign [lsort -integer -index 1 [lrange $ranked 0 1]] west east
-  set box [list [lindex $west 3] [expr {max([lindex $west 2], [lindex $east 2])}] \
-    [lindex $east 1] [expr {min([lindex $west 4], [lindex $east 4])}]]
-  lassign $box x_low y_low x_high y_high
-  if {$x_low >= $x_high || $y_low >= $y_high} {
-    error "detour report: $side channel not found, no gap between [lindex $west 5] and [lindex $east 5]"
-  }
-  list $side $box [lindex $west 5] [lindex $east 5]
+  list $side $box u_core.u_bank$first.u_sram.u_macro u_core.u_bank$second.u_sram.u_macro
 }
 
-# north and south channels
-set channels [list [find_channel north] [find_channel south]]
+# channels and the gaps between the north and south pairs
+set channels [list [find_channel north 1 2] [find_channel east 3 4] [find_channel south 5 6] \
+  [find_channel west 7 0] [find_channel north-gap 0 1] [find_channel south-gap 5 4]]
 set channel_banks {}
 foreach channel $channels {
   foreach name [lrange $channel 2 3] {
@@ -533,7 +534,7 @@ foreach channel $channels {
   lassign $channel side box west east
   lappend rows [list $side {*}[lmap value $box {format %.2f [expr {$value / double($dbu)}]}] "$west, $east"]
 }
-lappend text "channels between the two macros nearest the core's top and bottom edges"
+lappend text "channels at the four corners of the pinwheel, and the gaps between the north and south pairs"
 lappend text {*}[table {channel {x low} {y low} {x high} {y high} between} $rows] ""
 
 # macro nets
@@ -546,7 +547,7 @@ foreach record $records {
 set macro_detours [lsort -real -index 7 $macro_detours]
 lappend text "bank macro nets, slack at the net's load pins" \
   "left out: the clock nets and [llength $tied_pins] test pins held by tie cells ([join $tied_names {, }])" \
-  "* marks the banks beside the north and south channels"
+  "* marks the banks beside a channel or gap"
 lappend text {*}[table {bank direction nets routed hpwl ratio {worst ratio} {net of worst ratio} {worst slack}} \
   [bank_summary $records {2 3}]] ""
 lappend text "macro net detours, by slack"

@@ -188,7 +188,7 @@ proc cut_resistance {} {
 
 # The shift mode's hold at the chain heads, from the scan-in pins under the tester's 0 ns minimum, shares its
 # delay with the function mode's 9 ns scan-in bound, so these pins get their own, smaller hold margin there.
-proc scan_head_hold_uncertainty {} {
+proc scan_head_hold_uncertainty {{margin 1}} {
   set file $::results/scan_chains.txt
   if {![file readable $file]} {
     error "hold margin: no scan chain list $file"
@@ -209,13 +209,13 @@ proc scan_head_hold_uncertainty {} {
     error "hold margin: [llength $pins] chain heads in $file for $::scan_chain_count chains"
   }
   set_mode shift
-  set_clock_uncertainty -hold [expr {0.05 + $::scan_head_hold_margin - $::hold_margin}] $pins
+  set_clock_uncertainty -hold [expr {$margin ? 0.05 + $::scan_head_hold_margin - $::hold_margin : 0.05}] $pins
   set_scene func_[lindex $::scene_corners 0]
 }
 
 # Bank names hold dots, not hierarchy, so a hierarchical search finds no bank clock pin. Until
 # release 3.0 it found none and the margin below was never set.
-proc bank_hold_uncertainty {} {
+proc bank_hold_uncertainty {{margin 1}} {
   set pins [get_pins -quiet {*.u_macro/A_CLK}]
   set banks 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -228,7 +228,7 @@ proc bank_hold_uncertainty {} {
   }
   foreach mode {func shift} {
     set_mode $mode
-    set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin - $::hold_margin}] $pins
+    set_clock_uncertainty -hold [expr {$margin ? 0.05 + $::sram_hold_margin - $::hold_margin : 0.05}] $pins
   }
   set_scene func_[lindex $::scene_corners 0]
 }
