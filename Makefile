@@ -324,8 +324,9 @@ pads-check: $(RESULTS)/place.odb
 	python3 tests/pads/check_pads.py --def $(RESULTS)/place.def
 
 # pad list and bonding diagram from the final GDS, and their check against it with its damaged copies
+PADS_LAYOUT ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo ' with local changes')
 pads: $(GDS)
-	python3 flow/lib/pads.py --gds $(GDS)
+	python3 flow/lib/pads.py --gds $(GDS) --layout "$(PADS_LAYOUT)"
 
 # density of each filled layer over the die and in 800 um windows at a 400 um step, as the kit's deck counts it
 density: $(GDS)

@@ -491,3 +491,107 @@ and its hand-off.
      - low
      - It gives both dies' pitch (87.42 and 101.54 um).
      - reading
+
+Review of release 4.0
+---------------------
+
+The plan for the 9 ns core clock (the constraints chapter, The 9 ns core
+clock) was reviewed against the requirements, the specification's clocking
+and floorplan text and the integration notes, with concrete cases worked on
+release 3.0's layout timed at 9 ns (run ``t30_9``) and on candidate ``D`` of
+run record r17 (``tD``), on sign-off's own extraction. Candidate ``D`` met
+every limit. The faults lie in the plan's figures, its reports and its
+hand-off, and one in the locked bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The plan gave the SRAM read path +0.3 ns at 9 ns. On ``D`` it was
+       +0.054 ns (bank 6, ``rdata[10]``): bank clock 2.270 ns late, clock to
+       output 7.683 ns derated, 0.381 ns of wire behind a ``buf_1`` or an
+       ``inv_2`` and ``inv_1`` pair, and 0.446 ns of setup at a 0.42 ns
+       slew. 29 to 32 read-data flops of banks 0, 2, 4 and 6 stand 300 to
+       436 um from their pins, and no margin keeps the repair on them.
+     - high
+     - The release layout (``E``) has +0.298 ns there, and r17 gives both
+       figures. A setup margin of its own on the read-data flops was not
+       added in 4.0.
+     - ``make period-survey`` on ``E`` (the release layout), macro read +0.298 ns;
+       open: the margin
+   * - T2
+     - The plan named banks 0, 1, 4 and 5 as the channels' users, and the
+       detour report looked only at the gaps between the north and the south
+       pairs. The channels lie at the four corners and carry the turned
+       wires of banks 0, 2, 4 and 6.
+     - medium
+     - The report finds all four channels and the two gaps from the macros'
+       boxes. On ``E`` 58 to 82 critical nets have wire in each channel, and
+       four of them detour: the return paths of bank 6's ``A_DOUT[18]`` and
+       ``[19]`` and bank 2's ``A_DOUT[20]`` (about four times their span,
+       +0.298 to +0.344 ns), and one receive pad wire in the west channel
+       (1.57 times, +0.170 ns).
+     - ``make detour-report`` on ``E``; ``F`` in r17
+   * - T3
+     - The integration notes told the tester to change inputs half a period
+       after the rising edge, outside the 0 to 10 ns that the shift mode is
+       timed to. The 0 ns minimum sets the chain heads' hold padding and so
+       their narrow window with the function mode's scan-in bound.
+     - medium
+     - The notes give the tester budget that the constraints time (inputs 0
+       to 10 ns after the edge, outputs read from 30 ns). The minimum stays,
+       since the limits ask for it.
+     - ``full11``: scan-in setup +0.018 ns, shift hold +0.079 ns
+   * - T4
+     - The flow's final timing report was read with the repair's smaller
+       hold uncertainty at the chain heads still set, and showed +0.085 ns
+       of shift hold where sign-off read +0.052 ns on ``D``.
+     - low
+     - The final stage sets the constraints' own uncertainty back before
+       it reports.
+     - ``full11``'s final report: shift hold +0.085 ns against sign-off's
+       +0.079 ns
+   * - T5
+     - Taking each chain head out of the serpentine order leaves a wire from
+       its ``Q`` to the piece's old first flop, 332 to 1,610 um long in 12 of
+       the 16 chains (3.0: 4 to 261 um), which toggles in the function mode.
+     - low
+     - Not changed in 4.0. Those flops keep 2.58 ns of function-mode slack
+       or more.
+     - open
+   * - T6
+     - With the hold margin at 0.1 ns, the bank clock pins' margin lost its
+       0.05 ns lead over the other pins, since it is set relative to the
+       general margin. The bank request pins set the function mode's hold
+       floor (+0.103 ns on ``D``, against +0.152 ns in 3.0 at 9 ns).
+     - low
+     - Not changed in 4.0. The floor meets the +0.095 ns target.
+     - ``full11`` hold +0.106 ns; ``make tree-margins`` on ``full11``'s
+       build: bank pin hold +0.106 ns, 18 of 1,104 pins under 0.15 ns
+   * - T7
+     - The integration notes kept 3.0's clock limit of 100 MHz, gave no
+       lower limit, and kept 3.0's figures and chain table. The
+       specification gave line rate as 6.4 core cycles a word.
+     - medium
+     - The notes give 111 MHz at most and 93.75 MHz at least (a word of up
+       to six cycles every 64 ns), the 9 ns bounds, the 4.0 figures and
+       chains. The specification gives 7.1 cycles at 9 ns.
+     - reading
+   * - T8
+     - Two runs of the locked bench, ``commit`` and ``resets_rx``, expect
+       merged ``sync_out`` pulses in cycles of a 10 ns core clock, the case
+       generator's period for a case that sets none. At 9 ns the RTL's
+       pulses last as long and count more cycles (302 against 279 to 285),
+       as any RTL that counts ``SYNC_LENGTH`` in core cycles would.
+     - high
+     - The runs, with the coverage and mutant checks and the fault that only
+       ``resets_rx`` catches, stand in ``signoff/pending``. The same two
+       cases written at 9 ns pass on the RTL at 9 ns and catch the fault
+       (``make bench-period``).
+     - open: sign-off verdict OPEN in ``full11``; ``make bench-period``

@@ -11,8 +11,9 @@ Hand-off views
 ``make views`` writes every view of the chip into ``build/views/`` from the
 final routed database, in one session a corner. None of them is committed.
 They are rebuilt from the checkout. The figures of these notes are those of
-release 3.0 on the 2,738 um die. They come from the layout of run ``d2``,
-whose final DEF the release build of run ``full9`` repeats byte for byte.
+release 4.0, the 9 ns grade of the 2,738 um chip. They come from the release
+build of commit aedadaf, a clean ``make signoff`` (run ``full11``), whose final
+DEF equals that of candidate ``E`` and of run ``full10`` byte for byte.
 
 =========================  =============================================================
 view                       content
@@ -49,7 +50,11 @@ records.
 Clocks and reset
 ----------------
 
-``clk_core`` must run at 100 MHz or less. ``tx_ref_clk`` runs at 62.5 MHz
+``clk_core`` must run at 111 MHz (9.0 ns) or less; releases 1.x to 3.0
+were signed off at 100 MHz. It must also run at 93.75 MHz (10.67 ns) or
+more to keep line rate, since a word takes up to six core cycles and arrives
+every 64 ns. ``SYNC_LENGTH`` counts core cycles, so the default pulse of 100
+cycles lasts 0.9 us at 9 ns. ``tx_ref_clk`` runs at 62.5 MHz
 and drives both transmit sides and their forwarded clocks. Each receive port
 takes its neighbour's forwarded 62.5 MHz clock, which may differ from
 ``tx_ref_clk`` by up to 100 ppm either way. ``spi_sclk`` runs at up to 20 MHz
@@ -66,68 +71,68 @@ derates, so the skew column is an upper bound. The port columns cover only
 the registers that capture an input pin or launch an output pin of that
 clock, which is the insertion a board budget sees. The forwarded clocks are
 measured to their output pins, with the 10 pF board load. The figures come
-from ``make clock-report`` on the layout of run ``d2``, with the flow's own
+from ``make clock-report`` on the build of run ``full11``, with the flow's own
 extraction scaled by corner as sign-off scales it.
 
 ==============  ======  =====  =======  =======  =======  ============  ============  ========
 clock           corner  sinks  min ns   max ns   skew ns  port min ns   port max ns   tree mW
 ==============  ======  =====  =======  =======  =======  ============  ============  ========
-``clk_core``    slow    6,498  1.838    2.266    0.428    1.840         2.216         6.55
-``p0_rx_clk``   slow      879  1.479    1.742    0.263    1.479         1.724         0.55
-``p1_rx_clk``   slow      807  1.669    1.968    0.299    1.669         1.949         0.46
-``tx_ref_clk``  slow      256  1.570    1.853    0.283    1.570         1.831         0.53
-``spi_sclk``    slow       82  1.197    1.452    0.255    1.197         1.452         0.02
-``p0_tx_clk``   slow      pin  5.475    6.115
-``p1_tx_clk``   slow      pin  5.479    6.119
-``clk_core``    fast    6,498  0.753    0.933    0.180    0.760         0.906
-``p0_rx_clk``   fast      879  0.614    0.723    0.109    0.614         0.717
-``p1_rx_clk``   fast      807  0.680    0.801    0.121    0.684         0.794
-``tx_ref_clk``  fast      256  0.646    0.767    0.121    0.646         0.765
-``spi_sclk``    fast       82  0.502    0.614    0.112    0.502         0.614
-``p0_tx_clk``   fast      pin  2.383    2.657
-``p1_tx_clk``   fast      pin  2.369    2.642
+``clk_core``    slow    6,498  1.824    2.307    0.484    1.864         2.230         6.96
+``p0_rx_clk``   slow      879  1.738    2.049    0.311    1.738         2.020         0.62
+``p1_rx_clk``   slow      807  1.629    1.946    0.317    1.632         1.910         0.58
+``tx_ref_clk``  slow      256  1.495    1.784    0.289    1.495         1.770         0.45
+``spi_sclk``    slow       82  1.325    1.575    0.250    1.325         1.575         0.02
+``p0_tx_clk``   slow      pin  5.422    6.057
+``p1_tx_clk``   slow      pin  5.402    6.034
+``clk_core``    fast    6,498  0.784    1.023    0.238    0.789         0.976
+``p0_rx_clk``   fast      879  0.728    0.867    0.139    0.728         0.859
+``p1_rx_clk``   fast      807  0.676    0.811    0.135    0.676         0.803
+``tx_ref_clk``  fast      256  0.648    0.776    0.128    0.648         0.767
+``spi_sclk``    fast       82  0.593    0.689    0.096    0.593         0.689
+``p0_tx_clk``   fast      pin  2.386    2.662
+``p1_tx_clk``   fast      pin  2.371    2.645
 ==============  ======  =====  =======  =======  =======  ============  ============  ========
 
 The last column is the power of each tree with its clock gates on the
 workload at the typical corner, from ``make power-split`` on sign-off run
-``full9``, without the clock pads. The forwarded clocks' power is in their
+``full11``, without the clock pads. The forwarded clocks' power is in their
 output pads.
 
 The constraints time each port budget of the interface chapter from the mean
 insertion of its port registers at each corner, so the budgets at the pins
 already hold the insertion above, and a board needs no allowance of its own
 for it. The spread between the earliest and latest port register, up to
-0.38 ns on ``clk_core`` at the slow corner, is what the board sees of the
+0.37 ns on ``clk_core`` at the slow corner, is what the board sees of the
 skew.
 
 Port timing as built
 ~~~~~~~~~~~~~~~~~~~~
 
 The table gives the worst slack of each port budget in function mode on the
-routed chip, from ``make port-report`` on the layout of run ``d2``, with the
+routed chip, from ``make port-report`` on the build of run ``full11``, with the
 flow's own extraction scaled by corner and the constraints' derates. The receive and
 transmit budgets are taken against the
 forwarded clock at its pad, the SPI budgets against ``spi_sclk`` at its pad.
-``sync_out`` and ``rst_n`` have no board budget and are bounded to 10 ns.
+``sync_out`` and ``rst_n`` have no board budget and are bounded to 9 ns.
 
 ==================================  =============  ===========  ===========  ===========  ===========
 ports                               budget         setup slow   hold slow    setup fast   hold fast
 ==================================  =============  ===========  ===========  ===========  ===========
-``p0_rx_data``, ``p0_rx_valid``     2.0 to 5.2 ns  7.737        0.830        9.415        0.335
-``p1_rx_data``, ``p1_rx_valid``     2.0 to 5.2 ns  7.423        0.736        9.259        0.290
-``p0_tx_data``, ``p0_tx_valid``     0.0 to 5.2 ns  7.222        1.503        9.128        0.327
-``p1_tx_data``, ``p1_tx_valid``     0.0 to 5.2 ns  7.034        1.531        9.134        0.305
-``spi_cs_n``, ``spi_mosi``          0 to 20 ns     24.027       0.917        27.539       0.318
-``spi_miso``                        0 to 20 ns     23.044       5.454        26.853       2.077
-``sync_out``                        10 ns bound    2.687                     6.890
-``rst_n``                           10 ns bound    4.796                     7.945
+``p0_rx_data``, ``p0_rx_valid``     2.0 to 5.2 ns  7.625        0.776        9.331        0.314
+``p1_rx_data``, ``p1_rx_valid``     2.0 to 5.2 ns  7.459        0.597        9.257        0.227
+``p0_tx_data``, ``p0_tx_valid``     0.0 to 5.2 ns  6.920        1.489        9.047        0.320
+``p1_tx_data``, ``p1_tx_valid``     0.0 to 5.2 ns  7.129        1.525        9.095        0.311
+``spi_cs_n``, ``spi_mosi``          0 to 20 ns     24.147       1.202        27.638       0.403
+``spi_miso``                        0 to 20 ns     22.829       5.618        26.719       2.188
+``sync_out``                        9 ns bound     1.568                     5.771
+``rst_n``                           9 ns bound     2.912                     6.640
 ==================================  =============  ===========  ===========  ===========  ===========
 
 Slacks are in ns. Bits 7:0 of both receive buses also reach the scan chain
-heads, which function mode bounds to 10 ns from the pin. That bound is the
-chip's worst setup path, which sign-off reads as 0.593 ns at the slow corner
-(``p1_rx_data[4]`` to the head ``u_core.u_regs.win_stop_bit[11]``, run
-``full9``).
+heads, which function mode bounds to 9 ns from the pin. That bound is the
+chip's worst setup path, which sign-off reads as 0.018 ns at the slow corner
+(``p0_rx_data[0]`` to the head ``u_core.u_tx0.tx_data[1]``, run
+``full11``).
 
 Reset
 ~~~~~
@@ -228,28 +233,29 @@ Test
 
 Every flop is a scan flop on one of sixteen chains, each of one clock. The
 chain list, with each flop in shift order, is written by the flow into
-``build/flow/scan_chains.txt``. The table gives the chains of the final
-netlist of commit 54f11e7.
+``build/flow/scan_chains.txt``. Each chain starts at the flop of its clock
+nearest its scan-in pad. The table gives the chains of the final netlist of
+run ``full11`` (commit aedadaf).
 
 =====  ==============  =================  =================  ======
 chain  clock           scan in            scan out           flops
 =====  ==============  =================  =================  ======
-0      ``clk_core``    ``p0_rx_data[2]``  ``p0_tx_data[1]``  648
-1      ``clk_core``    ``p0_rx_data[1]``  ``p0_tx_data[2]``  649
-2      ``clk_core``    ``p0_rx_data[4]``  ``p1_tx_data[3]``  649
-3      ``clk_core``    ``p0_rx_data[6]``  ``p1_tx_data[1]``  649
-4      ``clk_core``    ``p0_rx_data[7]``  ``p0_tx_data[7]``  649
-5      ``clk_core``    ``p1_rx_data[4]``  ``p1_tx_data[6]``  648
-6      ``clk_core``    ``p1_rx_data[5]``  ``p1_tx_data[7]``  649
-7      ``clk_core``    ``p1_rx_data[6]``  ``p0_tx_data[6]``  649
-8      ``clk_core``    ``p1_rx_data[7]``  ``p0_tx_data[5]``  649
-9      ``clk_core``    ``p1_rx_data[3]``  ``p1_tx_data[2]``  649
-10     ``p0_rx_clk``   ``p0_rx_data[0]``  ``p0_tx_data[0]``  439
-11     ``p0_rx_clk``   ``p0_rx_data[5]``  ``p1_tx_data[4]``  440
-12     ``p1_rx_clk``   ``p1_rx_data[1]``  ``p1_tx_data[5]``  403
-13     ``p1_rx_clk``   ``p1_rx_data[2]``  ``p0_tx_data[3]``  404
-14     ``spi_sclk``    ``p1_rx_data[0]``  ``p0_tx_data[4]``  82
-15     ``tx_ref_clk``  ``p0_rx_data[3]``  ``p1_tx_data[0]``  256
+0      ``clk_core``    ``p0_rx_data[1]``  ``p0_tx_data[7]``  648
+1      ``clk_core``    ``p0_rx_data[4]``  ``p0_tx_data[6]``  649
+2      ``clk_core``    ``p0_rx_data[3]``  ``p1_tx_data[5]``  649
+3      ``clk_core``    ``p0_rx_data[5]``  ``p1_tx_data[7]``  649
+4      ``clk_core``    ``p1_rx_data[0]``  ``p1_tx_data[6]``  650
+5      ``clk_core``    ``p0_rx_data[7]``  ``p1_tx_data[3]``  650
+6      ``clk_core``    ``p1_rx_data[1]``  ``p1_tx_data[0]``  650
+7      ``clk_core``    ``p1_rx_data[4]``  ``p1_tx_data[1]``  650
+8      ``clk_core``    ``p1_rx_data[5]``  ``p0_tx_data[3]``  650
+9      ``clk_core``    ``p1_rx_data[6]``  ``p0_tx_data[1]``  645
+10     ``p0_rx_clk``   ``p0_rx_data[2]``  ``p0_tx_data[0]``  439
+11     ``p0_rx_clk``   ``p0_rx_data[6]``  ``p0_tx_data[5]``  440
+12     ``p1_rx_clk``   ``p1_rx_data[2]``  ``p1_tx_data[2]``  404
+13     ``p1_rx_clk``   ``p1_rx_data[7]``  ``p0_tx_data[2]``  403
+14     ``spi_sclk``    ``p1_rx_data[3]``  ``p0_tx_data[4]``  82
+15     ``tx_ref_clk``  ``p0_rx_data[0]``  ``p1_tx_data[4]``  256
 =====  ==============  =================  =================  ======
 
 The test pins are used as follows.
@@ -267,12 +273,13 @@ pin            use
                every flop at once.
 ``spi_cs_n``   0 while shifting, since a high level clears the SPI shift
                flops of chain 14.
-clock pads     every clock at 40 ns. Inputs change and outputs are read half
-               a period from the rising edges, and a chain of n flops needs n
-               edges of its clock, 649 for the longest.
+clock pads     every clock at 40 ns. Inputs change from 0 to 10 ns after a
+               rising edge, and outputs are read from 30 ns after it, the
+               tester budget to which the shift mode is timed. A chain of n
+               flops needs n edges of its clock, 650 for the longest.
 =============  ===============================================================
 
 ``make signoff`` shifts a pattern through every chain of the final netlist
 in simulation (``make scan-test`` with the final netlist), and 16 of 16
-chains shifted on commit 54f11e7. The SRAMs are not
+chains shifted in run ``full11`` (commit aedadaf). The SRAMs are not
 scanned, and their BIST ports are tied off.

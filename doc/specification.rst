@@ -157,7 +157,8 @@ Pipeline
 --------
 
 Words enter the core from the port 0 receive buffer no closer than six cycles
-apart. Line rate is one word every 6.4 cycles, so the buffer never grows.
+apart. Line rate is one word every 64 ns, 7.1 cycles at 9 ns, so the buffer
+never grows.
 Cycle numbers count from C, the cycle in which the word's compare result is
 registered.
 

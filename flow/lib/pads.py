@@ -581,6 +581,7 @@ def main():
     parser.add_argument("--rtl", default=str(ROOT / "rtl/gaspeite_esc.v"), help="chip top")
     parser.add_argument("--rst", default=str(ROOT / "doc/pads.rst"), help="pad list to write")
     parser.add_argument("--svg", default=str(ROOT / "doc/bonding.svg"), help="bonding diagram to write")
+    parser.add_argument("--layout", default="", help="the commit and run that built the layout")
     args = parser.parse_args()
 
     try:
@@ -593,6 +594,8 @@ def main():
     except (OSError, PadError) as error:
         print(f"pads: {error}", file=sys.stderr)
         return 1
+    if args.layout:
+        origin += f" of {args.layout}"
     write_rst(layout, args.rst, origin)
     write_svg(layout, args.svg, origin)
     counts = {side: sum(pad.side == side for pad in layout.pads) for side in SIDES}
