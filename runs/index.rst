@@ -164,3 +164,22 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - 0
      - 0 router, 0 at sign-off
      - 959,123 um2, 75.0%
+   * - :doc:`r17_core_clock_9ns`
+     - 9df2bc6, e14ad05
+     - 3.0's layout at 9 ns (``t30_9``), candidates ``A`` to ``F``, second
+       seed ``S2`` to global route
+     - +0.018 (``E``)
+     - 0
+     - +0.079 (``E``, shift)
+     - 898 edges, 1,198 tracks (``E``)
+     - 0 router
+     - 970,123 um2, 75.2%
+   * - :doc:`r18_release_4_0`
+     - aedadaf
+     - clean rebuild with record, release run, release 4.0 (SIGNOFF OPEN)
+     - +0.018
+     - 0
+     - +0.079
+     - 898 edges, 1,198 tracks
+     - 0 router, 0 at sign-off
+     - 970,123 um2, 75.2%
