@@ -59,7 +59,7 @@ endef
 
 .PHONY: all synth units floorplan gplace place checks picture cts groute route final stream seal gds views \
   xcheck signoff-function clock-report port-report floorplan-check pads-check pads pads-check-final ci readme-picture density \
-  equivalence early ci-flow signoff bench bench-period scan-test power-estimate power-split worst-path detour-report period-survey tree-margins clean FORCE
+  equivalence early ci-flow signoff bench case-period scan-test power-estimate power-split worst-path detour-report period-survey tree-margins clean FORCE
 
 all: place
 
@@ -295,7 +295,7 @@ signoff: $(GDS)
 	$(MAKE) scan-test SCAN_NETLIST=$(RESULTS)/final.v
 	$(MAKE) pads-check-final
 	$(MAKE) floorplan-check
-	$(MAKE) bench-period
+	$(MAKE) case-period
 	@mkdir -p build
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) > build/signoff-full.log 2>&1 || status=$$?; \
 	  tail -n 5 build/signoff-full.log; exit $$status
@@ -303,9 +303,10 @@ signoff: $(GDS)
 bench:
 	bash tb/run.sh
 
-# the two runs whose locked cases expect sync_out in 10 ns cycles, on cases written at design.json's period
-bench-period:
-	bash tests/bench_period/run.sh
+# every committed bench case against the case generator at the core period it runs at; fails if it
+# passes the cases written at 10 ns
+case-period:
+	bash tests/case_period/run.sh
 
 # four-state run from reset
 xcheck:

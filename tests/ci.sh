@@ -27,7 +27,7 @@ step() {
 
 # function
 step bench make bench
-step bench-period make bench-period
+step case-period make case-period
 step latency bash tests/latency/run.sh
 step xcheck make xcheck
 step signoff-function make signoff-function
