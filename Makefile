@@ -59,7 +59,7 @@ endef
 
 .PHONY: all synth units floorplan gplace place checks picture cts groute route final stream seal gds views \
   xcheck signoff-function clock-report port-report floorplan-check pads-check pads pads-check-final ci readme-picture density \
-  equivalence early ci-flow signoff bench case-period scan-test power-estimate power-split worst-path detour-report period-survey tree-margins clean FORCE
+  equivalence early ci-flow signoff bench case-period fwd-delay scan-test power-estimate power-split worst-path detour-report period-survey tree-margins clean FORCE
 
 all: place
 
@@ -307,6 +307,10 @@ bench:
 # passes the cases written at 10 ns
 case-period:
 	bash tests/case_period/run.sh
+
+# forwarding delay of every judged frame of cuts and workload at core periods of 9 and 10 ns
+fwd-delay:
+	bash tests/fwd_delay/run.sh
 
 # four-state run from reset
 xcheck:
