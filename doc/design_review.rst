@@ -590,8 +590,71 @@ hand-off, and one in the locked bench.
        pulses last as long and count more cycles (302 against 279 to 285),
        as any RTL that counts ``SYNC_LENGTH`` in core cycles would.
      - high
-     - The runs, with the coverage and mutant checks and the fault that only
-       ``resets_rx`` catches, stand in ``signoff/pending``. The same two
-       cases written at 9 ns pass on the RTL at 9 ns and catch the fault
-       (``make bench-period``).
-     - open: sign-off verdict OPEN in ``full11``; ``make bench-period``
+     - In 4.0 the runs, with the coverage and mutant checks and the fault
+       that only ``resets_rx`` catches, stood in ``signoff/pending``, and
+       the same two cases written at 9 ns stood in for them. Release 4.1
+       takes the two cases as the case generator writes them at 9 ns (each
+       with the core-period word), drops the pending rows, and replaces the
+       stand-in with a check that every committed case matches the period
+       it runs at (``make case-period``).
+     - closed in 4.1: run ``full12`` bench 19 of 19, faults 8 of 8;
+       ``make case-period`` passes 12 of 12 cases and fails 4.0's two
+
+Findings of release 4.1
+-----------------------
+
+Release 4.1 signs off the layout of 4.0 on the bench cases written at 9 ns.
+The forwarding-delay figures were traced frame by frame on the RTL with a
+copy of the bench that prints each judged frame (``make fwd-delay``, run
+``fwd1``, commit bc3f379). The specification's Forwarding delay section
+gives the cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The ``cuts`` case sets the core clock to 14 ns for a receive-buffer
+       overflow and then back to a fixed 10 ns, not the run's own period,
+       inside one delay segment. At 9 ns the bench then judges 8 frames
+       forwarded at 9 ns (509.265 to 512.337 ns) together with frames 18
+       and 19, forwarded at 10 ns (523.638 and 539.423 ns). That spread of
+       30.158 ns leaves 1.842 ns of the 32 ns bar. At 10 ns the same
+       segment spreads 18.513 ns. At any period other than 10 ns the figure
+       measures the case's period change, not the chip.
+     - medium
+     - Not a design fault, and no RTL change: at one core period the delay
+       varies by at most one transmit beat plus one core period (25 ns at
+       9 ns). The case belongs to the lock. Its generator should restore the
+       run's own period after each switch, or end the delay segment there.
+       Listed in the testbench's Limits.
+     - open: ``fwd1`` tables; sign-off ``goals``
+       ``bench_max_fwd_delay_var_ns`` 30.158 in ``full12``
+   * - U2
+     - On ``workload`` the forwarding-delay figure rose from 16.358 ns
+       (``full9``, 10 ns) to 20.062 ns (``full11``, 9 ns), although a faster
+       core clock narrows the crossing.
+     - low
+     - No fault. Both figures are one 16 ns transmit beat plus drift. At
+       10 ns the frames on the earlier beat (31 and 33) come 3.6 us before
+       the last frame, so 0.358 ns of drift. At 9 ns the frame on the later
+       beat (17) comes 40.6 us after frame 1, so 4.062 ns. The core clock's
+       phase decides which frames take the other beat.
+     - ``fwd1``; stated in the specification
+   * - U3
+     - With the locked cases at 9 ns, ``make bench-period`` ran again two
+       runs that sign-off's bench already runs.
+     - low
+     - Retired. In its place, ``make case-period`` writes every committed
+       case again with the case generator, at the period the case runs at,
+       and compares it word for word: ``sync_out`` checks and all other
+       words must be equal, and waits may be longer but not shorter. It
+       fails on release 4.0's ``commit`` and ``resets_rx``, so a change of
+       ``design.json``'s period without new cases fails it.
+     - ``make case-period`` in ``make signoff`` and CI; passes 12 of 12
+       cases in ``full12``

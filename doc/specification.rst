@@ -273,14 +273,64 @@ word of two beats that holds the inverted regenerated FCS of the bytes sent so
 far. Writes made before the cut are not undone. A cut frame pulses no sync.
 After a cut the core discards words up to the next frame start.
 
-Each transmitted frame starts a fixed time after its first word reached the
-core. Between a receive clock and ``tx_ref_clk`` at 100 ppm either way, a
+Each transmitted frame starts a fixed number of core cycles and transmit
+beats after its first word reached the core, within the two crossings' steps
+(Forwarding delay, below). Between a receive clock and ``tx_ref_clk`` at 100 ppm either way, a
 1,518-byte frame drifts by about 2.5 ns. A transmit side keeps at least four
 idle beats between frames, and delays the next frame's start by one beat when
 it would otherwise leave fewer. For frames received with at least five idle
 beats before them, the forwarding delay varies by no more than 32 ns. A
 transmit buffer that runs dry in mid-frame ends the frame at once (``valid``
 falls) and counts it.
+
+Forwarding delay
+~~~~~~~~~~~~~~~~
+
+The forwarding delay of a frame runs from its first receive beat to its first
+transmit beat. It is made of three parts. The first word crosses from the
+receive clock to the core, where it is taken at a core clock edge, up to one
+core period after it is complete. It then takes a fixed number of core
+cycles through the pipeline to the transmit buffer, whose write of the first
+word toggles a start flag. The flag crosses to ``tx_ref_clk`` through a
+two-stage synchronizer, and the transmit side starts a fixed
+``TX_START_DELAY`` of 7 beats after the toggle, so up to one beat (16 ns)
+later than the write. The delay is therefore constant only at a given core
+period and clock phase:
+
+* At one core period T, by construction, it varies by at most one transmit
+  beat plus one core period, 25 ns at 9 ns and 26 ns at 10 ns, whatever the
+  drift.
+* Since every start falls on a ``tx_ref_clk`` edge, a frame's delay differs
+  from another's by whole beats plus the receive clock's drift against
+  ``tx_ref_clk`` between the two frames (0.1 ns per us at 100 ppm).
+* Which frames take the later beat depends on the core clock's phase against
+  the receive and transmit clocks when each first word is taken, and so
+  changes with the core period.
+* The core's part scales with T. The same frame leaves 16 or 32 ns (one or
+  two beats) later at 10 ns than at 9 ns.
+
+Measured on the RTL with the bench (run ``fwd1``, ``make fwd-delay``, commit
+bc3f379), the spread in the ``workload`` run has the same cause at both
+periods: one beat plus drift. At 10 ns (16.358 ns, as in sign-off run
+``full9``) the frames that take the earlier beat are frames 31 and 33, near
+the end, so the pair spans 0.358 ns of drift. At 9 ns (20.062 ns, as in run
+``full11``) the frame that takes the later beat is frame 17, 40.6 us after
+frame 1, so the pair spans 4.062 ns. The faster clock does not widen the
+crossing: it moves the frames that take the other beat.
+
+In the ``cuts`` run the bench changes the core period itself. Its case
+switches the core clock to 14 ns for a receive-buffer overflow and then to
+10 ns, a fixed 10,000 ps and not the period of the run, before two more
+frames of the same delay segment. The run at 9 ns therefore judges, in one
+segment, 8 frames forwarded at 9 ns (509.265 to 512.337 ns, a spread of
+3.072 ns) together with frames 18 and 19, forwarded at 10 ns (523.638 and
+539.423 ns, one beat apart). That gives the segment's 30.158 ns, 1.842 ns
+inside the bench's 32 ns limit. At 10 ns every frame of that segment is
+forwarded at 10 ns and the spread is 18.513 ns (one beat plus 2.513 ns of
+drift). At one core period the delay of these frames stays within the 25 ns
+bound. The cause lies in the case, not the design: the case generator
+should restore the run's own core period after those switches, or end the
+delay segment at each switch. No RTL change is called for.
 
 A transmit buffer holds eight words. Words reach a transmit side at the rate
 of their receive clock and leave it at the rate of ``tx_ref_clk``, so a receive
