@@ -11,9 +11,12 @@ Hand-off views
 ``make views`` writes every view of the chip into ``build/views/`` from the
 final routed database, in one session a corner. None of them is committed.
 They are rebuilt from the checkout. The figures of these notes are those of
-release 4.0, the 9 ns grade of the 2,738 um chip. They come from the release
-build of commit aedadaf, a clean ``make signoff`` (run ``full11``), whose final
-DEF equals that of candidate ``E`` and of run ``full10`` byte for byte.
+release 4.1, the signed-off 9 ns grade of the 2,738 um chip, whose layout is
+that of release 4.0. They come from the release build of commit aedadaf, a
+clean ``make signoff`` (run ``full11``), whose final DEF equals that of
+candidate ``E`` and of run ``full10`` byte for byte. The release build of
+release 4.1 (commit 1e05c9c, run ``full12``) has the same final DEF, and
+``make clock-report`` and ``make port-report`` on it gave the same tables.
 
 =========================  =============================================================
 view                       content
@@ -71,7 +74,8 @@ derates, so the skew column is an upper bound. The port columns cover only
 the registers that capture an input pin or launch an output pin of that
 clock, which is the insertion a board budget sees. The forwarded clocks are
 measured to their output pins, with the 10 pF board load. The figures come
-from ``make clock-report`` on the build of run ``full11``, with the flow's own
+from ``make clock-report`` on the build of run ``full11`` (the same on run
+``full12``), with the flow's own
 extraction scaled by corner as sign-off scales it.
 
 ==============  ======  =====  =======  =======  =======  ============  ============  ========
@@ -109,7 +113,8 @@ Port timing as built
 ~~~~~~~~~~~~~~~~~~~~
 
 The table gives the worst slack of each port budget in function mode on the
-routed chip, from ``make port-report`` on the build of run ``full11``, with the
+routed chip, from ``make port-report`` on the build of run ``full11`` (the same
+on run ``full12``), with the
 flow's own extraction scaled by corner and the constraints' derates. The receive and
 transmit budgets are taken against the
 forwarded clock at its pad, the SPI budgets against ``spi_sclk`` at its pad.
@@ -235,7 +240,7 @@ Every flop is a scan flop on one of sixteen chains, each of one clock. The
 chain list, with each flop in shift order, is written by the flow into
 ``build/flow/scan_chains.txt``. Each chain starts at the flop of its clock
 nearest its scan-in pad. The table gives the chains of the final netlist of
-run ``full11`` (commit aedadaf).
+run ``full11`` (commit aedadaf), whose final DEF run ``full12`` repeats.
 
 =====  ==============  =================  =================  ======
 chain  clock           scan in            scan out           flops
@@ -281,5 +286,6 @@ clock pads     every clock at 40 ns. Inputs change from 0 to 10 ns after a
 
 ``make signoff`` shifts a pattern through every chain of the final netlist
 in simulation (``make scan-test`` with the final netlist), and 16 of 16
-chains shifted in run ``full11`` (commit aedadaf). The SRAMs are not
+chains shifted in runs ``full11`` (commit aedadaf) and ``full12`` (commit
+1e05c9c). The SRAMs are not
 scanned, and their BIST ports are tied off.
