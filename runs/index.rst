@@ -183,3 +183,13 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - 898 edges, 1,198 tracks
      - 0 router, 0 at sign-off
      - 970,123 um2, 75.2%
+   * - :doc:`r19_release_4_1`
+     - 1e05c9c
+     - clean rebuild with record, release run, release 4.1 (SIGNOFF PASS),
+       the final DEF of r18
+     - +0.018
+     - 0
+     - +0.079
+     - 898 edges, 1,198 tracks
+     - 0 router, 0 at sign-off
+     - 970,123 um2, 75.2%
