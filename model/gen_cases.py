@@ -739,7 +739,7 @@ def run_cuts():
     sc.ctrl_dirty[0] = True
     sc.frame(0, 1518, [Datagram(LRD, logical, 1486)], cut=(8, 180), extra_flags=MAYCUT)
     sc.wait_frames()
-    sc.ctrl.append(word(OP_CORE_PERIOD, 10000))
+    sc.ctrl.append(word(OP_CORE_PERIOD, round(sc.core_ns * 1000)))
     sc.wait_ns(200)
     sc.ctrl_dirty[0] = True
     sc.frame(0, 256, [Datagram(LRD, logical + 32, 224)])
@@ -755,7 +755,7 @@ def run_cuts():
     for length in (1518, 600, 1200):
         any_frame(sc, 1, length, extra_flags=MAYCUT)
     sc.wait_frames()
-    sc.ctrl.append(word(OP_CORE_PERIOD, 10000))
+    sc.ctrl.append(word(OP_CORE_PERIOD, round(sc.core_ns * 1000)))
     sc.wait_ns(200)
     sc.ctrl_dirty[1] = True
     any_frame(sc, 1, 300)
