@@ -630,11 +630,11 @@ gives the cause.
      - medium
      - Not a design fault, and no RTL change: at one core period the delay
        varies by at most one transmit beat plus one core period (25 ns at
-       9 ns). The case belongs to the lock. Its generator should restore the
-       run's own period after each switch, or end the delay segment there.
-       Listed in the testbench's Limits.
-     - open: ``fwd1`` tables; sign-off ``goals``
-       ``bench_max_fwd_delay_var_ns`` 30.158 in ``full12``
+       9 ns). The case generator now restores the run's own period after
+       each switch, and the case was written again at 9 ns (commit 423a86c).
+     - closed in 5.0: ``fwd2`` reads 10.868 ns (port 0 to 1) and 10.598 ns
+       (port 1 to 0) for ``cuts`` at 9 ns, every judged frame forwarded at
+       9 ns; ``fwd1`` read 30.158 ns
    * - U2
      - On ``workload`` the forwarding-delay figure rose from 16.358 ns
        (``full9``, 10 ns) to 20.062 ns (``full11``, 9 ns), although a faster

@@ -309,8 +309,8 @@ period and clock phase:
 * The core's part scales with T. The same frame leaves 16 or 32 ns (one or
   two beats) later at 10 ns than at 9 ns.
 
-Measured on the RTL with the bench (run ``fwd1``, ``make fwd-delay``, commit
-bc3f379), the spread in the ``workload`` run has the same cause at both
+Measured on the RTL with the bench (runs ``fwd1`` and ``fwd2``, ``make
+fwd-delay``, commits bc3f379 and 423a86c), the spread in the ``workload`` run has the same cause at both
 periods: one beat plus drift. At 10 ns (16.358 ns, as in sign-off run
 ``full9``) the frames that take the earlier beat are frames 31 and 33, near
 the end, so the pair spans 0.358 ns of drift. At 9 ns (20.062 ns, as in run
@@ -319,18 +319,15 @@ frame 1, so the pair spans 4.062 ns. The faster clock does not widen the
 crossing: it moves the frames that take the other beat.
 
 In the ``cuts`` run the bench changes the core period itself. Its case
-switches the core clock to 14 ns for a receive-buffer overflow and then to
-10 ns, a fixed 10,000 ps and not the period of the run, before two more
-frames of the same delay segment. The run at 9 ns therefore judges, in one
-segment, 8 frames forwarded at 9 ns (509.265 to 512.337 ns, a spread of
-3.072 ns) together with frames 18 and 19, forwarded at 10 ns (523.638 and
-539.423 ns, one beat apart). That gives the segment's 30.158 ns, 1.842 ns
-inside the bench's 32 ns limit. At 10 ns every frame of that segment is
-forwarded at 10 ns and the spread is 18.513 ns (one beat plus 2.513 ns of
-drift). At one core period the delay of these frames stays within the 25 ns
-bound. The cause lies in the case, not the design: the case generator
-should restore the run's own core period after those switches, or end the
-delay segment at each switch. No RTL change is called for.
+switches the core clock to 14 ns for a receive-buffer overflow and later to
+20 ns, and after each step returns to the run's own period, which the case
+carries in its first control word (9,000 ps). Every judged frame is then
+forwarded at 9 ns. In run ``fwd2`` (commit 423a86c) the widest segment
+spreads 10.868 ns from port 0 to port 1 (3 frames, 495.667 to 506.535 ns)
+and 10.598 ns from port 1 to port 0, inside the 25 ns bound. The case's
+earlier generator restored a fixed 10,000 ps instead, so its run at 9 ns
+judged frames forwarded at 9 and 10 ns in one segment and read 30.158 ns
+(run ``fwd1``).
 
 A transmit buffer holds eight words. Words reach a transmit side at the rate
 of their receive clock and leave it at the rate of ``tx_ref_clk``, so a receive
