@@ -244,6 +244,150 @@ proc scan_out_pin {port} {
   error "scan: multiplexer [$mux getName] at $port has lost its scan tie"
 }
 
+# nearest free flop in the bins, searched ring by ring around a point
+proc nearest_free {bins_name size point reach} {
+  upvar 1 $bins_name bins
+  lassign $point x y
+  set column [expr {$x / $size}]
+  set row [expr {$y / $size}]
+  set best ""
+  set best_distance 0
+  for {set ring 0} {$ring <= $reach} {incr ring} {
+    for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+      if {abs($i - $column) == $ring} {
+        set rows {}
+        for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j} {
+          lappend rows $j
+        }
+      } else {
+        set rows [list [expr {$row - $ring}] [expr {$row + $ring}]]
+      }
+      foreach j $rows {
+        if {![info exists bins($i,$j)]} {
+          continue
+        }
+        foreach {inst flop_x flop_y} $bins($i,$j) {
+          set near [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+          if {$best eq "" || $near < $best_distance} {
+            set best $inst
+            set best_distance $near
+          }
+        }
+      }
+    }
+    # a flop beyond this ring is farther than the ring's inner radius
+    if {$best ne "" && $best_distance <= $ring * $size} {
+      break
+    }
+  }
+  list $best $best_distance
+}
+
+# The chains of a domain grow from their heads. At each step the chain whose end is nearest a free flop
+# takes it, until the chain holds its share. A chain that has run out of near flops therefore waits while
+# the others grow, rather than jumping across the core at once.
+proc grow_chains {flops heads shares size} {
+  foreach inst $flops {
+    set place($inst) [center $inst]
+  }
+  foreach inst $heads {
+    set taken($inst) 1
+  }
+
+  set columns {}
+  set rows {}
+  foreach inst $flops {
+    lassign $place($inst) x y
+    lappend columns [expr {$x / $size}]
+    lappend rows [expr {$y / $size}]
+    if {![info exists taken($inst)]} {
+      lappend bins([expr {$x / $size}],[expr {$y / $size}]) $inst $x $y
+    }
+  }
+  set reach [expr {max([tcl::mathfunc::max {*}$columns] - [tcl::mathfunc::min {*}$columns],
+    [tcl::mathfunc::max {*}$rows] - [tcl::mathfunc::min {*}$rows])}]
+
+  set count [llength $heads]
+  for {set index 0} {$index < $count} {incr index} {
+    set members($index) [list [lindex $heads $index]]
+  }
+  for {set left [expr {[llength $flops] - $count}]} {$left > 0} {incr left -1} {
+    set pick -1
+    for {set index 0} {$index < $count} {incr index} {
+      if {[llength $members($index)] >= [lindex $shares $index]} {
+        continue
+      }
+      if {![info exists candidate($index)] || [info exists taken([lindex $candidate($index) 0])]} {
+        set candidate($index) [nearest_free bins $size $place([lindex $members($index) end]) $reach]
+      }
+      if {$pick < 0 || [lindex $candidate($index) 1] < [lindex $candidate($pick) 1]} {
+        set pick $index
+      }
+    }
+    if {$pick < 0} {
+      error "scan: chain shares leave $left flops without a chain"
+    }
+    set inst [lindex $candidate($pick) 0]
+    lassign $place($inst) x y
+    set key [expr {$x / $size}],[expr {$y / $size}]
+    set at [lsearch -exact $bins($key) $inst]
+    set bins($key) [lreplace $bins($key) $at [expr {$at + 2}]]
+    set taken($inst) 1
+    lappend members($pick) $inst
+    unset candidate($pick)
+  }
+
+  set grown {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend grown $members($index)
+  }
+  return $grown
+}
+
+# each link longer than the limit is taken out, where that shortens the chain, by reversing the stretch
+# between it and another link or the tail; the head stays first
+proc untangle {members limit} {
+  foreach inst $members {
+    set place($inst) [center $inst]
+  }
+  set last [expr {[llength $members] - 1}]
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set changed 0
+    for {set i 0} {$i < $last} {incr i} {
+      set a $place([lindex $members $i])
+      set b $place([lindex $members $i+1])
+      set link [distance $a $b]
+      if {$link <= $limit} {
+        continue
+      }
+      set best_gain [expr {$link - [distance $a $place([lindex $members end])]}]
+      set best_j $last
+      for {set j 0} {$j < $last} {incr j} {
+        if {$j == $i} {
+          continue
+        }
+        set c $place([lindex $members $j])
+        set e $place([lindex $members $j+1])
+        set gain [expr {$link + [distance $c $e] - [distance $a $c] - [distance $b $e]}]
+        if {$gain > $best_gain} {
+          set best_gain $gain
+          set best_j $j
+        }
+      }
+      if {$best_gain > 0} {
+        set from [expr {min($i, $best_j) + 1}]
+        set to [expr {max($i, $best_j)}]
+        set members [lreplace $members $from $to {*}[lreverse [lrange $members $from $to]]]
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $members
+}
+
 proc scan_stitch {chain_file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -279,7 +423,7 @@ proc scan_stitch {chain_file} {
     incr chains($longest)
   }
 
-  # serpentine order in horizontal bands, cut into pieces of equal length
+  # pieces of a serpentine in horizontal bands, one for each chain, pair the scan inputs with domains
   set pieces {}
   foreach domain [lsort $domains] {
     set keyed {}
@@ -301,7 +445,7 @@ proc scan_stitch {chain_file} {
     }
   }
 
-  # scan inputs go to the nearest piece end, scan outputs to the nearest piece tail
+  # each scan input goes to the piece with the nearest end
   set inputs {}
   foreach port $::scan_in_ports {
     lappend inputs [list $port [center [pad_of_port $port]]]
@@ -325,16 +469,11 @@ proc scan_stitch {chain_file} {
     }
     set scan_in($index) $port
     lappend used $port
-    set members [lindex $pieces $index 1]
-    set position [center [pad_of_port $port]]
-    if {[distance [center [lindex $members end]] $position] < [distance [center [lindex $members 0]] $position]} {
-      lset pieces $index 1 [lreverse $members]
-    }
   }
 
-  # Each chain starts at the flop of its domain nearest its scan-in pad, taken out of its place in the serpentine
-  # order. The function mode bounds the path from the pad to the chain head, which also carries the shift mode's
-  # hold padding; a head across the core added a long wire to it (release 3.0: -0.41 ns against a 9 ns bound).
+  # Each chain starts at the flop of its domain nearest its scan-in pad. The function mode bounds the path from
+  # the pad to the chain head, which also carries the shift mode's hold padding; a head across the core added a
+  # long wire to it (release 3.0: -0.41 ns against a 9 ns bound).
   set heads {}
   for {set index 0} {$index < [llength $pieces]} {incr index} {
     set domain [lindex $pieces $index 0]
@@ -353,22 +492,30 @@ proc scan_stitch {chain_file} {
     if {$best eq ""} {
       error "scan: no chain head for chain $index in $domain"
     }
-    for {set other 0} {$other < [llength $pieces]} {incr other} {
-      set members [lindex $pieces $other 1]
-      set at [lsearch -exact $members $best]
-      if {$at >= 0} {
-        if {$other != $index && [llength $members] < 3} {
-          error "scan: chain $other would lose its head to chain $index"
-        }
-        lset pieces $other 1 [lreplace $members $at $at]
-        break
-      }
-    }
-    lset pieces $index 1 [linsert [lindex $pieces $index 1] 0 $best]
     lappend heads $best
     puts "scan: chain $index head [$best getName], [format %.1f [expr {double($best_near) / $dbu}]] um from $scan_in($index)"
   }
 
+  # chains grown from their heads, each as long as its piece
+  array set chains_of {}
+  for {set index 0} {$index < [llength $pieces]} {incr index} {
+    lappend chains_of([lindex $pieces $index 0]) $index
+  }
+  set long_link [expr {100 * $dbu}]
+  foreach domain [lsort [array names chains_of]] {
+    set domain_heads {}
+    set shares {}
+    foreach index $chains_of($domain) {
+      lappend domain_heads [lindex $heads $index]
+      lappend shares [llength [lindex $pieces $index 1]]
+    }
+    set grown [grow_chains $flops($domain) $domain_heads $shares $band]
+    foreach index $chains_of($domain) members $grown {
+      lset pieces $index 1 [untangle $members $long_link]
+    }
+  }
+
+  # each scan output goes to the nearest chain tail
   foreach port $::scan_out_ports {
     set out_pin($port) [scan_out_pin $port]
   }
