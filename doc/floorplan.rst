@@ -255,6 +255,167 @@ the unit's named cells and the flops within one gate of the bank's outputs.
 The request registers stay outside the strips, at the crossbar, so that the
 wire to the bank covers hold.
 
+Spare cells
+-----------
+
+Release 5.0 leaves spare cells in the base layers, so that a late function
+fix can be made in the metal and via layers alone. A fix wires spare gates
+and flops into the logic near the fault, and it needs the right kinds close
+by: a wire of 100 um costs about 0.1 ns at the slow corner behind an
+``inv_1``.
+
+Mix
+~~~
+
+The mix follows the logic of the units where a fix is likeliest, counted in
+run ``full12``:
+
+================  ======  =====================================================
+unit              cells   largest kinds
+================  ======  =====================================================
+``u_parser``      1,295   ``sdfrbpq`` 389, ``a22oi`` 166, ``inv`` 142, ``o21ai`` 119,
+                          ``nand2`` 109, ``nor2`` 64, ``a21oi`` 51, ``xnor2`` 39
+``u_regs``        2,892   ``sdfrbpq`` 1,073, ``a22oi`` 574, ``nor2`` 152, ``o21ai`` 151,
+                          ``nand2`` 143, ``inv`` 141
+``u_rewrite``     1,235   ``a22oi`` 275, ``sdfrbpq`` 131, ``xnor2`` 130, ``inv`` 122,
+                          ``nand2`` 115, ``o21ai`` 88, ``xor2`` 59
+``u_windows``     6,211   ``sdfrbpq`` 793, ``a21oi`` 666, ``inv`` 608, ``a22oi`` 603,
+                          ``o21ai`` 590, ``nand2`` 542, ``nor2`` 436, ``xnor2`` 293
+``u_xbar``        15,310  ``a22oi`` 3,573, ``o21ai`` 2,013, ``sdfrbpq`` 1,766,
+                          ``nand3`` 1,629, ``nand2`` 1,470, ``inv`` 1,408
+================  ======  =====================================================
+
+A fix in the parser or the registers is mostly a changed condition (a
+NAND, NOR or AND-OR term), a changed polarity (an inverter) or a missing
+state bit (a flop). The rewrite's CRC and the window compare add
+exclusive-OR terms and multiplexers. The crossbar's datapath is wide and
+regular and the least likely to need a fix. Every cluster therefore holds
+one cell of each of ten kinds, with three tie cells:
+
+======  ==================  =========================================
+kind    cell                inputs tied
+======  ==================  =========================================
+flop    ``sdfrbpq_1``       ``D``, ``SCD``, ``SCE``, ``CLK`` low;
+                            ``RESET_B`` high
+mux2    ``mux2_1``          low
+xnor2   ``xnor2_1``         low
+buf4    ``buf_4``           low
+inv     ``inv_1``           low
+nand2   ``nand2_1``         high
+nor2    ``nor2_1``          low
+and2    ``and2_1``          high
+aoi21   ``a21oi_1``         low
+oai21   ``o21ai_1``         high
+ties    2 ``tielo``,        16 inputs low and 8 high, at most 8 loads a
+        1 ``tiehi``         tie, within the Liberty fanout limit
+======  ==================  =========================================
+
+The flop is the design's own scan flop with reset, so that a new state bit
+resets like its neighbours. ``buf_4`` re-drives a long ECO wire. The
+cluster's 13 cells take three rows, 17.76 um wide (a flop and two sites):
+the flop, then ``mux2``, ``xnor2``, ``buf4``, ``inv``, ``nand2``, ``nor2``,
+then ``and2``, ``aoi21``, ``oai21`` and the tie cells. Its cells take
+180 um2 in a box of 201 um2.
+
+Placement
+~~~~~~~~~
+
+The spares must reach every part of the rows, the pad strips and channels
+included, because a port fix lands next to the capture flops. A kind within
+100 um of every row point needs a node of a triangular grid of at most
+173 um. The plan takes 170 um, whose farthest point is 98 um from a node.
+The pad strips lie 356 um from the square inside the banks, so they get
+their own clusters, one every 190 um (at most 190 / 2 = 95 um along a
+20 um strip). The clusters are placed in this order:
+
+* along each pad strip, clockwise from the south-west corner, 10 um inside
+  the core edge: 44 clusters;
+* the grid of 170 um over the core, each node moved to the nearest row
+  point if one lies within 57 um (a third of the pitch), and dropped where
+  a cluster already stands within 85 um: 85 clusters;
+* a second grid, offset to the centres of the first grid's triangles, over
+  the spread (10th to 90th percentile of x and y) of ``u_parser``,
+  ``u_regs``, ``u_rewrite`` and ``u_windows`` after global placement,
+  which doubles the density there: 13 clusters;
+* a cluster at each row point that still lies more than 100 um from every
+  cluster centre, farthest first, sampled every 20 um along every row: 4
+  clusters.
+
+A cluster goes to the nearest three rows that are free for its width, on
+the site grid, and its cells are fixed there (``FIXED`` in the DEF). A
+cluster inside a placement region joins that region's group, so that the
+region's members keep their box. The stage runs after global placement
+and scan stitching, so the placement of the logic is the same as without
+spares up to that point, and detailed placement legalizes the logic around
+the fixed clusters.
+
+On the global placement of ``full12`` the stage (``flow/lib/spares.tcl``,
+settings in ``flow/gaspeite_esc/spares.tcl``, trial run ``sp1``) placed 146
+clusters and 1,898 cells: 1,460 function cells and 438 tie cells, 3.6% of
+the 52,801 placed standard cells of ``full12``, and 26,220 um2 of cells (2.7%
+of its cell area). Measured from every row point every 5 um, the farthest point
+from a spare of each kind is 96.9 um (``and2``) to 107.2 um (``nor2``),
+and from a cluster centre 101.0 um, at the west edge of the square
+(733, 1,125 um), where the grid's nodes fall into bank 7. Half of all row
+points lie within 54 um of every kind.
+
+A count near 1,000 cells, with a spare of each kind within about 100 um,
+would fit a compact core. This one is not compact: the pad strips alone
+are 8,100 um long and 20 um deep, so they take 44 clusters of their own, and the grid over the square loses
+coverage to the banks at its edges. Fewer cells would leave the strips or
+the square's edges 200 um or more from some kinds.
+
+Connection
+~~~~~~~~~~
+
+Every spare input sits on a tie cell of its own cluster, never on a rail,
+so that a fix cuts only the tie's wire to the input. Every output is open.
+
+The spare flops' clocks are tied low, not joined to a ``clk_core`` leaf. A
+clocked spare would load the tree with 146 sinks that switch every cycle:
+with 2.9 fF of pin, about 5 fF of wire and 0.025 pJ a cycle inside the flop
+(typical Liberty), that is about 4 uW a flop at 111 MHz, 0.6 mW in all,
+against 0.83 mW of room under the 99.0 mW limit of the workload's power.
+Tied, they draw leakage only (about 0.7 nW a flop, 0.3 uW for all 1,898
+cells). A fix that uses a spare flop moves its ``CLK`` from the tie to the
+nearest ``clk_core`` leaf of fewer than eight sinks by metal, and that leaf
+must then be timed again. The reset is tied high for the same reason, and a
+fix joins the flop to its domain's reset net where it needs one.
+
+The spare flops are not in the scan chains. They are created after the
+chains are stitched, their ``SCE`` and ``SCD`` are tied low, and the chain
+list and the scan flush know only the stitched flops. A fix that uses a
+spare flop leaves it out of the chains, or joins it by metal between two
+neighbours of one chain.
+
+Survival
+~~~~~~~~
+
+====================  ============================================================
+stage                 what keeps the spares
+====================  ============================================================
+synthesis             nothing to keep: the spares are created in the layout, after
+                      global placement
+repair, resizing      the gates, the tie cells and the tie nets are ``dont_touch``;
+                      the flops are not, because the clock tree builder stops at a
+                      ``dont_touch`` flop, but they lie on no timing path (constant
+                      inputs, open output), so neither repair nor resizing reaches
+                      them
+hold fixing           no path ends at a spare input: every input is constant
+detailed placement    every spare is fixed
+fillers, decaps       placed around fixed cells
+metal fill            drawn in the GDS outside cell outlines
+netlists              ``write_netlist`` leaves out only bond pads, corners, fillers
+                      and fill cells, so the spares stand in the final netlist and
+                      the final DEF, and LVS checks them
+====================  ============================================================
+
+The equivalence proof stays against ``rtl/``. The spares add no path to any
+output or register of the design: the tie nets load only spare inputs and
+the spare outputs are open, so every compare point of the proof has the
+same cone with or without them. The spare flops are registers of the
+netlist alone, with no fanout, and are therefore not compare points.
+
 Routing
 -------
 
