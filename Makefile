@@ -57,8 +57,8 @@ define run
 	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all synth units floorplan gplace place checks picture cts groute route final stream seal gds views \
-  xcheck signoff-function clock-report port-report floorplan-check pads-check pads pads-check-final ci readme-picture density \
+.PHONY: all synth units floorplan gplace spares place checks picture cts groute route final stream seal gds views \
+  xcheck signoff-function clock-report port-report floorplan-check spare-report pads-check pads pads-check-final ci readme-picture density \
   equivalence early ci-flow signoff bench case-period fwd-delay scan-test power-estimate power-split worst-path detour-report period-survey tree-margins clean FORCE
 
 all: place
@@ -98,8 +98,17 @@ $(RESULTS)/gplace.odb: $(RESULTS)/gplace.stamp
 
 gplace: $(RESULTS)/gplace.odb
 
+# spare cells in fixed clusters over the rows
+$(RESULTS)/spares.stamp: FORCE | $(RESULTS)/gplace.odb
+	$(call stamp,$| $(SETUP) $(FLOW_LIB)/spares.tcl $(BLOCK_DIR)/spares.tcl)
+
+$(RESULTS)/spares.odb: $(RESULTS)/spares.stamp
+	$(call run,spares,$(LAYOUT) $(FLOW_LIB)/spares.tcl)
+
+spares: $(RESULTS)/spares.odb
+
 # design rules and detailed placement
-$(RESULTS)/place.stamp: FORCE | $(RESULTS)/gplace.odb
+$(RESULTS)/place.stamp: FORCE | $(RESULTS)/spares.odb
 	$(call stamp,$| $(SETUP) $(FLOW_LIB)/place.tcl $(SDC_FILES))
 
 $(RESULTS)/place.odb: $(RESULTS)/place.stamp
@@ -295,6 +304,7 @@ signoff: $(GDS)
 	$(MAKE) scan-test SCAN_NETLIST=$(RESULTS)/final.v
 	$(MAKE) pads-check-final
 	$(MAKE) floorplan-check
+	$(MAKE) spare-report
 	$(MAKE) case-period
 	@mkdir -p build
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) > build/signoff-full.log 2>&1 || status=$$?; \
@@ -324,6 +334,12 @@ signoff-function:
 # placement leaves its timing buffers where it computed them, halos included, until legalization
 floorplan-check: $(RESULTS)/place.odb
 	FLOORPLAN_DEF=$(RESULTS)/place.def $(OPENROAD) -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl
+
+# spares of the final layout by cluster and kind, their ties and reach, and the report's damaged copies
+spare-report: $(RESULTS)/final.odb
+	python3 tests/spares/report.py --def $(RESULTS)/final.def --list $(RESULTS)/spares.txt \
+	  --rst $(REPORTS)/spares.rst --label "$(RESULTS)/final.def of commit $(shell git rev-parse --short HEAD)"
+	bash tests/spares/check_fails.sh $(RESULTS)/final.def $(RESULTS)/spares.txt
 
 pads-check: $(RESULTS)/place.odb
 	python3 tests/pads/check_pads.py --def $(RESULTS)/place.def

@@ -1,6 +1,6 @@
 source $::env(FLOW_LIB)/load.tcl
 
-load_stage gplace
+load_stage spares
 estimate_parasitics -placement
 
 repair_design
