@@ -5,6 +5,7 @@ extract_routed $results/eco.spef
 
 bank_hold_uncertainty
 scan_head_hold_uncertainty
+bank_read_setup_uncertainty
 
 set block [ord::get_db_block]
 array set placed {}

@@ -6,9 +6,10 @@ if {[file exists $::env(BLOCK_DIR)/eco.tcl]} {
   source $::env(BLOCK_DIR)/eco.tcl
 }
 
-# the reports read the constraints' own hold uncertainty, not the repair's margins
+# the reports read the constraints' own uncertainty, not the repair's margins
 bank_hold_uncertainty 0
 scan_head_hold_uncertainty 0
+bank_read_setup_uncertainty 0
 
 check_placement -verbose
 foreach net [concat $power_nets $ground_nets] {

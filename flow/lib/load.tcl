@@ -233,6 +233,26 @@ proc bank_hold_uncertainty {{margin 1}} {
   set_scene func_[lindex $::scene_corners 0]
 }
 
+# A bank's read data leaves the macro about 7.7 ns after its clock at the slow corner, so the path to the
+# read-data flop has about 0.5 ns at best. The repair also sizes cells of paths that meet, for area, down to the
+# design's worst slack, and on candidate D of run record r17 the post-route repair left buf_1 and inv_1 drivers
+# on the long return wires of the overhanging banks (+0.054 ns). The read-data flops therefore carry a larger
+# setup uncertainty while the flow repairs.
+proc bank_read_setup_uncertainty {{margin 1}} {
+  set outputs [get_pins -quiet {*.u_macro/A_DOUT[*]}]
+  if {[llength $outputs] == 0} {
+    error "read margin: no bank data output found"
+  }
+  set flops [get_cells -of_objects [get_fanout -from $outputs -endpoints_only -flat]]
+  set pins [get_pins -of_objects $flops -filter is_register_clock==1]
+  if {[llength $pins] != [llength $outputs]} {
+    error "read margin: [llength $pins] read-data flops found for [llength $outputs] bank data outputs"
+  }
+  set_mode func
+  set_clock_uncertainty -setup [expr {$margin ? 0.3 + $::sram_read_setup_margin : 0.3}] $pins
+  set_scene func_[lindex $::scene_corners 0]
+}
+
 proc read_corner_spefs {spef} {
   foreach corner $::scene_corners {
     set file [corner_spef $spef $corner]
