@@ -37,7 +37,28 @@ set_scene func_[lindex $corners 0]
 # sign-off, so the repair works to 0 ns and leaves the rest of the window to the chain heads' hold padding.
 set eco_setup_margin 0.0
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+
+# Once the wires are extracted, the hold repair also pads ends that meet its margin by up to about
+# 0.05 ns, which put some 2,100 cells on ends that already met 0.1 ns (run full12). The margin is
+# therefore given as clock uncertainty, the banks and chain heads keep their own, and the repair works
+# to the uncertainty alone, with a margin just below zero so that it adds nothing above it.
+foreach mode {func shift} {
+  set_mode $mode
+  set_clock_uncertainty -hold [expr {0.05 + $hold_margin}] [all_clocks]
+}
+set general_hold_margin $hold_margin
+set hold_margin 0
+bank_hold_uncertainty
+scan_head_hold_uncertainty
+repair_timing -hold -hold_margin -0.001 -setup_margin $eco_setup_margin
+set hold_margin $general_hold_margin
+foreach mode {func shift} {
+  set_mode $mode
+  set_clock_uncertainty -hold 0.05 [all_clocks]
+}
+bank_hold_uncertainty
+scan_head_hold_uncertainty
+set_scene func_[lindex $corners 0]
 detailed_placement
 
 # nets of new and moved cells lose their wires and are routed again

@@ -2,7 +2,9 @@ source $::env(FLOW_LIB)/load.tcl
 
 load_stage route $corners 1
 
+# two rounds of the post-route repair, since routing its cells again cost one bank pin 0.04 ns of hold
 if {[file exists $::env(BLOCK_DIR)/eco.tcl]} {
+  source $::env(BLOCK_DIR)/eco.tcl
   source $::env(BLOCK_DIR)/eco.tcl
 }
 
