@@ -5,7 +5,6 @@ extract_routed $results/eco.spef
 
 bank_hold_uncertainty
 scan_head_hold_uncertainty
-bank_read_setup_uncertainty
 
 set block [ord::get_db_block]
 array set placed {}
@@ -59,6 +58,7 @@ foreach mode {func shift} {
 bank_hold_uncertainty
 scan_head_hold_uncertainty
 set_scene func_[lindex $corners 0]
+
 detailed_placement
 
 # nets of new and moved cells lose their wires and are routed again

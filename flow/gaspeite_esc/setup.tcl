@@ -90,7 +90,6 @@ set setup_margin 0.0
 set hold_margin 0.1
 set scan_head_hold_margin 0.08
 set sram_hold_margin 0.1
-set sram_read_setup_margin 0.3
 
 # cells without function, left out of netlists
 set physical_cells {bondpad_* sg13g2_Corner sg13g2_Filler* sg13g2_fill_* sg13g2_decap_*}

@@ -26,12 +26,11 @@ estimate_parasitics -placement
 report_clock_skew > $reports/cts.skew.rpt
 report_clock_latency > $reports/cts.latency.rpt
 
-# hold and read margins at the banks
+# hold margin at the banks
 # The SRAM asks about 1 ns of hold at its data and mask pins, so its clock pins carry a larger hold
 # uncertainty than the registers while the flow repairs hold.
 bank_hold_uncertainty
 scan_head_hold_uncertainty
-bank_read_setup_uncertainty
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

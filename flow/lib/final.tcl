@@ -2,16 +2,19 @@ source $::env(FLOW_LIB)/load.tcl
 
 load_stage route $corners 1
 
-# two rounds of the post-route repair, since routing its cells again cost one bank pin 0.04 ns of hold
+# two rounds of the post-route repair, since routing its cells again cost one bank pin 0.04 ns of hold,
+# and the chain heads' trim after them
 if {[file exists $::env(BLOCK_DIR)/eco.tcl]} {
   source $::env(BLOCK_DIR)/eco.tcl
   source $::env(BLOCK_DIR)/eco.tcl
 }
+if {[file exists $::env(BLOCK_DIR)/eco_heads.tcl]} {
+  source $::env(BLOCK_DIR)/eco_heads.tcl
+}
 
-# the reports read the constraints' own uncertainty, not the repair's margins
+# the reports read the constraints' own hold uncertainty, not the repair's margins
 bank_hold_uncertainty 0
 scan_head_hold_uncertainty 0
-bank_read_setup_uncertainty 0
 
 check_placement -verbose
 foreach net [concat $power_nets $ground_nets] {

@@ -10,10 +10,9 @@ global_route -congestion_report_file $reports/groute.congestion.rpt
 
 repair_antennas $antenna_cell -ratio_margin 30
 
-# hold and read margins at the banks, as at the clock tree
+# hold margin at the banks, as at the clock tree
 bank_hold_uncertainty
 scan_head_hold_uncertainty
-bank_read_setup_uncertainty
 
 estimate_parasitics -global_routing
 report_stage groute_before_repair

@@ -186,28 +186,33 @@ proc cut_resistance {} {
   }
 }
 
-# The shift mode's hold at the chain heads, from the scan-in pins under the tester's 0 ns minimum, shares its
-# delay with the function mode's 9 ns scan-in bound, so these pins get their own, smaller hold margin there.
-proc scan_head_hold_uncertainty {{margin 1}} {
+proc chain_heads {} {
   set file $::results/scan_chains.txt
   if {![file readable $file]} {
-    error "hold margin: no scan chain list $file"
+    error "chain heads: no scan chain list $file"
   }
   set input [open $file r]
-  set pins {}
+  set heads {}
   set head 0
   while {[gets $input line] >= 0} {
     if {[string match "chain *" $line]} {
       set head 1
     } elseif {$head} {
-      lappend pins [get_pins "[string trim $line]/CLK"]
+      lappend heads [string trim $line]
       set head 0
     }
   }
   close $input
-  if {[llength $pins] != $::scan_chain_count} {
-    error "hold margin: [llength $pins] chain heads in $file for $::scan_chain_count chains"
+  if {[llength $heads] != $::scan_chain_count} {
+    error "chain heads: [llength $heads] in $file for $::scan_chain_count chains"
   }
+  return $heads
+}
+
+# The shift mode's hold at the chain heads, from the scan-in pins under the tester's 0 ns minimum, shares its
+# delay with the function mode's 9 ns scan-in bound, so these pins get their own, smaller hold margin there.
+proc scan_head_hold_uncertainty {{margin 1}} {
+  set pins [lmap head [chain_heads] {get_pins $head/CLK}]
   set_mode shift
   set_clock_uncertainty -hold [expr {$margin ? 0.05 + $::scan_head_hold_margin - $::hold_margin : 0.05}] $pins
   set_scene func_[lindex $::scene_corners 0]
@@ -230,26 +235,6 @@ proc bank_hold_uncertainty {{margin 1}} {
     set_mode $mode
     set_clock_uncertainty -hold [expr {$margin ? 0.05 + $::sram_hold_margin - $::hold_margin : 0.05}] $pins
   }
-  set_scene func_[lindex $::scene_corners 0]
-}
-
-# A bank's read data leaves the macro about 7.7 ns after its clock at the slow corner, so the path to the
-# read-data flop has about 0.5 ns at best. The repair also sizes cells of paths that meet, for area, down to the
-# design's worst slack, and on candidate D of run record r17 the post-route repair left buf_1 and inv_1 drivers
-# on the long return wires of the overhanging banks (+0.054 ns). The read-data flops therefore carry a larger
-# setup uncertainty while the flow repairs.
-proc bank_read_setup_uncertainty {{margin 1}} {
-  set outputs [get_pins -quiet {*.u_macro/A_DOUT[*]}]
-  if {[llength $outputs] == 0} {
-    error "read margin: no bank data output found"
-  }
-  set flops [get_cells -of_objects [get_fanout -from $outputs -endpoints_only -flat]]
-  set pins [get_pins -of_objects $flops -filter is_register_clock==1]
-  if {[llength $pins] != [llength $outputs]} {
-    error "read margin: [llength $pins] read-data flops found for [llength $outputs] bank data outputs"
-  }
-  set_mode func
-  set_clock_uncertainty -setup [expr {$margin ? 0.3 + $::sram_read_setup_margin : 0.3}] $pins
   set_scene func_[lindex $::scene_corners 0]
 }
 
