@@ -61,6 +61,11 @@ if {[info commands sta::set_power_pin_activity] eq ""} {
     set_power_activity -input_ports $port -activity [expr {$density * $::period * 1e-9}] -duty $duty -clock activity
   }
 }
+
+proc is_user {pin} {
+  return [expr {[lindex [get_property $pin activity] 2] eq "user"}]
+}
+
 # the activity file fills ::so::activity and applies it to the pins and ports that it names
 namespace eval ::so {}
 if {![file exists $::env(ACTIVITY)]} {
@@ -68,8 +73,11 @@ if {![file exists $::env(ACTIVITY)]} {
 }
 source $::env(ACTIVITY)
 
-proc is_user {pin} {
-  return [expr {[lindex [get_property $pin activity] 2] eq "user"}]
+# spare cells sit on tie cells and never switch, and an activity file from before them names none of their pins
+foreach pin [get_pins -quiet spare_*/*] {
+  if {![is_user $pin]} {
+    sta::set_power_pin_activity $pin 0 [expr {[string match "*/L_HI" [get_full_name $pin]] ? 1 : 0}]
+  }
 }
 
 # a tree cell takes the activity of the pin that drives its input, down from the annotated sources
