@@ -336,9 +336,12 @@ floorplan-check: $(RESULTS)/place.odb
 	FLOORPLAN_DEF=$(RESULTS)/place.def $(OPENROAD) -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl
 
 # spares of the final layout by cluster and kind, their ties and reach, and the report's damaged copies
+# SPARE_TABLE=doc/spare_table.rst writes the hand-off's table; SPARE_LAYOUT names the commit and run
+SPARE_TABLE ?= $(REPORTS)/spares.rst
+SPARE_LAYOUT ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo ' with local changes')
 spare-report: $(RESULTS)/final.odb
 	python3 tests/spares/report.py --def $(RESULTS)/final.def --list $(RESULTS)/spares.txt \
-	  --rst $(REPORTS)/spares.rst --label "$(RESULTS)/final.def of commit $(shell git rev-parse --short HEAD)"
+	  --rst $(SPARE_TABLE) --label "the final DEF of $(SPARE_LAYOUT)"
 	bash tests/spares/check_fails.sh $(RESULTS)/final.def $(RESULTS)/spares.txt
 
 pads-check: $(RESULTS)/place.odb
