@@ -172,7 +172,7 @@ route: $(RESULTS)/route.odb
 
 # fill, final database and reports
 $(RESULTS)/final.stamp: FORCE | $(RESULTS)/route.odb
-	$(call stamp,$| $(SETUP) $(FLOW_LIB)/final.tcl $(wildcard $(BLOCK_DIR)/eco.tcl) $(SDC_FILES))
+	$(call stamp,$| $(SETUP) $(FLOW_LIB)/final.tcl $(wildcard $(BLOCK_DIR)/eco*.tcl) $(SDC_FILES))
 
 $(RESULTS)/final.odb: $(RESULTS)/final.stamp
 	$(call run,final,$(LAYOUT) $(FLOW_LIB)/final.tcl)
