@@ -39,9 +39,10 @@ proc spread {values} {
   return [list [lindex $sorted 0] [lindex $sorted end]]
 }
 
-# register and macro clock pins; clock gates are part of the tree
+# register and macro clock pins; clock gates are part of the tree, and the spare flops' clocks are tied
 set sinks {}
 foreach pin [get_pins -hierarchical -filter "is_register_clock==1" *] {
+  if {[string match spare_* [get_full_name $pin]]} continue
   if {![string match sg13g2_*gcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
     lappend sinks $pin
   }
