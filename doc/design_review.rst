@@ -524,7 +524,10 @@ hand-off, and one in the locked bench.
        figures. A setup margin of its own on the read-data flops was not
        added in 4.0.
      - ``make period-survey`` on ``E`` (the release layout), macro read +0.298 ns;
-       open: the margin
+       open in 5.0: the margin gave +0.345 ns on ``full12``'s placement
+       (``t1m30``) but moved the chain heads' scan-in bounds below zero on
+       the 5.0 layout (``c2``, ``c3``, ``c7``, r20), and ``full13`` reads
+       +0.222 ns (bank 2) in the flow's extraction
    * - T2
      - The plan named banks 0, 1, 4 and 5 as the channels' users, and the
        detour report looked only at the gaps between the north and the south
@@ -563,8 +566,9 @@ hand-off, and one in the locked bench.
        the 16 chains (3.0: 4 to 261 um), which toggles in the function mode.
      - low
      - Not changed in 4.0. Those flops keep 2.58 ns of function-mode slack
-       or more.
-     - open
+       or more. In 5.0 each chain grows from its head.
+     - closed in 5.0: ``full13``'s longest head-to-next wire is 45.7 um
+       (1,610.7 um in ``full12``), all chains 127,090 um against 209,480
    * - T6
      - With the hold margin at 0.1 ns, the bank clock pins' margin lost its
        0.05 ns lead over the other pins, since it is set relative to the
@@ -658,3 +662,76 @@ gives the cause.
        ``design.json``'s period without new cases fails it.
      - ``make case-period`` in ``make signoff`` and CI; passes 12 of 12
        cases in ``full12``
+
+Findings of release 5.0
+-----------------------
+
+Release 5.0 adds spare cells to the 9 ns chip. The spare-cell plan (the
+floorplan document's Spare cells section, with the stage that builds it) was
+reviewed before the layout by a reviewer who had only the requirements, the
+plan and its code. The review ran the later stages with and without spares
+on the global placement of ``full12`` and of the new chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With the spares and the new chains the flow's final setup reads
+       -0.028 ns on five scan-in bounds, from a scan-in pad to a chain head.
+       The spares load none of these paths, but they move the clock tree,
+       and the hold repair pads the heads in other steps (``p0_rx_data[5]``
+       to ``u_bank6.rdata[54]`` gets a ``dlygate4sd3_1`` where it had a
+       ``buf_1``). Sign-off read -0.023 ns on the same layout (``c3``).
+     - high
+     - The chain heads' window is narrow by design, so a step on the routed
+       layout trims it: hold cells on a head's scan-in path are taken out,
+       or swapped for a shorter delay cell, while the fast-corner delay given
+       up fits in the head's hold above +0.07 ns, until its setup reaches
+       +0.03 ns. The post-route hold repair keeps 0.03 ns of setup where it
+       pads.
+     - ``full13``: sign-off setup +0.021 ns (``p1_rx_data[0]`` to the head
+       ``u_xbar.g_bank[0].wdata_q[1]``), shift hold +0.066 ns; the trim
+       changed 3 cells
+   * - S2
+     - Every spare flop's ``CLK`` was left floating: the pin is of type
+       clock, and the stage tied only signal pins. The trial ``sp1`` had 146
+       unclocked registers, which sign-off's structure and constrained
+       checks would flag.
+     - high
+     - The stage ties clock pins too and stops if any spare input is left
+       without a tie; ``make spare-report`` fails on a floating input and is
+       seen to fail on a damaged copy.
+     - ``full13``: ``make spare-report`` finds 3,504 inputs tied in their
+       clusters, and its floating-input copy fails
+   * - S3
+     - ``make power-estimate`` reads the workload activity of an earlier run,
+       which names no spare pin, so the timer gave the spares its default
+       activity: 0.387 mW more, 99.17 mW against 98.41 mW.
+     - low
+     - The estimate sets the spares' pins to no activity. Sign-off's own
+       power was not affected, since its activity covers every pin.
+     - not measured: the estimate with the fix was stopped after 45
+       minutes; sign-off's power on ``full13`` is 98.34 mW
+   * - S4
+     - The plan gave 96.9 um as the nearest reach and 100 um for every
+       kind, but five kinds reach 101.2 to 107.2 um, since the fill-in step
+       measures to cluster centres and a cell lies up to 9 um from its
+       centre.
+     - low
+     - The plan states the measured figures (97.1 to 107.2 um) and the
+       cause.
+     - ``make spare-report``
+   * - S5
+     - The spares alone move the cell area by +2.98% (970,123 to 998,992
+       um2 on ``full12``'s placement), outside the record's 2% band.
+     - low
+     - The release sign-off runs with ``--record``, which writes the new
+       figures.
+     - ``full13`` with ``--record``: cell area 982,973 um2 (+1.3% on
+       ``full12``)

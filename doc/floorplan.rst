@@ -350,14 +350,17 @@ spares up to that point, and detailed placement legalizes the logic around
 the fixed clusters.
 
 On the global placement of ``full12`` the stage (``flow/lib/spares.tcl``,
-settings in ``flow/gaspeite_esc/spares.tcl``, trial run ``sp1``) placed 146
-clusters and 1,898 cells: 1,460 function cells and 438 tie cells, 3.6% of
+settings in ``flow/gaspeite_esc/spares.tcl``, trial run ``sp1``, repeated
+as ``run2`` once the flops' clock pins were tied) placed 146 clusters and
+1,898 cells: 1,460 function cells and 438 tie cells, 3.6% of
 the 52,801 placed standard cells of ``full12``, and 26,220 um2 of cells (2.7%
 of its cell area). Measured from every row point every 5 um, the farthest point
-from a spare of each kind is 96.9 um (``and2``) to 107.2 um (``nor2``),
+from a spare of each kind is 97.1 um (``and2``) to 107.2 um (``nor2``),
 and from a cluster centre 101.0 um, at the west edge of the square
-(733, 1,125 um), where the grid's nodes fall into bank 7. Half of all row
-points lie within 54 um of every kind.
+(733, 1,125 um), where the grid's nodes fall into bank 7. The fill-in step
+measures to cluster centres, and a cell lies up to 9 um from its centre, so
+five kinds reach 101 to 107 um. Half of all row points lie within 54 um of
+every kind.
 
 A count near 1,000 cells, with a spare of each kind within about 100 um,
 would fit a compact core. This one is not compact: the pad strips alone
