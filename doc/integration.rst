@@ -11,12 +11,11 @@ Hand-off views
 ``make views`` writes every view of the chip into ``build/views/`` from the
 final routed database, in one session a corner. None of them is committed.
 They are rebuilt from the checkout. The figures of these notes are those of
-release 4.1, the signed-off 9 ns grade of the 2,738 um chip, whose layout is
-that of release 4.0. They come from the release build of commit aedadaf, a
-clean ``make signoff`` (run ``full11``), whose final DEF equals that of
-candidate ``E`` and of run ``full10`` byte for byte. The release build of
-release 4.1 (commit 1e05c9c, run ``full12``) has the same final DEF, and
-``make clock-report`` and ``make port-report`` on it gave the same tables.
+release 5.0, the signed-off 9 ns grade of the 2,738 um chip with spare cells.
+They come from the release build of commit e5728d0, a clean ``make signoff``
+(run ``full13``), whose final DEF equals that of candidate ``c8`` byte for
+byte. Release 4.1's figures came from runs ``full11`` and ``full12``, whose
+layout this one replaces.
 
 =========================  =============================================================
 view                       content
@@ -74,70 +73,69 @@ derates, so the skew column is an upper bound. The port columns cover only
 the registers that capture an input pin or launch an output pin of that
 clock, which is the insertion a board budget sees. The forwarded clocks are
 measured to their output pins, with the 10 pF board load. The figures come
-from ``make clock-report`` on the build of run ``full11`` (the same on run
-``full12``), with the flow's own
-extraction scaled by corner as sign-off scales it.
+from ``make clock-report`` on the build of run ``full13``, with the flow's own
+extraction scaled by corner as sign-off scales it. The spare flops, whose
+clocks are tied, are not sinks.
 
 ==============  ======  =====  =======  =======  =======  ============  ============  ========
 clock           corner  sinks  min ns   max ns   skew ns  port min ns   port max ns   tree mW
 ==============  ======  =====  =======  =======  =======  ============  ============  ========
-``clk_core``    slow    6,498  1.824    2.307    0.484    1.864         2.230         6.96
-``p0_rx_clk``   slow      879  1.738    2.049    0.311    1.738         2.020         0.62
-``p1_rx_clk``   slow      807  1.629    1.946    0.317    1.632         1.910         0.58
-``tx_ref_clk``  slow      256  1.495    1.784    0.289    1.495         1.770         0.45
-``spi_sclk``    slow       82  1.325    1.575    0.250    1.325         1.575         0.02
-``p0_tx_clk``   slow      pin  5.422    6.057
-``p1_tx_clk``   slow      pin  5.402    6.034
-``clk_core``    fast    6,498  0.784    1.023    0.238    0.789         0.976
-``p0_rx_clk``   fast      879  0.728    0.867    0.139    0.728         0.859
-``p1_rx_clk``   fast      807  0.676    0.811    0.135    0.676         0.803
-``tx_ref_clk``  fast      256  0.648    0.776    0.128    0.648         0.767
-``spi_sclk``    fast       82  0.593    0.689    0.096    0.593         0.689
-``p0_tx_clk``   fast      pin  2.386    2.662
-``p1_tx_clk``   fast      pin  2.371    2.645
+``clk_core``    slow    6,498  1.904    2.359    0.455    1.931         2.287         7.24
+``p0_rx_clk``   slow      879  1.483    1.758    0.274    1.483         1.748         0.59
+``p1_rx_clk``   slow      807  1.461    1.710    0.249    1.474         1.695         0.50
+``tx_ref_clk``  slow      256  1.492    1.789    0.298    1.492         1.761         0.50
+``spi_sclk``    slow       82  1.307    1.576    0.269    1.307         1.563         0.02
+``p0_tx_clk``   slow      pin  5.397    6.026
+``p1_tx_clk``   slow      pin  5.398    6.030
+``clk_core``    fast    6,498  0.818    1.041    0.222    0.828         1.002
+``p0_rx_clk``   fast      879  0.639    0.757    0.118    0.650         0.750
+``p1_rx_clk``   fast      807  0.633    0.735    0.103    0.640         0.735
+``tx_ref_clk``  fast      256  0.626    0.772    0.146    0.626         0.744
+``spi_sclk``    fast       82  0.575    0.679    0.103    0.575         0.677
+``p0_tx_clk``   fast      pin  2.365    2.637
+``p1_tx_clk``   fast      pin  2.373    2.647
 ==============  ======  =====  =======  =======  =======  ============  ============  ========
 
 The last column is the power of each tree with its clock gates on the
 workload at the typical corner, from ``make power-split`` on sign-off run
-``full11``, without the clock pads. The forwarded clocks' power is in their
+``full13``, without the clock pads. The forwarded clocks' power is in their
 output pads.
 
 The constraints time each port budget of the interface chapter from the mean
 insertion of its port registers at each corner, so the budgets at the pins
 already hold the insertion above, and a board needs no allowance of its own
 for it. The spread between the earliest and latest port register, up to
-0.37 ns on ``clk_core`` at the slow corner, is what the board sees of the
+0.36 ns on ``clk_core`` at the slow corner, is what the board sees of the
 skew.
 
 Port timing as built
 ~~~~~~~~~~~~~~~~~~~~
 
 The table gives the worst slack of each port budget in function mode on the
-routed chip, from ``make port-report`` on the build of run ``full11`` (the same
-on run ``full12``), with the
-flow's own extraction scaled by corner and the constraints' derates. The receive and
-transmit budgets are taken against the
-forwarded clock at its pad, the SPI budgets against ``spi_sclk`` at its pad.
-``sync_out`` and ``rst_n`` have no board budget and are bounded to 9 ns.
+routed chip, from ``make port-report`` on the build of run ``full13``, with
+the flow's own extraction scaled by corner and the constraints' derates. The
+receive and transmit budgets are taken against the forwarded clock at its
+pad, the SPI budgets against ``spi_sclk`` at its pad. ``sync_out`` and
+``rst_n`` have no board budget and are bounded to 9 ns.
 
 ==================================  =============  ===========  ===========  ===========  ===========
 ports                               budget         setup slow   hold slow    setup fast   hold fast
 ==================================  =============  ===========  ===========  ===========  ===========
-``p0_rx_data``, ``p0_rx_valid``     2.0 to 5.2 ns  7.625        0.776        9.331        0.314
-``p1_rx_data``, ``p1_rx_valid``     2.0 to 5.2 ns  7.459        0.597        9.257        0.227
-``p0_tx_data``, ``p0_tx_valid``     0.0 to 5.2 ns  6.920        1.489        9.047        0.320
-``p1_tx_data``, ``p1_tx_valid``     0.0 to 5.2 ns  7.129        1.525        9.095        0.311
-``spi_cs_n``, ``spi_mosi``          0 to 20 ns     24.147       1.202        27.638       0.403
-``spi_miso``                        0 to 20 ns     22.829       5.618        26.719       2.188
-``sync_out``                        9 ns bound     1.568                     5.771
-``rst_n``                           9 ns bound     2.912                     6.640
+``p0_rx_data``, ``p0_rx_valid``     2.0 to 5.2 ns  7.724        0.432        9.410        0.110
+``p1_rx_data``, ``p1_rx_valid``     2.0 to 5.2 ns  7.250        0.602        9.205        0.187
+``p0_tx_data``, ``p0_tx_valid``     0.0 to 5.2 ns  7.002        1.529        9.090        0.328
+``p1_tx_data``, ``p1_tx_valid``     0.0 to 5.2 ns  7.102        1.502        9.096        0.323
+``spi_cs_n``, ``spi_mosi``          0 to 20 ns     24.477       1.133        27.757       0.300
+``spi_miso``                        0 to 20 ns     22.849       5.599        26.747       2.163
+``sync_out``                        9 ns bound     1.303                     5.719
+``rst_n``                           9 ns bound     2.907                     6.561
 ==================================  =============  ===========  ===========  ===========  ===========
 
 Slacks are in ns. Bits 7:0 of both receive buses also reach the scan chain
 heads, which function mode bounds to 9 ns from the pin. That bound is the
-chip's worst setup path, which sign-off reads as 0.018 ns at the slow corner
-(``p0_rx_data[0]`` to the head ``u_core.u_tx0.tx_data[1]``, run
-``full11``).
+chip's worst setup path, which sign-off reads as 0.021 ns at the slow corner
+(``p1_rx_data[0]`` to the head ``u_core.u_xbar.g_bank[0].wdata_q[1]``, run
+``full13``).
 
 Reset
 ~~~~~
@@ -233,32 +231,76 @@ that writes 0xFF to hold every domain and later clears bits 4:0 by
 read-modify-write leaves ``SYNC_READ`` set on 1.1, so that read frames start
 pulses that 1.0 did not give. Such firmware must write 0x1F in place of 0xFF.
 
+Spare cells
+-----------
+
+The base layers hold spare cells for fixes in the metal and via layers
+alone. They stand in clusters over the whole standard-cell area, the pad
+strips included, each of one ``inv_1``, ``nand2_1``, ``nor2_1``,
+``and2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xnor2_1``, ``buf_4``
+and ``sdfrbpq_1`` with two ``tielo`` and one ``tiehi`` (the floorplan
+document's Spare cells section gives the plan). Every spare input sits on a
+tie of its own cluster and every output is open. The spare flops' clocks are
+tied low and their resets high, and they are in no scan chain. A cell is
+named ``spare_<cluster>_<kind>_0``, and its tie nets ``spare_<cluster>_lo_0``,
+``spare_<cluster>_lo_1`` and ``spare_<cluster>_hi_0``.
+
+``make spare-report`` reads the final DEF and the flow's list of spares
+(``build/flow/spares.txt``). It checks that every spare is there, placed and
+of its kind, that every input is on a spare tie and every output open, and
+gives each kind's reach, and it then checks itself on damaged copies. The
+tables below are written by ``make spare-report SPARE_TABLE=doc/spare_table.rst``
+on the release build of commit e5728d0 (run ``full13``), where the report
+passed and each of its 14 damaged copies failed on its own item.
+
+.. include:: spare_table.rst
+
+A metal-only fix follows these steps:
+
+1. Pick the nearest spare of each kind that the fix needs from the cluster
+   table, or by name from the DEF.
+2. In the database, move each input that the fix uses from its tie net to
+   the function net, and join the spare's output to the net it is to drive.
+   A tie keeps its other loads; a tie left without loads stays in place.
+3. For a spare flop, move ``CLK`` from its tie to the nearest ``clk_core``
+   leaf buffer with fewer than eight sinks (Liberty's fanout limit), and
+   ``RESET_B`` to its domain's reset net where it needs one. The leaf's
+   load and the new flop's paths must then be timed again, since the tree
+   was balanced without it.
+4. Route by global route ``-start_incremental``, removing the wires of
+   every net whose pins changed, then ``-end_incremental`` and detailed
+   routing, so that only wires and vias change. Nothing is placed or moved.
+5. Run the equivalence proof against the changed RTL, the spare report
+   (whose used spares then show on function nets and must be taken out of
+   the list) and sign-off.
+
 Test
 ----
 
-Every flop is a scan flop on one of sixteen chains, each of one clock. The
-chain list, with each flop in shift order, is written by the flow into
-``build/flow/scan_chains.txt``. Each chain starts at the flop of its clock
-nearest its scan-in pad. The table gives the chains of the final netlist of
-run ``full11`` (commit aedadaf), whose final DEF run ``full12`` repeats.
+Every flop of the design is a scan flop on one of sixteen chains, each of one
+clock; the spare flops are on none. The chain list, with each flop in shift
+order, is written by the flow into ``build/flow/scan_chains.txt``. Each chain
+starts at the flop of its clock nearest its scan-in pad and grows from there,
+each chain of a clock taking the nearest free flop in turn. The table gives
+the chains of the final netlist of run ``full13`` (commit e5728d0).
 
 =====  ==============  =================  =================  ======
 chain  clock           scan in            scan out           flops
 =====  ==============  =================  =================  ======
-0      ``clk_core``    ``p0_rx_data[1]``  ``p0_tx_data[7]``  648
-1      ``clk_core``    ``p0_rx_data[4]``  ``p0_tx_data[6]``  649
+0      ``clk_core``    ``p0_rx_data[1]``  ``p0_tx_data[6]``  649
+1      ``clk_core``    ``p0_rx_data[4]``  ``p1_tx_data[2]``  649
 2      ``clk_core``    ``p0_rx_data[3]``  ``p1_tx_data[5]``  649
-3      ``clk_core``    ``p0_rx_data[5]``  ``p1_tx_data[7]``  649
-4      ``clk_core``    ``p1_rx_data[0]``  ``p1_tx_data[6]``  650
-5      ``clk_core``    ``p0_rx_data[7]``  ``p1_tx_data[3]``  650
-6      ``clk_core``    ``p1_rx_data[1]``  ``p1_tx_data[0]``  650
-7      ``clk_core``    ``p1_rx_data[4]``  ``p1_tx_data[1]``  650
-8      ``clk_core``    ``p1_rx_data[5]``  ``p0_tx_data[3]``  650
-9      ``clk_core``    ``p1_rx_data[6]``  ``p0_tx_data[1]``  645
-10     ``p0_rx_clk``   ``p0_rx_data[2]``  ``p0_tx_data[0]``  439
-11     ``p0_rx_clk``   ``p0_rx_data[6]``  ``p0_tx_data[5]``  440
-12     ``p1_rx_clk``   ``p1_rx_data[2]``  ``p1_tx_data[2]``  404
-13     ``p1_rx_clk``   ``p1_rx_data[7]``  ``p0_tx_data[2]``  403
+3      ``clk_core``    ``p0_rx_data[5]``  ``p1_tx_data[1]``  649
+4      ``clk_core``    ``p1_rx_data[0]``  ``p0_tx_data[5]``  649
+5      ``clk_core``    ``p0_rx_data[7]``  ``p1_tx_data[0]``  649
+6      ``clk_core``    ``p1_rx_data[1]``  ``p0_tx_data[7]``  649
+7      ``clk_core``    ``p1_rx_data[4]``  ``p1_tx_data[7]``  649
+8      ``clk_core``    ``p1_rx_data[5]``  ``p1_tx_data[6]``  649
+9      ``clk_core``    ``p1_rx_data[6]``  ``p0_tx_data[2]``  649
+10     ``p0_rx_clk``   ``p0_rx_data[2]``  ``p0_tx_data[3]``  439
+11     ``p0_rx_clk``   ``p0_rx_data[6]``  ``p0_tx_data[0]``  440
+12     ``p1_rx_clk``   ``p1_rx_data[2]``  ``p1_tx_data[3]``  403
+13     ``p1_rx_clk``   ``p1_rx_data[7]``  ``p0_tx_data[1]``  404
 14     ``spi_sclk``    ``p1_rx_data[3]``  ``p0_tx_data[4]``  82
 15     ``tx_ref_clk``  ``p0_rx_data[0]``  ``p1_tx_data[4]``  256
 =====  ==============  =================  =================  ======
@@ -281,11 +323,10 @@ pin            use
 clock pads     every clock at 40 ns. Inputs change from 0 to 10 ns after a
                rising edge, and outputs are read from 30 ns after it, the
                tester budget to which the shift mode is timed. A chain of n
-               flops needs n edges of its clock, 650 for the longest.
+               flops needs n edges of its clock, 649 for the longest.
 =============  ===============================================================
 
 ``make signoff`` shifts a pattern through every chain of the final netlist
 in simulation (``make scan-test`` with the final netlist), and 16 of 16
-chains shifted in runs ``full11`` (commit aedadaf) and ``full12`` (commit
-1e05c9c). The SRAMs are not
+chains shifted in run ``full13`` (commit e5728d0). The SRAMs are not
 scanned, and their BIST ports are tied off.
