@@ -193,3 +193,13 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - 898 edges, 1,198 tracks
      - 0 router, 0 at sign-off
      - 970,123 um2, 75.2%
+   * - :doc:`r20_release_5_0`
+     - e5728d0
+     - candidates ``c1`` to ``c9``, clean rebuild with record, release run,
+       release 5.0 with spare cells
+     - +0.021
+     - 0
+     - +0.066 (shift)
+     - 781 tracks
+     - 0 router, 0 at sign-off
+     - 982,973 um2, 75.5%
