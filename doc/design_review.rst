@@ -668,9 +668,9 @@ Findings of release 5.0
 
 Release 5.0 adds spare cells to the 9 ns chip. The spare-cell plan (the
 floorplan document's Spare cells section, with the stage that builds it) was
-reviewed before the layout by a reviewer who had only the requirements, the
-plan and its code. The review ran the later stages with and without spares
-on the global placement of ``full12`` and of the new chains.
+reviewed before the layout from the requirements, the plan and its code
+alone. The review ran the later stages with and without spares on the global
+placement of ``full12`` and of the new chains.
 
 .. list-table::
    :header-rows: 1
