@@ -280,12 +280,14 @@ tree-margins: $(RESULTS)/final.odb
 
 # equivalence of the last netlist of the placement flow with the RTL
 EQUIVALENCE_NETLIST ?= $(RESULTS)/gplace.v
+EQUIVALENCE_WORK ?= build/equivalence
+EQUIVALENCE_LOG ?= equivalence
 equivalence: $(RESULTS)/gplace.odb
-	$(call run,equivalence,RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" TOP=$(DESIGN) \
+	$(call run,$(EQUIVALENCE_LOG),RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" TOP=$(DESIGN) \
 	  NETLIST=$(EQUIVALENCE_NETLIST) STAGES=$(RESULTS)/synth_stages PAD_MODELS=tests/equivalence/pads.v \
 	  SUPPLY_PAD_MODELS=tests/equivalence/supply_pads.v \
 	  LIBS="$(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SYNTH_LIBS))" \
-	  WORK=build/equivalence THREADS=$(TOOL_THREADS) $(EQUIVALENCE))
+	  WORK=$(EQUIVALENCE_WORK) THREADS=$(TOOL_THREADS) $(EQUIVALENCE))
 
 # sign-off of the constraints on the placed design
 early: $(RESULTS)/gplace.odb
@@ -309,6 +311,7 @@ signoff: $(GDS)
 	@mkdir -p build
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) > build/signoff-full.log 2>&1 || status=$$?; \
 	  tail -n 5 build/signoff-full.log; exit $$status
+	$(MAKE) eco-signoff
 
 bench:
 	bash tb/run.sh
@@ -366,11 +369,137 @@ ci:
 
 # shift through every chain of the last stitched netlist
 SCAN_NETLIST ?= $(RESULTS)/gplace.v
+SCAN_WORK ?= $(RESULTS)/scan
+SCAN_LOG ?= scan_test
 scan-test: $(RESULTS)/gplace.odb
-	$(call run,scan_test,SIMULATE="$(SIMULATE)" SCAN_WORK=$(RESULTS)/scan bash tests/scan/run.sh $(SCAN_NETLIST) $(RESULTS)/scan_chains.txt)
-	@tail -n 3 $(LOGS)/scan_test.log
+	$(call run,$(SCAN_LOG),SIMULATE="$(SIMULATE)" SCAN_WORK=$(SCAN_WORK) bash tests/scan/run.sh $(SCAN_NETLIST) $(RESULTS)/scan_chains.txt)
+	@tail -n 3 $(LOGS)/$(SCAN_LOG).log
+
+# release 5.1: the metal-only change on the routed 5.0 database
+ECO := build/eco
+ECO_RESULTS := $(ECO)/flow
+ECO_SRC := $(ECO)/src
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_SYNTH := $(ECO)/synth
+ECO_LOGS := $(ECO_RESULTS)/logs
+ECO_REPORTS := $(ECO_RESULTS)/reports
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_SCRIPT := eco/sync_trigger.tcl
+ECO_LAYERS := Metal1-Metal3
+ECO_GDS := $(ECO_RESULTS)/$(DESIGN).gds
+ECO_ENV := RESULTS=$(ECO_RESULTS) ECO_FROM=$(RESULTS) ECO_LAYERS=$(ECO_LAYERS)
+ECO_LOCKED := $(sort $(wildcard rtl/*.v tb/*.sv model/*.py tests/cases/*/*)) design.json
+ECO_EDIT := $(ECO_SCRIPT) $(FLOW_LIB)/eco_lib.tcl $(BLOCK_DIR)/setup.tcl
+
+define eco_run
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@echo "$(1): running, log in $(ECO_LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	  if ! $(2) > $(ECO_LOGS)/$(1).log 2>&1; then tail -n 30 $(ECO_LOGS)/$(1).log; echo "$(1): failed"; exit 1; fi; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(ECO_LOGS)/$(1).time
+endef
+
+.PHONY: eco-src eco-synth eco eco-timing eco-gds eco-equivalence eco-scan-test eco-pads-check eco-spare-report \
+  mask-table eco-bench eco-signoff-function eco-signoff
+
+# patched copies of the frozen sources; fails where a patch no longer applies
+$(ECO)/src.stamp: FORCE
+	$(call stamp,eco/apply.sh $(wildcard eco/*.patch) $(ECO_LOCKED))
+
+$(ECO_DESIGN): $(ECO)/src.stamp
+	bash eco/apply.sh $(ECO_SRC)
+
+eco-src: $(ECO_DESIGN)
+
+# the patched RTL resynthesized, the reference of the netlist proof in sign-off
+$(ECO_SYNTH)/synth.v: $(ECO_DESIGN)
+	$(MAKE) synth RESULTS=$(ECO_SYNTH) DESIGN_JSON=$(ECO_DESIGN)
+
+eco-synth: $(ECO_SYNTH)/synth.v
+
+# rewiring on the 5.0 database, the touched nets routed with every other wire held, and the splice
+$(ECO_RESULTS)/edit.stamp: FORCE | $(RESULTS)/final.odb
+	@mkdir -p $(ECO_RESULTS)
+	$(call stamp,$| $(RESULTS)/spares.txt $(ECO_EDIT))
+
+$(ECO_RESULTS)/edit.def: $(ECO_RESULTS)/edit.stamp
+	$(call eco_run,eco_edit,$(ECO_ENV) $(LAYOUT) $(ECO_SCRIPT))
+
+$(ECO_RESULTS)/eco_routed.def: $(ECO_RESULTS)/edit.def $(FLOW_LIB)/eco_route.tcl
+	$(call eco_run,eco_route,$(ECO_ENV) $(LAYOUT) $(FLOW_LIB)/eco_route.tcl)
+
+$(ECO_RESULTS)/final.def: $(ECO_RESULTS)/eco_routed.def $(FLOW_LIB)/eco_splice.py
+	python3 $(FLOW_LIB)/eco_splice.py --edited $(ECO_RESULTS)/edit.def --routed $(ECO_RESULTS)/eco_routed.def \
+	  --nets $(ECO_RESULTS)/eco_nets.txt --out $@.tmp
+	mv $@.tmp $@
+
+$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/final.def $(FLOW_LIB)/eco_final.tcl
+	cp $(RESULTS)/spares.txt $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	$(call eco_run,eco_final,$(ECO_ENV) $(LAYOUT) $(FLOW_LIB)/eco_final.tcl)
+
+eco: $(ECO_RESULTS)/final.odb
+
+# slack of both modes, and the worst paths through the touched nets, one corner a session
+eco-timing: $(ECO_RESULTS)/final.odb
+	$(call eco_run,eco_timing_slow,$(ECO_ENV) CORNER=slow $(LAYOUT) $(FLOW_LIB)/eco_timing.tcl)
+	$(call eco_run,eco_timing_fast,$(ECO_ENV) CORNER=fast $(LAYOUT) $(FLOW_LIB)/eco_timing.tcl)
+	@head -n 2 $(ECO_REPORTS)/eco_timing_slow.rpt $(ECO_REPORTS)/eco_timing_fast.rpt
+
+# the stream of the changed DEF, with the 5.0 seal ring and fill, the touched layers' fill drawn again
+$(ECO_RESULTS)/stream.gds: $(ECO_RESULTS)/final.odb $(FLOW_LIB)/gds.py
+	$(call eco_run,eco_gds,$(KLAYOUT) -zz -rd def=$(ECO_RESULTS)/final.def -rd out=$@ -rd top=$(DESIGN) -rd map=$(GDS_MAP) \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r $(FLOW_LIB)/gds.py)
+
+ECO_FILL_LAYERS := Metal1 Metal2 Metal3
+$(ECO_GDS): $(ECO_RESULTS)/stream.gds $(SEAL) $(GDS) $(FLOW_LIB)/eco_fill.py
+	$(call eco_run,eco_fill,$(KLAYOUT) -zz -rd input=$(ECO_RESULTS)/stream.gds -rd seal=$(SEAL) -rd base=$(GDS) \
+	  -rd layers="$(ECO_FILL_LAYERS)" -rd out=$@ -rd top=$(DESIGN) -rd threads=$(LAYOUT_THREADS) -r $(FLOW_LIB)/eco_fill.py)
+
+eco-gds: $(ECO_GDS)
+
+# layer by layer comparison of the 5.0 and 5.1 streams; MASK_TABLE=doc/masks.rst writes the hand-off's table
+MASK_TABLE ?= $(ECO_REPORTS)/masks.rst
+MASK_LAYOUT ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo ' with local changes')
+MASK_CHANGES := Metal1 Metal2 Metal3 Via1 Via2
+mask-table: $(ECO_GDS)
+	python3 $(FLOW_LIB)/mask_table.py --old $(GDS) --new $(ECO_GDS) --allowed "$(MASK_CHANGES)" \
+	  --rst $(MASK_TABLE) --label "$(MASK_LAYOUT)"
+	bash tests/masks/check_fails.sh $(GDS)
+
+eco-equivalence: $(ECO_RESULTS)/final.odb $(ECO_DESIGN)
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(ECO_RESULTS)/final.v EQUIVALENCE_WORK=$(ECO)/equivalence \
+	  EQUIVALENCE_LOG=equivalence_eco DESIGN_JSON=$(ECO_DESIGN)
+
+eco-scan-test: $(ECO_RESULTS)/final.odb
+	$(MAKE) scan-test SCAN_NETLIST=$(ECO_RESULTS)/final.v SCAN_WORK=$(ECO_RESULTS)/scan SCAN_LOG=scan_test_eco
+
+eco-pads-check: $(ECO_GDS)
+	python3 tests/pads/check_pads.py --gds $(ECO_GDS)
+	python3 tests/pads/check_pads.py --gds $(ECO_GDS) --self-test
+
+eco-spare-report: $(ECO_RESULTS)/final.odb
+	python3 tests/spares/report.py --def $(ECO_RESULTS)/final.def --list $(ECO_RESULTS)/spares.txt \
+	  --used $(ECO_RESULTS)/eco_spares.txt --rst $(ECO_REPORTS)/spares.rst --label "the final DEF of the ECO on $(SPARE_LAYOUT)"
+	SPARE_USED=$(ECO_RESULTS)/eco_spares.txt bash tests/spares/check_fails.sh $(ECO_RESULTS)/final.def $(ECO_RESULTS)/spares.txt
+
+eco-bench: $(ECO_DESIGN)
+	DESIGN_JSON=$(ECO_DESIGN) BENCH_OUT=$(ECO)/bench bash tb/run.sh
+
+eco-signoff-function: $(ECO_DESIGN)
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,faults --out build/signoff/eco-function -j $(TOOL_THREADS)
+
+# the change and its checks on the 5.0 build, then the ECO's sign-off
+eco-signoff: $(ECO_GDS) $(ECO_SYNTH)/synth.v
+	$(MAKE) eco-timing
+	$(MAKE) eco-equivalence
+	$(MAKE) eco-scan-test
+	$(MAKE) eco-pads-check
+	$(MAKE) eco-spare-report
+	$(MAKE) mask-table
+	status=0; $(SIGNOFF) run $(ECO_CONFIG) --out build/signoff/eco -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) > build/signoff-eco.log 2>&1 || status=$$?; \
+	  tail -n 5 build/signoff-eco.log; exit $$status
 
 clean:
-	rm -rf $(RESULTS) build/equivalence build/views build/scan
+	rm -rf $(RESULTS) $(ECO) build/equivalence build/views build/scan
 
 FORCE:
