@@ -1,5 +1,6 @@
 #!/bin/sh
 # usage: tests/spares/check_fails.sh [FINAL.def [SPARES.txt]]
+# SPARE_USED names the list of spares that a metal-only change took, as the report reads it
 set -uf
 
 good_def=${1:-build/flow/final.def}
@@ -10,8 +11,14 @@ trap 'rm -rf "$work"' EXIT
 passed=0
 failed=0
 
+used=${SPARE_USED:-}
+
 run_report() {
-  python3 "$here/report.py" --def "$1" --list "$2" >"$3" 2>&1
+  if [ -n "$used" ]; then
+    python3 "$here/report.py" --def "$1" --list "$2" --used "$used" >"$3" 2>&1
+  else
+    python3 "$here/report.py" --def "$1" --list "$2" >"$3" 2>&1
+  fi
 }
 
 first_fail() {
@@ -144,6 +151,25 @@ expect garbled_list "$good_def" "$work/garbled.txt" "list file read"
 expect empty_list "$good_def" "$work/empty.txt" "list file read"
 
 expect missing_list "$good_def" "$work/missing.txt" "list file read"
+
+# a used spare cut from its load, and a used list that names a cell of the design
+if [ -n "$used" ]; then
+  taken=$(awk '!/^#/ && NF { print $1; exit }' "$used")
+  output=$(awk -v taken="$taken" '/^NETS / { nets = 1 } nets && (index($0, "( " taken " X )") || index($0, "( " taken " Y )")) {
+    print (index($0, "( " taken " X )") ? "X" : "Y"); exit }' "$good_def")
+  if [ -z "$taken" ] || [ -z "$output" ]; then
+    echo "FAIL no used spare with a connected output in $used and $good_def"
+    failed=$((failed + 1))
+  else
+    damage DROP="( $taken $output )"
+    expect used_output_cut "$work/damaged.def" "$good_list" "used spares connected"
+    real_used=$used
+    echo "$inverter spare_000 inv sg13g2_inv_1" >"$work/used_design_cell.txt"
+    used=$work/used_design_cell.txt
+    expect used_design_cell "$good_def" "$good_list" "used list read"
+    used=$real_used
+  fi
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

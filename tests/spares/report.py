@@ -114,6 +114,39 @@ def read_list(path):
     return spares
 
 
+def read_used(path, spares):
+    """Spares that a metal-only change has taken: instance, cluster, kind and master a line."""
+    if path is None:
+        return {}
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise ReportError(f"{path}: {error.strerror}")
+    by_name = {spare.instance: spare for spare in spares}
+    used = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        where = f"{path}:{number}"
+        if len(words) != 4:
+            raise ReportError(f"{where}: {len(words)} fields, not 4")
+        instance, cluster, kind, master = words
+        spare = by_name.get(plain(instance))
+        if spare is None:
+            raise ReportError(f"{where}: {instance} is not a listed spare")
+        if (spare.cluster, spare.kind, spare.master) != (cluster, kind, master):
+            raise ReportError(f"{where}: {instance} is listed as {spare.cluster} {spare.kind} {spare.master}")
+        if kind in TIE_KINDS:
+            raise ReportError(f"{where}: {instance} is a tie cell")
+        if spare.instance in used:
+            raise ReportError(f"{where}: {instance} given twice")
+        used[spare.instance] = spare
+    if not used:
+        raise ReportError(f"{path}: no spare listed as used")
+    return used
+
+
 # cell library
 
 def read_lef(path):
@@ -352,10 +385,11 @@ def table(header, rows, right=()):
     return [ruler, line(header), ruler] + [line(row) for row in rows] + [ruler]
 
 
-def check_connections(results, layout, macros, spares):
+def check_connections(results, layout, macros, spares, used):
     by_name = {spare.instance: spare for spare in spares}
     present = {spare.instance for spare in spares if spare.instance in layout.components}
-    function = {name for name in present if by_name[name].kind in FUNCTION_KINDS}
+    taken = {name for name in present if name in used}
+    function = {name for name in present if by_name[name].kind in FUNCTION_KINDS and name not in taken}
     ties = {name for name in present if by_name[name].kind in TIE_KINDS}
 
     def direction(pin):
@@ -414,7 +448,7 @@ def check_connections(results, layout, macros, spares):
     for net, driver in sorted(tie_nets.items()):
         loads = [pin for pin in layout.nets[net] if pin != driver]
         most = max(most, len(loads))
-        others = [label(pin) for pin in loads if not (pin[0] in function and direction(pin) == "INPUT")]
+        others = [label(pin) for pin in loads if not (pin[0] in function | taken and direction(pin) == "INPUT")]
         if others:
             foreign_loads.append(f"{net} loads {shown(others)}")
         if len(loads) > TIE_LOADS:
@@ -438,6 +472,34 @@ def check_connections(results, layout, macros, spares):
     results.add("spare outputs open", not joined,
                 f"{outputs:,} outputs without a load" if not joined else shown(joined))
 
+    # spares that a change has taken: every output drives a function load, every input is on a
+    # function net or on a tie of its own cluster
+    if not used:
+        return []
+    rows, idle, missing = [], [], sorted(set(used) - present)
+    for name in sorted(taken):
+        spare = by_name[name]
+        macro = macros.get(layout.components[name][0])
+        for pin_name in signal_pins(macro, "OUTPUT") + signal_pins(macro, "INPUT") if macro else []:
+            net = layout.pin_net.get((name, pin_name))
+            others = [pin for pin in layout.nets.get(net, []) if pin != (name, pin_name)]
+            if direction((name, pin_name)) == "OUTPUT":
+                loads = [pin for pin in others if pin[0] not in ties]
+                if not loads:
+                    idle.append(f"{name} {pin_name}")
+            else:
+                drivers = [pin for pin in others if drives(pin)]
+                if not drivers:
+                    idle.append(f"{name} {pin_name} (no driver)")
+                elif tie_output(drivers[0]) and by_name[drivers[0][0]].cluster != spare.cluster:
+                    idle.append(f"{name} {pin_name} tied by {drivers[0][0]}")
+            rows.append([spare.cluster, spare.kind, name, pin_name, net or "-", shown(label(pin) for pin in others) or "-"])
+    results.add("used spares present", not missing,
+                f"{len(taken)} used" if not missing else f"missing {shown(missing)}")
+    results.add("used spares connected", not idle,
+                "each output drives a function load and each input has a driver" if not idle else shown(idle))
+    return rows
+
 
 def report(args):
     results = Results()
@@ -447,6 +509,11 @@ def report(args):
         spares = read_list(args.list)
     except ReportError as error:
         results.add("list file read", False, str(error))
+        return results, None
+    try:
+        used = read_used(args.used, spares)
+    except ReportError as error:
+        results.add("used list read", False, str(error))
         return results, None
     try:
         macros, sites = read_lef(args.lef)
@@ -510,10 +577,12 @@ def report(args):
     for kind, master in KINDS.items():
         planned = sum(spare.kind == kind for spare in spares)
         there = sum(spare.kind == kind for spare in held)
-        count_rows.append([kind, master, f"{planned:,}", f"{there:,}"])
+        taken = sum(spare.kind == kind for spare in held if spare.instance in used)
+        count_rows.append([kind, master, f"{planned:,}", f"{there:,}", f"{taken:,}", f"{there - taken:,}"])
     share = 100.0 * len(held) / standard if standard else 0.0
-    count_rows.append(["total", "", f"{len(spares):,}", f"{len(held):,}"])
-    count_lines = table(["kind", "master", "listed", "in DEF"], count_rows, right=(2, 3))
+    taken = sum(spare.instance in used for spare in held)
+    count_rows.append(["total", "", f"{len(spares):,}", f"{len(held):,}", f"{taken:,}", f"{len(held) - taken:,}"])
+    count_lines = table(["kind", "master", "listed", "in DEF", "used", "free"], count_rows, right=(2, 3, 4, 5))
     total_line = (f"{len(held):,} spare cells in {len(cluster_centres)} clusters, {share:.2f}% of the "
                   f"{standard:,} placed standard cells, spares included and fill, decap and antenna cells, "
                   f"pads and bond pads not counted")
@@ -540,14 +609,21 @@ def report(args):
                 f"{len(found):,} placed" if not unplaced else f"unplaced {shown(unplaced)}")
     results.add("spare masters as listed", not resized,
                 f"{len(held):,} as listed" if not resized else f"resized {shown(resized)}")
-    check_connections(results, layout, macros, spares)
+    used_rows = check_connections(results, layout, macros, spares, used)
     print()
+    used_lines = []
+    if used:
+        used_lines = table(["cluster", "kind", "instance", "pin", "net", "joined pins"], used_rows)
+        print("spares used by the change, with their connections")
+        for line in used_lines:
+            print(line)
+        print()
 
     # reach from the rows
     points = row_sites(layout, sites)
     reach_rows = []
     for kind in FUNCTION_KINDS:
-        targets = np.array([centres[spare.instance] for spare in found if spare.kind == kind])
+        targets = np.array([centres[spare.instance] for spare in found if spare.kind == kind and spare.instance not in used])
         if len(targets) == 0:
             reach_rows.append([kind, "0", "-", "-", "-"])
             continue
@@ -560,13 +636,13 @@ def report(args):
     reach_lines = table(["kind", "spares", "farthest (um)", "site x (um)", "site y (um)"], reach_rows,
                         right=(1, 2, 3, 4))
     print(f"farthest of {len(points):,} row sites, every {SAMPLE_STEP_UM:g} um and the end of each row, "
-          f"from the nearest spare")
+          f"from the nearest {'free ' if used else ''}spare")
     for line in reach_lines:
         print(line)
     print()
 
     tables = {"clusters": cluster_lines, "counts": count_lines, "reach": reach_lines, "sites": len(points),
-              "total": (len(held), len(cluster_centres), share, standard)}
+              "total": (len(held), len(cluster_centres), share, standard), "used": used_lines}
     return results, tables
 
 
@@ -589,13 +665,17 @@ def write_rst(path, label, results, tables):
     lines += paragraph("The centre of a cluster is the mean of its cells' centres, and the other columns "
                        "count the cells of each kind it holds.")
     lines += tables["clusters"] + [""]
-    lines += paragraph("Cells of each kind, as listed and as found in the layout.")
+    lines += paragraph("Cells of each kind, as listed, as found in the layout, used by a metal-only change "
+                       "and still free.")
     lines += tables["counts"] + [""]
+    if tables["used"]:
+        lines += paragraph("Spares that the change uses, each pin with its net and the other pins on that net.")
+        lines += tables["used"] + [""]
     lines += paragraph("Connections of the spare cells.")
     lines += table(["check", "result", "detail"], check_rows) + [""]
     lines += paragraph(f"Largest distance from a standard-cell site ({tables['sites']:,} points, every "
                        f"{SAMPLE_STEP_UM:g} um along each row and at its end) to the centre of the nearest "
-                       f"spare of each kind, and to the nearest cluster centre.")
+                       f"{'free ' if tables['used'] else ''}spare of each kind, and to the nearest cluster centre.")
     lines += tables["reach"]
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -606,6 +686,7 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/flow/final.def")
     parser.add_argument("--list", default="build/flow/spares.txt")
     parser.add_argument("--lef", default=str(kit / "lef" / "sg13g2_stdcell.lef"))
+    parser.add_argument("--used", help="spares that a metal-only change uses: instance, cluster, kind, master")
     parser.add_argument("--rst", help="write the tables as reStructuredText to this file")
     parser.add_argument("--label", help="source of the DEF, for the first line of the --rst file")
     args = parser.parse_args()
