@@ -1,193 +1,25 @@
+import os
 import sys
 import time
 
 import pya
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from fill_rules import FILLED, ChipFill, fail
+
 # run by klayout -zz -rd input=... -rd seal=... -rd out=... -rd top=... [-rd threads=N]
-def fail(message):
-    sys.stderr.write("fill: " + message + "\n")
-    sys.exit(1)
-
-
 start = time.time()
 layout = pya.Layout()
 layout.read(input)
 chip = layout.cell(top)
 if chip is None:
-    fail("no cell " + top + " in " + input)
-dbu = layout.dbu
-threads = int(globals().get("threads", 8))
+    fail("fill", "no cell " + top + " in " + input)
 
-
-def um(value):
-    return int(round(value / dbu))
-
-
-# seal ring, which joins the top cell once the fill is made
-seal_layout = pya.Layout()
-seal_layout.read(seal)
-if abs(seal_layout.dbu - dbu) > 1e-9:
-    fail("the seal ring is drawn at another database unit")
-seal_top = seal_layout.top_cell()
-if seal_top.bbox() != chip.bbox():
-    fail("the seal ring spans %s, the chip %s" % (seal_top.bbox(), chip.bbox()))
-seal_ring = pya.Region()
-for index in seal_layout.layer_indexes():
-    if seal_layout.get_info(index).datatype == 0:
-        seal_ring += pya.Region(seal_top.begin_shapes_rec(index))
-# the merged ring has a hole between each pair of its concentric rings, and the innermost hole,
-# the smallest, is the chip inside the seal ring
-holes = sorted(seal_ring.merged().holes().each(), key=lambda polygon: polygon.area())
-if not holes:
-    fail("the seal ring encloses nothing")
-inside_seal = pya.Region(holes[0])
-
-# fill stays clear of the seal ring by more than the 4.9 um that Seal.b asks of Activ
-fill_area = inside_seal.sized(-um(6.0)) - seal_ring.sized(um(6.0))
-
-
-# outlines of the cells placed in the top cell, by kind
-def outlines(name_test):
-    region = pya.Region()
-    for cell in layout.each_cell():
-        if name_test(cell.name):
-            for parent in cell.each_parent_inst():
-                if parent.parent_cell_index() == chip.cell_index():
-                    region.insert(parent.child_inst().bbox())
-    return region
-
-
-io_cells = outlines(lambda name: name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")))
-banks = outlines(lambda name: name.startswith("RM_IHPSG13_"))
-boundary = layout.find_layer(189, 4)
-if boundary is None:
-    fail("no cell boundaries (189/4) in " + input)
-cell_iter = chip.begin_shapes_rec(boundary)
-cell_iter.min_depth = 1
-all_cells = (pya.Region(cell_iter) + io_cells + banks).merged()
-print("fill: %d io outlines, %d bank outlines, %.0f s" % (io_cells.count(), banks.count(), time.time() - start))
-layout.update()
-
-
-class Pattern:
-    def __init__(self, name, shapes, footprint, step_x, step_y):
-        self.name = name
-        self.shapes = shapes
-        self.footprint = footprint
-        self.step_x = step_x
-        self.step_y = step_y
-
-
-def rectangle(name, layer, width, height, gap):
-    shapes = [(layer, pya.Box(0, 0, um(width), um(height)))]
-    half = um(gap / 2)
-    return Pattern(name, shapes, pya.Box(-half, -half, um(width) + half, um(height) + half),
-                   um(width + gap), um(height + gap))
-
-
-fill_layout = pya.Layout()
-fill_layout.dbu = dbu
-fill_top = fill_layout.create_cell("FILL")
-
-
-def pattern_cell(pattern):
-    cell = fill_layout.create_cell(pattern.name)
-    for (layer, datatype), box in pattern.shapes:
-        cell.shapes(fill_layout.layer(layer, datatype)).insert(box)
-    return cell.cell_index()
-
-
-class TileFill(pya.TileOutputReceiver):
-    def __init__(self, levels):
-        self.levels = [(pattern, pattern_cell(pattern)) for pattern in levels]
-
-    def put(self, ix, iy, tile, region, dbu, clip):
-        # the first level sits on a grid fixed to the die corner, so tiles meet without seams; later
-        # levels take what is left, each polygon on its own grid. Polygons that took no fill at all come
-        # back apart from the remains of the others.
-        for level, (pattern, cell_index) in enumerate(self.levels):
-            remains = pya.Region()
-            untouched = pya.Region()
-            origin = pya.Point(0, 0) if level == 0 else None
-            fill_top.fill_region(region, cell_index, pattern.footprint, pya.Vector(pattern.step_x, 0),
-                                 pya.Vector(0, pattern.step_y), origin, remains, pya.Vector(0, 0), untouched)
-            region = remains + untouched
-
-
-def fill_layer(name, drawn, keep_off, blocked, levels):
-    began = time.time()
-    pitch_x = levels[0].step_x
-    pitch_y = levels[0].step_y
-    tiles = pya.TilingProcessor()
-    tiles.dbu = dbu
-    tiles.threads = threads
-    tiles.tile_size(pitch_x * dbu * max(1, int(100 / (pitch_x * dbu))), pitch_y * dbu * max(1, int(100 / (pitch_y * dbu))))
-    tiles.tile_origin(0, 0)
-    tiles.tile_border(keep_off + 1, keep_off + 1)
-    terms = []
-    for number, (layer, datatype) in enumerate(drawn):
-        index = layout.find_layer(layer, datatype)
-        if index is not None:
-            tiles.input("drawn%d" % number, layout, chip.cell_index(), index)
-            terms.append("drawn%d" % number)
-    # a region given to the tiles directly is sorted by several threads at once and crashes, so it goes
-    # through a layout of its own
-    area_layout = pya.Layout()
-    area_layout.dbu = dbu
-    area_cell = area_layout.create_cell("AREA")
-    area_layer = area_layout.layer(0, 0)
-    area_cell.shapes(area_layer).insert(fill_area - blocked)
-    area_layout.update()
-    tiles.input("area", area_layout, area_cell.cell_index(), area_layer)
-    tiles.var("keep_off", um(keep_off))
-    tiles.output("fill", TileFill(levels))
-    if terms:
-        tiles.queue("_output(fill, (area & _tile) - (%s).sized(keep_off))" % " + ".join(terms))
-    else:
-        tiles.queue("_output(fill, area & _tile)")
-    tiles.execute("fill " + name)
-    print("fill: %s in %.0f s" % (name, time.time() - began))
-
-
-# front end: Activ squares, each crossed by a GatPoly bar that overhangs it by 0.2 um, as the kit's own
-# fill does; the bars stand 0.8 um apart. Cells draw NWell and pSD up to 0.62 um beyond their outline,
-# so the fill keeps 1.1 um from those layers as well as from every outline.
-front_end = Pattern("FILL_ACTIV_POLY",
-                    [((1, 22), pya.Box(0, 0, um(3.8), um(3.8))), ((5, 22), pya.Box(-um(0.2), um(0.9), um(4.0), um(2.9)))],
-                    pya.Box(-um(0.6), -um(0.6), um(4.4), um(4.4)), um(5.0), um(5.0))
-fill_layer("Activ", [(31, 0), (14, 0)], 1.1 - 0.4, all_cells.sized(um(1.2 - 0.4)), [front_end])
-
-# Metal1 to Metal5: 0.45 um from drawn metal; large squares first, then bars along the routing direction
-# in the channels between wires, then small squares. Metal5 also fills over the banks, which leave it
-# free, so its large squares stand 1.5 um apart to keep its density under the 60% limit.
-# Metal2 keeps only the kit's 0.42 um: on the 2,738 um die one 800 um window of logic came to 24.99%
-# with 0.45, against a floor of 25%.
-metal_layers = [("Metal1", 8, "x", 0.45, 0.45), ("Metal2", 10, "y", 0.42, 0.42), ("Metal3", 30, "x", 0.45, 0.45),
-                ("Metal4", 50, "y", 0.45, 0.45), ("Metal5", 67, "x", 1.5, 0.45)]
-for name, layer, direction, large_gap, gap in metal_layers:
-    blocked = io_cells + (banks if layer != 67 else pya.Region())
-    bar = (4.0, 1.0) if direction == "x" else (1.0, 4.0)
-    levels = [rectangle(name + "_FILL_L", (layer, 22), 3.0, 3.0, large_gap),
-              rectangle(name + "_FILL_B", (layer, 22), bar[0], bar[1], gap),
-              rectangle(name + "_FILL_S", (layer, 22), 1.0, 1.0, gap)]
-    fill_layer(name, [(layer, 0), (layer, 2)], gap - gap / 2, blocked, levels)
-
-# TopMetal1 and TopMetal2: 5 um squares, 3 um apart and 3.5 um from drawn metal
-for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
-    fill_layer(name, [(layer, 0), (layer, 2)], 3.5 - 1.5, io_cells, [rectangle(name + "_FILL", (layer, 22), 5.0, 5.0, 3.0)])
-
-# seal ring and fill shapes into the top cell
-for index in seal_layout.layer_indexes():
-    info = seal_layout.get_info(index)
-    chip.shapes(layout.layer(info.layer, info.datatype)).insert(seal_top.begin_shapes_rec(index))
-for index in fill_layout.layer_indexes():
-    info = fill_layout.get_info(index)
-    shapes = chip.shapes(layout.layer(info.layer, info.datatype))
-    before = shapes.size()
-    shapes.insert(fill_top.begin_shapes_rec(index))
-    print("fill: %d/%d %d shapes" % (info.layer, info.datatype, shapes.size() - before))
+chip_fill = ChipFill(layout, chip, seal, int(globals().get("threads", 8)))
+chip_fill.draw(list(FILLED))
+chip_fill.finish()
 
 if [cell.name for cell in layout.top_cells()] != [top]:
-    fail("top cells " + " ".join(cell.name for cell in layout.top_cells()))
+    fail("fill", "top cells " + " ".join(cell.name for cell in layout.top_cells()))
 layout.write(out)
 print("fill: wrote %s in %.0f s" % (out, time.time() - start))
