@@ -201,7 +201,7 @@ $(SEAL): $(RESULTS)/final.odb
 	  -rd height=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$8 / unit; exit}' $(RESULTS)/final.def) \
 	  -rd output=$@)
 
-$(GDS): $(STREAM) $(SEAL) $(FLOW_LIB)/fill.py
+$(GDS): $(STREAM) $(SEAL) $(FLOW_LIB)/fill.py $(FLOW_LIB)/fill_rules.py
 	$(call run,fill,$(KLAYOUT) -zz -rd input=$(STREAM) -rd seal=$(SEAL) -rd out=$@ -rd top=$(DESIGN) \
 	  -rd threads=$(LAYOUT_THREADS) -r $(FLOW_LIB)/fill.py)
 
@@ -386,6 +386,7 @@ ECO_REPORTS := $(ECO_RESULTS)/reports
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_SCRIPT := eco/sync_trigger.tcl
 ECO_LAYERS := Metal1-Metal3
+ECO_ROUTE_LAYERS := Metal1 Metal2 Metal3 Via1 Via2
 ECO_GDS := $(ECO_RESULTS)/$(DESIGN).gds
 ECO_ENV := RESULTS=$(ECO_RESULTS) ECO_FROM=$(RESULTS) ECO_LAYERS=$(ECO_LAYERS)
 ECO_LOCKED := $(sort $(wildcard rtl/*.v tb/*.sv model/*.py tests/cases/*/*)) design.json
@@ -400,7 +401,7 @@ define eco_run
 endef
 
 .PHONY: eco-src eco-synth eco eco-timing eco-gds eco-equivalence eco-scan-test eco-pads-check eco-spare-report \
-  mask-table eco-bench eco-signoff-function eco-signoff
+  mask-table eco-picture eco-bench eco-signoff-function eco-signoff
 
 # patched copies of the frozen sources; fails where a patch no longer applies
 $(ECO)/src.stamp: FORCE
@@ -430,7 +431,8 @@ $(ECO_RESULTS)/eco_routed.def: $(ECO_RESULTS)/edit.def $(FLOW_LIB)/eco_route.tcl
 
 $(ECO_RESULTS)/final.def: $(ECO_RESULTS)/eco_routed.def $(FLOW_LIB)/eco_splice.py
 	python3 $(FLOW_LIB)/eco_splice.py --edited $(ECO_RESULTS)/edit.def --routed $(ECO_RESULTS)/eco_routed.def \
-	  --nets $(ECO_RESULTS)/eco_nets.txt --out $@.tmp
+	  --nets $(ECO_RESULTS)/eco_nets.txt --start $(RESULTS)/final.def \
+	  --layers "$(ECO_ROUTE_LAYERS)" --out $@.tmp
 	mv $@.tmp $@
 
 $(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/final.def $(FLOW_LIB)/eco_final.tcl
@@ -451,7 +453,7 @@ $(ECO_RESULTS)/stream.gds: $(ECO_RESULTS)/final.odb $(FLOW_LIB)/gds.py
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r $(FLOW_LIB)/gds.py)
 
 ECO_FILL_LAYERS := Metal1 Metal2 Metal3
-$(ECO_GDS): $(ECO_RESULTS)/stream.gds $(SEAL) $(GDS) $(FLOW_LIB)/eco_fill.py
+$(ECO_GDS): $(ECO_RESULTS)/stream.gds $(SEAL) $(GDS) $(FLOW_LIB)/eco_fill.py $(FLOW_LIB)/fill_rules.py
 	$(call eco_run,eco_fill,$(KLAYOUT) -zz -rd input=$(ECO_RESULTS)/stream.gds -rd seal=$(SEAL) -rd base=$(GDS) \
 	  -rd layers="$(ECO_FILL_LAYERS)" -rd out=$@ -rd top=$(DESIGN) -rd threads=$(LAYOUT_THREADS) -r $(FLOW_LIB)/eco_fill.py)
 
@@ -460,11 +462,13 @@ eco-gds: $(ECO_GDS)
 # layer by layer comparison of the 5.0 and 5.1 streams; MASK_TABLE=doc/masks.rst writes the hand-off's table
 MASK_TABLE ?= $(ECO_REPORTS)/masks.rst
 MASK_LAYOUT ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo ' with local changes')
+MASK_OLD_RUN ?= the 5.0 build of $(MASK_LAYOUT)
+MASK_NEW_RUN ?= the 5.1 ECO on it
 MASK_CHANGES := Metal1 Metal2 Metal3 Via1 Via2
 mask-table: $(ECO_GDS)
-	python3 $(FLOW_LIB)/mask_table.py --old $(GDS) --new $(ECO_GDS) --allowed "$(MASK_CHANGES)" \
-	  --rst $(MASK_TABLE) --label "$(MASK_LAYOUT)"
-	bash tests/masks/check_fails.sh $(GDS)
+	python3 $(FLOW_LIB)/mask_table.py $(GDS) $(ECO_GDS) --old-run "$(MASK_OLD_RUN)" --new-run "$(MASK_NEW_RUN)" \
+	  --allow "$(MASK_CHANGES)" --rst $(MASK_TABLE) --threads $(TOOL_THREADS)
+	sh tests/masks/check_fails.sh $(GDS)
 
 eco-equivalence: $(ECO_RESULTS)/final.odb $(ECO_DESIGN)
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(ECO_RESULTS)/final.v EQUIVALENCE_WORK=$(ECO)/equivalence \
@@ -482,11 +486,16 @@ eco-spare-report: $(ECO_RESULTS)/final.odb
 	  --used $(ECO_RESULTS)/eco_spares.txt --rst $(ECO_REPORTS)/spares.rst --label "the final DEF of the ECO on $(SPARE_LAYOUT)"
 	SPARE_USED=$(ECO_RESULTS)/eco_spares.txt bash tests/spares/check_fails.sh $(ECO_RESULTS)/final.def $(ECO_RESULTS)/spares.txt
 
+# the die with the touched nets' wiring alone, and boxes round the used spares
+ECO_PICTURE ?= $(ECO_REPORTS)/eco.png
+eco-picture: $(ECO_RESULTS)/final.odb
+	$(call eco_run,eco_picture,PICTURE_OUT=$(ECO_PICTURE) RESULTS=$(ECO_RESULTS) $(PICTURE) $(FLOW_LIB)/eco_picture.tcl)
+
 eco-bench: $(ECO_DESIGN)
 	DESIGN_JSON=$(ECO_DESIGN) BENCH_OUT=$(ECO)/bench bash tb/run.sh
 
 eco-signoff-function: $(ECO_DESIGN)
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,faults --out build/signoff/eco-function -j $(TOOL_THREADS)
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco-function -j $(TOOL_THREADS)
 
 # the change and its checks on the 5.0 build, then the ECO's sign-off
 eco-signoff: $(ECO_GDS) $(ECO_SYNTH)/synth.v

@@ -164,3 +164,55 @@ reason = "chip reset, released in each domain through a two-flop reset synchroni
 extra_rules = true
 
 # faults of the sync pulse rule, planted in the patched copies
+[[fault]]
+patch = "tests/faults/eco/restart_rule_back.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco/trigger_select_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco/trigger_always_blocked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco/trigger_constant_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco/last_cycle_restarts.patch"
+fails = "bench"
+
+# the SYNC_READ faults of release 1.1, on the same copies
+[[fault]]
+patch = "tests/faults/eco/read_hits_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco/sync_read_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco/read_flag_sticky.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco/read_trigger_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco/control_bit5_not_written.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco/control_bit5_not_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco/sync_read_not_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco/status_shows_bit5.patch"
+fails = "bench"

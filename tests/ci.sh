@@ -32,6 +32,9 @@ step latency bash tests/latency/run.sh
 step xcheck make xcheck
 step signoff-function make signoff-function
 
+# the ECO's patches on copies of the frozen sources, and its lock, design and bench checks
+step eco-function make eco-signoff-function
+
 # flow through global placement, its gate, equivalence, scan flush and early sign-off
 step flow make ci-flow
 

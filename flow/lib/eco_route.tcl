@@ -66,6 +66,13 @@ detailed_route \
   -output_drc $results/reports/eco_route.drc.rpt \
   -verbose 1
 check_antennas -report_file $results/reports/eco_route.antenna.rpt
+
+# no fix may leave a violation, since neither a diode nor an upper layer is at hand
+foreach report {eco_route.drc.rpt eco_route.antenna.rpt} {
+  if {![file exists $results/reports/$report] || [file size $results/reports/$report] > 0} {
+    error "eco route: $report is missing or lists violations"
+  }
+}
 # the held shapes, some of them odd in width, go before the routed nets are written out
 foreach net $held_nets {
   foreach swire [$net getSWires] {

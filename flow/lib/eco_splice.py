@@ -31,6 +31,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--edited", required=True)
 parser.add_argument("--routed", required=True)
 parser.add_argument("--nets", required=True)
+parser.add_argument("--start", required=True, help="the DEF that the change started from")
+parser.add_argument("--layers", required=True, help="routing and cut layers that the routes may use")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -68,6 +70,17 @@ for name in names:
         fail("net %s joins other pins in %s" % (name, args.routed))
     edited_entries[key] = new
 
+# routes only on the layers that the change may touch
+allowed = set(args.layers.split())
+for name in names:
+    route = routed_entries[def_name(name)].split("+ ROUTED", 1)[1]
+    for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", "ROUTED " + route):
+        if layer not in allowed:
+            fail("net %s is routed on %s" % (name, layer))
+    for via in re.findall(r"\)\s+(Via\w+|TopVia\w+)", route):
+        if via.split("_")[0] not in allowed:
+            fail("net %s uses via %s" % (name, via))
+
 # every via of the routes must be defined in the edited DEF
 defined = set(re.findall(r"^    - (\S+)", sections(edited, "VIAS").group(2), re.M)) if re.search(r"^VIAS ", edited, re.M) else set()
 technology = set()
@@ -80,5 +93,23 @@ if missing:
 
 body = "".join(edited_entries[name] for name in order)
 out = edited[:edited_nets.start(2)] + body + edited[edited_nets.end(2):]
+
+# against the start: every other net, and every line outside the nets, unchanged byte for byte
+start = open(args.start).read()
+start_nets = sections(start, "NETS")
+start_entries, start_order = entries(start_nets.group(2))
+outside = lambda text, match: text[:match.start()] + text[match.end():]
+if outside(start, start_nets) != outside(out, sections(out, "NETS")):
+    fail("the DEF differs from %s outside its nets" % args.start)
+listed = {def_name(name) for name in names}
+changed = [name for name in start_order if name not in listed and edited_entries.get(name) != start_entries[name]]
+if changed:
+    fail("%d nets off the list differ from %s: %s" % (len(changed), args.start, " ".join(changed[:4])))
+gone = [name for name in start_order if name not in edited_entries]
+if gone:
+    fail("nets of %s are gone: %s" % (args.start, " ".join(gone[:4])))
+added = [name for name in order if name not in start_entries and name not in listed]
+if added:
+    fail("nets off the list are new: %s" % " ".join(added[:4]))
 open(args.out, "w").write(out)
 print("eco splice: %d nets spliced into %s" % (len(names), args.out))
