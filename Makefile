@@ -401,7 +401,7 @@ define eco_run
 endef
 
 .PHONY: eco-src eco-synth eco eco-timing eco-gds eco-equivalence eco-scan-test eco-pads-check eco-spare-report \
-  mask-table eco-picture eco-bench eco-signoff-function eco-signoff
+  mask-table rebuild-check eco-picture eco-bench eco-signoff-function eco-signoff
 
 # patched copies of the frozen sources; fails where a patch no longer applies
 $(ECO)/src.stamp: FORCE
@@ -413,10 +413,8 @@ $(ECO_DESIGN): $(ECO)/src.stamp
 eco-src: $(ECO_DESIGN)
 
 # the patched RTL resynthesized, the reference of the netlist proof in sign-off
-$(ECO_SYNTH)/synth.v: $(ECO_DESIGN)
+eco-synth: $(ECO_DESIGN)
 	$(MAKE) synth RESULTS=$(ECO_SYNTH) DESIGN_JSON=$(ECO_DESIGN)
-
-eco-synth: $(ECO_SYNTH)/synth.v
 
 # rewiring on the 5.0 database, the touched nets routed with every other wire held, and the splice
 $(ECO_RESULTS)/edit.stamp: FORCE | $(RESULTS)/final.odb
@@ -470,6 +468,13 @@ mask-table: $(ECO_GDS)
 	  --allow "$(MASK_CHANGES)" --rst $(MASK_TABLE) --threads $(TOOL_THREADS)
 	sh tests/masks/check_fails.sh $(GDS)
 
+# the rebuilt 5.0 database and GDS against a released build's (RELEASED names its folder), no layer may differ
+rebuild-check: $(GDS)
+	@test -n "$(RELEASED)" || { echo "rebuild-check: RELEASED names no folder"; exit 1; }
+	cmp $(RESULTS)/final.def $(RELEASED)/final.def
+	python3 $(FLOW_LIB)/mask_table.py $(RELEASED)/$(DESIGN).gds $(GDS) --old-run "$(RELEASED)" --new-run "the rebuild" \
+	  --allow "" --rst $(REPORTS)/rebuild_masks.rst --threads $(TOOL_THREADS)
+
 eco-equivalence: $(ECO_RESULTS)/final.odb $(ECO_DESIGN)
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(ECO_RESULTS)/final.v EQUIVALENCE_WORK=$(ECO)/equivalence \
 	  EQUIVALENCE_LOG=equivalence_eco DESIGN_JSON=$(ECO_DESIGN)
@@ -498,7 +503,8 @@ eco-signoff-function: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco-function -j $(TOOL_THREADS)
 
 # the change and its checks on the 5.0 build, then the ECO's sign-off
-eco-signoff: $(ECO_GDS) $(ECO_SYNTH)/synth.v
+eco-signoff: $(ECO_GDS)
+	$(MAKE) eco-synth
 	$(MAKE) eco-timing
 	$(MAKE) eco-equivalence
 	$(MAKE) eco-scan-test
