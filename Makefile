@@ -401,7 +401,7 @@ define eco_run
 endef
 
 .PHONY: eco-src eco-synth eco eco-timing eco-gds eco-equivalence eco-scan-test eco-pads-check eco-spare-report \
-  mask-table rebuild-check eco-picture eco-bench eco-signoff-function eco-signoff
+  mask-table rebuild-check eco-picture eco-case-period eco-bench eco-signoff-function eco-signoff
 
 # patched copies of the frozen sources; fails where a patch no longer applies
 $(ECO)/src.stamp: FORCE
@@ -496,6 +496,10 @@ ECO_PICTURE ?= $(ECO_REPORTS)/eco.png
 eco-picture: $(ECO_RESULTS)/final.odb
 	$(call eco_run,eco_picture,PICTURE_OUT=$(ECO_PICTURE) RESULTS=$(ECO_RESULTS) $(PICTURE) $(FLOW_LIB)/eco_picture.tcl)
 
+# the patched cases against the patched model at the core period, and a copy written with the 5.0 rule
+eco-case-period: $(ECO_DESIGN)
+	bash tests/case_period/run_eco.sh $(ECO_SRC)
+
 eco-bench: $(ECO_DESIGN)
 	DESIGN_JSON=$(ECO_DESIGN) BENCH_OUT=$(ECO)/bench bash tb/run.sh
 
@@ -505,6 +509,7 @@ eco-signoff-function: $(ECO_DESIGN)
 # the change and its checks on the 5.0 build, then the ECO's sign-off
 eco-signoff: $(ECO_GDS)
 	$(MAKE) eco-synth
+	$(MAKE) eco-case-period
 	$(MAKE) eco-timing
 	$(MAKE) eco-equivalence
 	$(MAKE) eco-scan-test

@@ -11,7 +11,7 @@
 +  // trigger. It reads the count, whose nonzero flag the 5.0 gates already compute, and not sync_out,
 +  // whose wire runs to its pad on the upper metals. That relies on one invariant: sync_out equals
 +  // sync_count != 0 in every cycle, since both flops load from sync_count_next at the same edge and
-+  // rst_n clears both. Only a scan shift can break it, until the next reset.
++  // rst_n clears both. A scan shift can load them apart until the first edge with scan_en low.
 +  wire sync_trigger = (sync_count != 16'd0) ? 1'b0 : sync_pulse;
 +
    always @(*) begin
