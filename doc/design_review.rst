@@ -735,3 +735,150 @@ placement of ``full12`` and of the new chains.
        figures.
      - ``full13`` with ``--record``: cell area 982,973 um2 (+1.3% on
        ``full12``)
+
+Findings of release 5.1
+-----------------------
+
+Release 5.1 changes the sync pulse rule by a metal-only ECO on the 5.0
+database (the ECO chapter). Before the layout was signed off, the
+specification's new text, the interface rows, the ECO method with its script
+and sign-off configuration, the spare table and the ECO's first timing
+reports were read against the requirements by a reviewer with no part in the
+change. The review ran no layout tool. It traced the 5.0 netlist and DEF of
+``full13`` with its own scripts. Runs ``e1`` are the ECO's development trials
+on a copy of ``full13``'s build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``make mask-table`` gave the table script options that it does not
+       take, and stopped before comparing anything.
+     - high
+     - The target passes the two streams and the script's own options.
+     - ``e1``: 8 of 57 layers changed, all among Metal1 to Metal3 and Via1
+       to Via2; ``tests/masks/check_fails.sh`` fails its damaged copies
+   * - E2
+     - The test patch did not exist yet, so ``eco/apply.sh`` and every step
+       after it stopped.
+     - high
+     - The patch was written from the specification (the ECO chapter).
+     - ``make eco-signoff-function``; the bench on the patched copies
+   * - E3
+     - The ``[frozen]`` table keeps no netlist, so an extra net rerouted on
+       Metal1 to Metal3, a swap of like pins or a scan input moved to
+       another flop would pass it, and the goals had no
+       ``nets_rerouted``.
+     - medium
+     - A goal holds ``nets_rerouted`` at the plan's six nets. The splice
+       holds every net off the list, connections and wiring, and every line
+       of the DEF outside its nets, to the start DEF byte for byte, and was
+       seen to fail on a start with one moved wire (net ``_003_``).
+     - ``e1``: frozen 15 of 15, 6 nets rerouted; ``full14``
+   * - E4
+     - The start DEF has no fill, so ``[frozen]`` cannot see a fill change,
+       and the chapter said it held fill.
+     - medium
+     - The chapter says that the mask table holds fill and every GDS layer.
+       The table fails on a moved Activ fill square.
+     - ``tests/masks/check_fails.sh`` in ``full14``
+   * - E5
+     - Everything was compared with the rebuilt 5.0 and nothing held the
+       rebuild to the released build.
+     - medium
+     - ``make rebuild-check RELEASED=...`` compares the final DEF byte for
+       byte and the GDS layer by layer with no layer allowed to change.
+     - ``full14`` against ``full13``
+   * - E6
+     - Setup on the new path (count, 1 mm to the multiplexer, 1 mm back to
+       ``sync_out``) read +0.289 ns with the flow's extraction, and
+       sign-off reads slews up to 13% slower. No 5.0 figure stood beside
+       it.
+     - medium
+     - The ECO is accepted only on sign-off's timing. ``make eco-timing``
+       gives each input pin of the touched nets and the sync registers on
+       5.0 and 5.1.
+     - ``full14`` slack; the before-and-after table of run record r21
+   * - E7
+     - ``sync_busy`` runs about 1 mm into one multiplexer gate, and the
+       route's antenna report was only written, never read. No diode or
+       upper layer is at hand to mend it.
+     - medium
+     - The route stops on any antenna or router violation.
+     - ``e1``: 0 antenna violations; sign-off's antenna check in
+       ``full14``
+   * - E8
+     - The script names the nonzero flag and checks only its fan-in. Two
+       nets of 5.0 read exactly the sixteen count flops, and a zero flag
+       has the same cone.
+     - low
+     - The chapter says that the equivalence proof holds the function. The
+       script pointed at the other net (``_1885_``) routes clean and fails
+       the proof.
+     - ``e1``: not equivalent, with the multiplexer named as the suspect
+   * - E9
+     - The RTL patch said that only a scan shift breaks ``sync_out`` equal
+       to ``sync_count != 0``, until the next reset. The first edge with
+       ``scan_en`` low brings the two together again, and in that one
+       cycle the count decides: a zero count with ``sync_out`` high takes
+       a trigger, for a pulse of ``SYNC_LENGTH`` + 1 cycles.
+     - low
+     - The patch, the ECO chapter and the interface row say so.
+     - reading; not simulated
+   * - E10
+     - The rows on the last high and first low cycle name core cycles,
+       which the pins do not fix, and the bench checked pulse counts and
+       lengths only within ranges.
+     - medium
+     - The interface gives the pin view (a frame ending within 600 ns of a
+       fall may meet either cycle). The bench checks every pulse's exact
+       length and the shortest low time, and a sweep of frame pairs over
+       the end of an 80-cycle pulse puts triggers in the last high cycle.
+     - the ``commit`` run; the ``last_cycle_restarts`` fault fails it.
+       The bench does not assert that the last high cycle was hit
+   * - E11
+     - The 5.0 text said frames closer than ``SYNC_LENGTH`` cycles, but
+       triggers exactly that far apart also hold the pulse. The 5.1 text
+       gave no pulse rate.
+     - low
+     - The specification gives both, with k = ceil((``SYNC_LENGTH`` + 1)
+       / P) and the 4,000-cycle example (a pulse every 62.5 us).
+     - reading; the ``commit`` run's long-pulse check
+   * - E12
+     - The rows for a trigger in the first cycle after ``rst_n`` or a
+       ``PIPE`` reset described events that cannot happen, and the chapter
+       still named release 1.1.
+     - low
+     - The row says that no trigger can come then, and the chapter names
+       5.1 and what 5.0 does.
+     - reading
+   * - E13
+     - The ECO timing report printed each path twice and showed neither
+       the trigger's arc through the multiplexer nor the flag's 5.0 load.
+     - low
+     - The report gives every input pin of the touched nets in both modes.
+     - ``make eco-timing``
+   * - E14
+     - The splice let a route above Metal3 through, to be caught only at
+       sign-off.
+     - low
+     - The splice refuses any wire or via outside Metal1 to Metal3 and Via1
+       to Via2, and was seen to fail with Metal2 left off the list.
+     - ``e1``
+
+The review found sound: the invariant from reset in function mode (one
+writer, one ungated clock root and one reset net for all 17 flops), the new
+text against the patched RTL at every pulse boundary, the gate (the flag is
+the OR of the count, the trigger's only function load feeds every use, the
+scan link stays), the touched nets' 5.0 wiring on Metal1 to Metal3 alone,
+the spares' distances and loads, hold, and the cell checks of ``[frozen]``.
+
+Release 5.1 also ran the kit's extra DRC rules for the first time. S7 of the
+3.0 floorplan review stays open until then; run ``extra50`` ran them on the
+5.0 GDS of ``full13`` (run record r21).

@@ -1,119 +1,147 @@
-Functional ECO
+Metal-only ECO
 ==============
 
-A change of function after sign-off is made on the released layout, never by
-implementing the chip again. Release 1.1 added ``SYNC_READ`` (``CONTROL`` bit
-5) this way, on the routed database of release 1.0.
+Release 5.1 changes the sync pulse rule of release 5.0 in the metal and via
+layers alone. The chip is not laid out again. The change is built from spare
+cells that the 5.0 layout already holds in its rows, so that every base layer,
+and every mask from Metal4 up, stays as in 5.0.
 
-This chapter describes that ECO as release 1.1 made it. Its files (``eco/``,
-``signoff/gaspeite_esc_eco.toml``, ``flow/lib/eco_patch.py``,
-``flow/lib/eco_picture.tcl`` and the ``eco-*`` make targets) are in commit
-9959099, the release 1.1 commit, and a clean checkout of that commit rebuilds
-release 1.1 with ``make signoff``. Release 2.0 folds the change into ``rtl/``,
-``tb/``, ``model/`` and ``tests/cases/`` and implements the chip again, so
-those files were retired from the head. The eight one-line faults of the
-``SYNC_READ`` logic stay, as ``tests/faults/``, in the main sign-off
-configuration.
+Frozen start
+------------
 
-Frozen design
--------------
+The RTL, testbench, reference model, cases, constraints, flow scripts and
+Makefile targets of release 5.0 stay as they are, so that ``make gds`` rebuilds
+the 5.0 database, and its final DEF is byte for byte that of the released
+build. The ECO starts from that database (``build/flow/final.odb``) in every
+run, so that it repeats exactly. ``eco/`` holds the change:
 
-The RTL, constraints, flow scripts and Makefile targets of release 1.0 stay
-as they are, so that ``make gds`` rebuilds its database. The ECO starts from
-that database (``build/flow/final.odb`` and its DEF) in every run, so that it
-repeats exactly. ``eco/`` holds the change:
+===========================  ==================================================
+file                         content
+===========================  ==================================================
+``sync_trigger_rtl.patch``   the RTL change, applied to a copy of ``rtl/``
+``sync_trigger_tests.patch`` the testbench, reference model and case change,
+                             applied to copies of ``tb/``, ``model/`` and
+                             ``tests/cases/``
+``apply.sh``                 copies the frozen sources to ``build/eco/src``,
+                             applies both patches exactly (no fuzz) and writes
+                             the design file of the copies
+``sync_trigger.tcl``         the ECO script: spares, connections and the nets
+                             to route again
+===========================  ==================================================
 
-=====================  ========================================================
-file                   content
-=====================  ========================================================
-``rtl.patch``          the RTL change, applied to a copy of ``rtl/``
-``tests.patch``        the testbench, reference model and case change, applied
-                       to copies of ``tb/``, ``model/`` and ``tests/cases/``
-``design.json``        the design file of the patched copies
-=====================  ========================================================
+The method's own steps are in ``flow/lib/eco_lib.tcl`` (spare queries and pin
+moves), ``flow/lib/eco_route.tcl`` (routing with held wires),
+``flow/lib/eco_splice.py`` (the splice into the edited DEF),
+``flow/lib/eco_final.tcl`` and ``flow/lib/eco_timing.tcl`` (database, netlist
+and timing) and ``flow/lib/eco_fill.py`` (fill of the touched layers).
+``signoff/gaspeite_esc_eco.toml`` is the ECO's sign-off configuration.
 
-``make eco-sources`` copies the frozen files to ``build/eco/src`` and applies
-both patches. It fails if a patch no longer applies exactly.
+The change
+----------
 
-Method
-------
+In 5.0 the registered trigger ``sync_pulse`` of the rewrite loads
+``SYNC_LENGTH`` into the sync count whenever it is high. Release 5.1 gates it
+with a two-input multiplexer whose select is the count's nonzero flag and
+whose other input is a constant 0:
 
-1. ``make eco-start`` checks that the final DEF of the rebuilt release has
-   the checksum of the released one (``eco/start.sha256``). The ECO runs
-   only from that database.
-2. The patched RTL is synthesized with the frozen synthesis script and
-   settings (``build/eco/flow/synth.v``).
-3. Every net of the new netlist and of the released final netlist gets two
-   signatures, its values under 4,096 patterns at the registers, ports and
-   macro and pad outputs, for each of two fixed seeds, with ``scan_en`` and
-   ``test_mode`` at 0. The patterns come in blocks of 64 bits, each block
-   with its own bias between 0.03 and 0.97, so that wide decodes such as a
-   register address are reached. Registers pair by name. An endpoint
-   (register, clock gate, pad or macro input, or output port) whose
-   signature differs is a changed endpoint, and so is every input of a new
-   register.
-4. The cone of each changed endpoint is copied from the new netlist. The
-   copy stops at every net that equals a released net under both seeds, or
-   its complement (through a new inverter). Only nets with at least 16 ones
-   and 16 zeros in each signature are taken, so constant and rare nets, such
-   as register write strobes and the held test inputs, are always copied. A
-   net is taken only if it drives six loads or fewer, which leaves room for
-   two new loads under the fanout limit of eight; otherwise its driver is
-   copied too.
-   Released gates left driving only replaced inputs are removed, again and
-   again until none is left. A third seed then checks every endpoint of the
-   patched released netlist against the new netlist. ``flow/lib/eco_patch.py``
-   does this and writes the plan and its report.
-5. New gates take the prefix ``eco_`` after their unit's path, new registers
-   keep the register names of the new netlist, with brackets escaped as the
-   flow keeps them, and every new register is the scan twin of its
-   synthesized flop.
-6. ``eco/eco.tcl`` reads the released database and the plan. Each new cell
-   gets a target at the centre of the released cells on its nets, and of its
-   new neighbours. Where the plan allows several equal released nets (a
-   buffered reset or clock branch), each pin takes the nearest one that
-   drives fewer than eight loads. The script fails if any net that takes a
-   new load then drives more than eight.
-7. A new register takes its reset from the released registers that share its
-   reset in the new netlist, its clock from the nearest leaf of its own
-   clock tree (the gated clock of its group, where it has one) with room
-   below the fanout limit, and its place in the scan chain in front of the
-   nearest flop on that leaf. That flop shares its clock, so the new shift
-   link has no skew. The new register takes that flop's scan enable and
-   scan input, and the chain list grows by one in that place.
-8. Fillers are taken out, every released cell is fixed, and the legalizer
-   places the new cells. The script fails if any released cell moved. The
-   fillers go back under their own names, apart from those that overlap a
-   new cell, and filler cells close the remaining gaps.
-9. The nets of new and removed cells, and the nets whose pins changed, lose
-   their wires and are routed again incrementally. The antenna check runs,
-   and the slack of both modes at both corners is written before and after.
-   The GDS is streamed, sealed and filled as in the frozen flow.
-10. The ECO netlist is proved equal to the patched RTL, every chain is
-    flushed, the pad list is checked on the new GDS, and the floorplan check
-    runs on the new DEF.
+.. code-block:: verilog
 
-A signature match is not a proof. The closing check of step 4 and the proof
-of step 10 are: a wrong reuse fails them. The closing check was seen to fail
-once, on a reuse of a net that a removed gate drove, before the removal
-learned to keep every reused net.
+   wire sync_trigger = (sync_count != 16'd0) ? 1'b0 : sync_pulse;
+
+The RTL patch is written as that multiplexer, so that the equivalence proof
+compares like with like. The 5.0 gates already compute ``sync_count != 0`` on
+one net for the count's decrement, beside the count logic. The gate reads that
+net and not ``sync_out``, whose wire runs to its pad on Metal4 and Metal5:
+rerouting it would have changed those masks. The two agree in every cycle from
+``rst_n`` on, because both flops load from the next count at the same edge and
+the reset clears both. A scan shift can load them apart, and the first edge
+with ``scan_en`` low brings them together again.
+
+The multiplexer stands beside the trigger flop, which is about 1 mm from the
+count logic, so a spare buffer beside the count logic drives the select over
+that distance.
+
+Spares and pins
+---------------
+
+``eco/sync_trigger.tcl`` finds every pin by query on the 5.0 database: the
+trigger flop by its register name, its function loads as every pin on its Q
+net but the scan input of the next chain flop, and the nonzero flag as the net
+whose fan-in is exactly the sixteen count flops (the script fails otherwise).
+It then takes each spare from the spare list as the nearest free spare of its
+kind:
+
+- the buffer, nearest to the driver of the nonzero flag, since it drives the
+  long wire;
+- the multiplexer, with the least sum of Manhattan distances to the trigger
+  flop's Q, the trigger's function loads and the buffer.
+
+A spare is free while every input is on a tie and every output is open. A
+spare is passed over when a held Metal2 wire leaves one of the pins that it
+would use no place for a Via1 that clears it by the Metal2 spacing, because
+the router then shorts to that wire. The script moves the pins, frees the used
+inputs from their ties, and lists the touched nets, whose wiring it removes:
+the two new nets, the trigger net, the nonzero flag and the two tie nets of the
+used inputs.
+
+Held wiring
+-----------
+
+The router moves wires of nets that it was not asked to route, whatever their
+wire type. The touched nets are therefore routed in a scratch session, read
+from the edited DEF, in which every other net is made a special net with its
+wiring as special shapes. The router only avoids those. Global and detailed
+routing run on Metal1 to Metal3, and the routes of the touched nets are spliced
+into the edited DEF, whose other nets keep the wiring of 5.0 byte for byte. The
+splice fails if a net's connections differ between the two, or if a route uses
+a via that the DEF does not define.
+
+No cell is added, removed, resized or moved, fillers included. Setup or hold
+help may come only from spare buffers or from the wiring.
+
+Fill and masks
+--------------
+
+The GDS of 5.1 is the stream of the spliced DEF, with the seal ring of 5.0.
+Fill on Metal1 to Metal3, the layers that the change touches, is drawn again
+with the rules of the 5.0 fill. Every other layer's fill, front-end fill
+included, is copied from the 5.0 GDS. ``make mask-table`` compares the two
+streams layer by layer and writes the table of changed and unchanged masks
+(the Masks chapter). It fails if a layer outside Metal1 to Metal3 and Via1 to
+Via2 differs.
 
 Sign-off
 --------
 
-``signoff/gaspeite_esc_eco.toml`` includes the same locked limits, reads the
-patched sources through ``eco/design.json``, and holds a ``[frozen]`` table
-that starts from the released final DEF and keeps its ports, pins, pin
-order, outline, placement, clock tree and netlist. The exceptions are the
-cells that the patch adds and removes, taken from the report of step 4
-before the layout ran, and the four released registers whose inputs change:
-the two changed endpoints and the two chain neighbours. An exception that
-matches no change fails. The goals bound the frozen figures, set from the
-patch before the first layout run: no cell moved, at most 30 cells added
-(23 in the patch then, 26 now), 12 removed (8) and 120 nets rerouted (57
-ripped up by the script then, 61 now). Eight one-line faults of the new logic (``eco/faults``) must each
-fail the bench.
+The ECO's configuration includes the locked limits and points at the patched
+RTL and bench through their design file. Its ``[frozen]`` table starts from
+the 5.0 final DEF and keeps ports, pins, pin order, outline, placement, base
+layers and the clock tree, and every wire and via on Metal4, Metal5,
+TopMetal1, TopMetal2 and Via3 to TopVia2. No ``except`` entry is needed. The
+DEF holds no fill, so the table does not see it: the mask table is what holds
+fill, and every layer of the GDS, to 5.0. Its goals hold ``cells_added``, ``cells_removed``, ``cells_resized``
+and ``cells_moved`` at 0, and ``nets_rerouted`` at the six nets of the plan.
 
-``make eco`` runs steps 1 to 9, ``make eco-gds`` adds the GDS, and
-``make eco-signoff`` runs step 10 and the sign-off. ``make signoff`` runs the
-sign-off of release 1.0 and then that of the ECO.
+``make signoff`` builds and signs off 5.0, then applies the ECO and runs the
+equivalence proof, scan flush, pad check, spare report and mask table on the
+ECO's netlist and GDS, and the ECO's configuration.
+
+Next fix
+--------
+
+A later fix copies ``eco/sync_trigger.tcl`` as a new script, starts from the
+5.1 database, and uses the same procedures: spares that 5.1 used are no longer
+free, since their outputs carry nets. The spare report lists them as used.
+Where a fix needs a net that runs on the upper metals, the nearest point of
+the same function on the lower metals is taken, or the net is named in the run
+record with the masks it changes.
+
+History
+-------
+
+Release 1.1 added ``SYNC_READ`` by a functional ECO on the routed database of
+release 1.0. It synthesized the patched RTL, matched nets of the two netlists
+by simulation signatures, copied the changed cones into the database as new
+cells and routed them with an incremental detailed route. That ECO added
+cells, so it changed the base layers. Its files are in commit 9959099, and
+release 2.0 folded the change into the RTL.

@@ -231,6 +231,29 @@ that writes 0xFF to hold every domain and later clears bits 4:0 by
 read-modify-write leaves ``SYNC_READ`` set on 1.1, so that read frames start
 pulses that 1.0 did not give. Such firmware must write 0x1F in place of 0xFF.
 
+Sync pulse at short frame spacing
+---------------------------------
+
+Release 5.1 ignores a trigger that comes while ``sync_out`` is high. Every
+pulse is then exactly ``SYNC_LENGTH`` core cycles long, and two pulses are at
+least one core cycle (9 ns) apart. In release 5.0 a trigger during the pulse
+restarted the count, so frames whose triggers came ``SYNC_LENGTH`` cycles
+apart or closer held ``sync_out`` high, and the drives saw no edge until the
+frames stopped.
+
+With frames a steady P core cycles apart, one frame in
+k = ceil((``SYNC_LENGTH`` + 1) / P) starts a pulse, and the pulses come every
+k frames. To pulse on every frame, firmware keeps ``SYNC_LENGTH`` at least 70
+cycles (630 ns) below P. The 70 cycles cover the variation of the trigger's
+place against the frame's last beat (less than 600 ns) and the low cycle
+between two pulses. Drives that latch on the falling edge must accept a low
+time as short as one core cycle, which 5.0 could not give, or firmware must
+keep the same distance.
+
+Firmware that relied on 5.0's restart to stretch one pulse over a burst of
+frames gets one pulse at the start of the burst, and then one for each frame
+that comes after a pulse has fallen. Boards need no change.
+
 Spare cells
 -----------
 

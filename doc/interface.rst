@@ -2,11 +2,18 @@ Interface
 =========
 
 This chapter gives what is seen at the pins of ``gaspeite_esc`` and in its
-registers, in release 1.1. Frame format, core words, hit rules, the SPI
+registers, in release 5.1. Frame format, core words, hit rules, the SPI
 protocol and the register map are in the specification chapter. This chapter
 adds the pin timing and the outcome wherever two requests can meet on one
-address or resource. Release 1.0 has the same pins and timing, but lacks
-``SYNC_READ`` and with it the rows on that bit below.
+address or resource. Release 5.0 has the same pins and timing, but restarts
+the sync count at a trigger that comes while ``sync_out`` is high. Release 1.0
+lacks ``SYNC_READ`` and with it the rows on that bit below.
+
+The rows on the sync pulse name core cycles. A frame's trigger is registered
+one cycle after the rewrite finishes its last word, and seen at the pins that
+comes less than 600 ns after the frame's last beat at ``p0_rx_data``. A frame
+that ends within that window of a pulse's fall may therefore meet the last
+high cycle or the first low one.
 
 Pins
 ----
@@ -100,12 +107,36 @@ one core cycle                           because the register loads at the same 
 a ``CONTROL`` write while a frame        The frame uses the value that ``SYNC_READ`` has
 passes                                   when the rewrite finishes its last word, whatever
                                          it was at the frame's start.
+a trigger while ``sync_out`` is high     Ignored, and the frame's hits are not kept for a
+                                         later pulse. The running pulse ends
+                                         ``SYNC_LENGTH`` cycles after it rose. Release
+                                         5.0 restarts the count instead.
+a trigger in the pulse's last high       Ignored. ``sync_out`` falls at the end of that
+cycle                                    cycle and stays low until the next trigger.
+a trigger in the first cycle after the   Taken. ``sync_out`` rises at the end of that
+pulse falls                              cycle, after one low cycle, the shortest gap
+                                         between two pulses.
+the end of ``rst_n`` or of a ``PIPE``    No trigger can come in the first cycle after
+reset                                    either. The trigger flop is held by the
+                                         ``PIPE`` reset, which ``rst_n`` asserts and
+                                         which ends through a two-flop synchronizer,
+                                         and a frame in flight during a ``PIPE`` reset
+                                         triggers nothing. A pulse that a ``PIPE``
+                                         reset left running ignores later triggers
+                                         until it falls.
+a scan shift that ends during a pulse    The count and ``sync_out`` hold what the chains
+                                         shifted in, and may disagree. The first edge
+                                         with ``scan_en`` low loads both from the next
+                                         count, and in that cycle the count alone
+                                         decides whether a trigger is taken: a zero
+                                         count with ``sync_out`` high takes it, and the
+                                         pulse then lasts ``SYNC_LENGTH`` + 1 cycles.
 a trigger and ``rst_n`` or a ``PIPE``    ``rst_n`` ends the pulse and clears ``SYNC_READ``.
 reset during a pulse                     A ``PIPE`` reset leaves the pulse running and
                                          ``SYNC_READ`` set, and the frame in flight
                                          triggers nothing.
 a ``SYNC_LENGTH`` write during a pulse   The running count is kept. The next trigger
-                                         loads the new length.
+                                         that is taken loads the new length.
 a trigger between the two byte writes    The trigger loads the length as it stands, one
 of ``SYNC_LENGTH``                       byte old and one byte new.
 =======================================  ===================================================

@@ -343,8 +343,21 @@ that was sent.
 ``sync_out`` is high for ``SYNC_LENGTH`` core cycles after a processed frame
 ends with a good FCS and no cut and had at least one served write hit, or,
 with ``SYNC_READ`` set, at least one served read hit (LRD, or the read part of
-LRW). A frame with both kinds of hit triggers once. A new trigger while the
-pulse is high restarts the count. ``SYNC_LENGTH`` = 0 disables the pulse.
+LRW). A frame with both kinds of hit triggers once. A trigger that comes
+while ``sync_out`` is high is ignored, so every pulse ends ``SYNC_LENGTH``
+cycles after it rose, and the first trigger after it falls starts the next
+one. Two pulses are therefore at least one core cycle apart. With triggers a
+steady P core cycles apart, one trigger in k = ceil((``SYNC_LENGTH`` + 1) / P)
+starts a pulse. ``SYNC_LENGTH`` = 0 disables the pulse, and a write of
+``SYNC_LENGTH`` sets the length of the next pulse that starts, not of one that
+runs.
+
+Release 5.0 and the releases before it restart the count at a trigger that
+comes while the pulse is high. Triggers ``SYNC_LENGTH`` core cycles apart or
+closer then hold ``sync_out`` high without end, and the drives see no edge.
+``SYNC_LENGTH`` = 4,000 (36 us at 9 ns) against a 31.25 us ring cycle (3,472
+core cycles) is such a case. Release 5.1 pulses on every second ring cycle
+there, every 62.5 us.
 
 A frame takes ``SYNC_READ`` as it stands in the core cycle in which the
 rewrite finishes the frame's last word. The trigger is registered at the end
