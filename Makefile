@@ -282,7 +282,8 @@ tree-margins: $(RESULTS)/final.odb
 EQUIVALENCE_NETLIST ?= $(RESULTS)/gplace.v
 EQUIVALENCE_WORK ?= build/equivalence
 EQUIVALENCE_LOG ?= equivalence
-equivalence: $(RESULTS)/gplace.odb
+EQUIVALENCE_NEEDS ?= $(RESULTS)/gplace.odb
+equivalence: $(EQUIVALENCE_NEEDS)
 	$(call run,$(EQUIVALENCE_LOG),RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" TOP=$(DESIGN) \
 	  NETLIST=$(EQUIVALENCE_NETLIST) STAGES=$(RESULTS)/synth_stages PAD_MODELS=tests/equivalence/pads.v \
 	  SUPPLY_PAD_MODELS=tests/equivalence/supply_pads.v \
@@ -371,7 +372,8 @@ ci:
 SCAN_NETLIST ?= $(RESULTS)/gplace.v
 SCAN_WORK ?= $(RESULTS)/scan
 SCAN_LOG ?= scan_test
-scan-test: $(RESULTS)/gplace.odb
+SCAN_NEEDS ?= $(RESULTS)/gplace.odb
+scan-test: $(SCAN_NEEDS)
 	$(call run,$(SCAN_LOG),SIMULATE="$(SIMULATE)" SCAN_WORK=$(SCAN_WORK) bash tests/scan/run.sh $(SCAN_NETLIST) $(RESULTS)/scan_chains.txt)
 	@tail -n 3 $(LOGS)/$(SCAN_LOG).log
 
@@ -475,12 +477,14 @@ rebuild-check: $(GDS)
 	python3 $(FLOW_LIB)/mask_table.py $(RELEASED)/$(DESIGN).gds $(GDS) --old-run "$(RELEASED)" --new-run "the rebuild" \
 	  --allow "" --rst $(REPORTS)/rebuild_masks.rst --threads $(TOOL_THREADS)
 
+# Both run on the 5.0 build as it stands: with the patched RTL named, the 5.0 stages behind them would
+# otherwise be synthesized and placed again from it.
 eco-equivalence: $(ECO_RESULTS)/final.odb $(ECO_DESIGN)
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(ECO_RESULTS)/final.v EQUIVALENCE_WORK=$(ECO)/equivalence \
-	  EQUIVALENCE_LOG=equivalence_eco DESIGN_JSON=$(ECO_DESIGN)
+	  EQUIVALENCE_LOG=equivalence_eco DESIGN_JSON=$(ECO_DESIGN) EQUIVALENCE_NEEDS=
 
 eco-scan-test: $(ECO_RESULTS)/final.odb
-	$(MAKE) scan-test SCAN_NETLIST=$(ECO_RESULTS)/final.v SCAN_WORK=$(ECO_RESULTS)/scan SCAN_LOG=scan_test_eco
+	$(MAKE) scan-test SCAN_NETLIST=$(ECO_RESULTS)/final.v SCAN_WORK=$(ECO_RESULTS)/scan SCAN_LOG=scan_test_eco SCAN_NEEDS=
 
 eco-pads-check: $(ECO_GDS)
 	python3 tests/pads/check_pads.py --gds $(ECO_GDS)

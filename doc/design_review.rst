@@ -485,7 +485,10 @@ and its hand-off.
      - low
      - The chapter says so, and keeps a filler between every two pads as
        before, since some supply pads break the rules where they abut.
-     - open: the extra deck's pad rules are not run
+     - ``extra50`` (release 5.1): the kit's extra rules on the 5.0 GDS of
+       ``full13`` found no marker. The main deck's 1,171 ``Pad.fR``
+       markers where each bond pad meets its I/O cell lie inside the kit's
+       cells and are not counted
    * - S8
      - The specification still gave release 2.0's pad pitch.
      - low
@@ -716,8 +719,11 @@ placement of ``full12`` and of the new chains.
      - low
      - The estimate sets the spares' pins to no activity. Sign-off's own
        power was not affected, since its activity covers every pin.
-     - not measured: the estimate with the fix was stopped after 45
-       minutes; sign-off's power on ``full13`` is 98.34 mW
+     - measured in release 5.1: ``make power-estimate STAGE=final`` on a
+       copy of ``full13``'s final database with its sign-off activity gave
+       98.568 mW (clock trees 8.953 mW) in 2,534 s, 0.23 mW above
+       sign-off's 98.34 mW, where the estimate without the fix was 0.76 mW
+       above
    * - S4
      - The plan gave 96.9 um as the nearest reach and 100 um for every
        kind, but five kinds reach 101.2 to 107.2 um, since the fill-in step
@@ -879,6 +885,13 @@ the OR of the count, the trigger's only function load feeds every use, the
 scan link stays), the touched nets' 5.0 wiring on Metal1 to Metal3 alone,
 the spares' distances and loads, hold, and the cell checks of ``[frozen]``.
 
-Release 5.1 also ran the kit's extra DRC rules for the first time. S7 of the
-3.0 floorplan review stays open until then; run ``extra50`` ran them on the
-5.0 GDS of ``full13`` (run record r21).
+Release 5.1 also ran the kit's extra DRC rules for the first time, which S7 of
+the 3.0 floorplan review had left open. Run ``extra50`` ran the whole deck,
+extra rules included (863 rules, 4,524 s), on the 5.0 GDS of ``full13``: the
+extra rules found no marker, so no fix was needed and the ECO's configuration
+keeps them on. The main deck's 1,171 ``Pad.fR`` markers (670 on Metal2, 96 on
+each of Metal3 to TopMetal1, 117 on TopMetal2) lie where the kit's bond pad
+meets the kit's I/O cell, inside cells that sign-off takes as black boxes, and
+are not counted. The metal of the design cannot reach them. A later full layout
+that wants them gone needs a bond pad of its own with the 7 um of exit metal
+that the rule asks for.

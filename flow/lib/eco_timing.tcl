@@ -3,7 +3,17 @@ source $::env(FLOW_LIB)/load.tcl
 # one corner a session, as sign-off times them
 set corner $::env(CORNER)
 load_stage final [list $corner] 1
-extract_routed $results/final_$corner.raw.spef
+
+# SPEF names another extraction of this corner, such as sign-off's own
+set suffix ""
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  foreach mode {func shift} {
+    read_spef -corner ${mode}_$corner $::env(SPEF)
+  }
+  set suffix _[file rootname [file tail $::env(SPEF)]]
+} else {
+  extract_routed $results/final_$corner.raw.spef
+}
 
 # worst slack of each mode, and the worst path through each input pin of the touched nets
 set nets {}
@@ -18,7 +28,7 @@ foreach name $nets {
     }
   }
 }
-set file $reports/eco_timing_$corner.rpt
+set file $reports/eco_timing_$corner$suffix.rpt
 set channel [open $file w]
 foreach mode {func shift} {
   puts $channel [format "%-6s %-5s setup %7.3f hold %7.3f" $mode $corner \
