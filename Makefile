@@ -463,7 +463,7 @@ eco-gds: $(ECO_GDS)
 MASK_TABLE ?= $(ECO_REPORTS)/masks.rst
 MASK_LAYOUT ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo ' with local changes')
 MASK_OLD_RUN ?= the 5.0 build of $(MASK_LAYOUT)
-MASK_NEW_RUN ?= the 5.1 ECO on it
+MASK_NEW_RUN ?= the ECO on that build
 MASK_CHANGES := Metal1 Metal2 Metal3 Via1 Via2
 mask-table: $(ECO_GDS)
 	python3 $(FLOW_LIB)/mask_table.py $(GDS) $(ECO_GDS) --old-run "$(MASK_OLD_RUN)" --new-run "$(MASK_NEW_RUN)" \
