@@ -15,19 +15,19 @@ the 5.0 database, and its final DEF is byte for byte that of the released
 build. The ECO starts from that database (``build/flow/final.odb``) in every
 run, so that it repeats exactly. ``eco/`` holds the change:
 
-===========================  ==================================================
-file                         content
-===========================  ==================================================
-``sync_trigger_rtl.patch``   the RTL change, applied to a copy of ``rtl/``
-``sync_trigger_tests.patch`` the testbench, reference model and case change,
-                             applied to copies of ``tb/``, ``model/`` and
-                             ``tests/cases/``
-``apply.sh``                 copies the frozen sources to ``build/eco/src``,
-                             applies both patches exactly (no fuzz) and writes
-                             the design file of the copies
-``sync_trigger.tcl``         the ECO script: spares, connections and the nets
-                             to route again
-===========================  ==================================================
+============================  =================================================
+file                          content
+============================  =================================================
+``sync_trigger_rtl.patch``    the RTL change, applied to a copy of ``rtl/``
+``sync_trigger_tests.patch``  the testbench, reference model and case change,
+                              applied to copies of ``tb/``, ``model/`` and
+                              ``tests/cases/``
+``apply.sh``                  copies the frozen sources to ``build/eco/src``,
+                              applies both patches exactly (no fuzz) and writes
+                              the design file of the copies
+``sync_trigger.tcl``          the ECO script: spares, connections and the nets
+                              to route again
+============================  =================================================
 
 The method's own steps are in ``flow/lib/eco_lib.tcl`` (spare queries and pin
 moves), ``flow/lib/eco_route.tcl`` (routing with held wires),
@@ -98,6 +98,16 @@ a via that the DEF does not define.
 
 No cell is added, removed, resized or moved, fillers included. Setup or hold
 help may come only from spare buffers or from the wiring.
+
+.. image:: eco_layout.png
+   :width: 600
+
+The picture (``make eco-picture`` on run ``full14``) shows the six touched
+nets alone, Metal2 in red and Metal3 in green, with a box round each used
+spare. In ``full14`` the buffer is ``spare_114_buf4_0``, 105 um from the
+flag's driver, and the multiplexer ``spare_067_mux2_0``, 121 um from the
+trigger flop and 82 um from the inverter that it drives. The wires take
+1,062 um of Metal2, 637 um of Metal3 and 1 um of Metal1 (run record r21).
 
 Fill and masks
 --------------

@@ -10,11 +10,15 @@ Hand-off views
 
 ``make views`` writes every view of the chip into ``build/views/`` from the
 final routed database, in one session a corner. None of them is committed.
-They are rebuilt from the checkout. The figures of these notes are those of
-release 5.0, the signed-off 9 ns grade of the 2,738 um chip with spare cells.
-They come from the release build of commit e5728d0, a clean ``make signoff``
-(run ``full13``), whose final DEF equals that of candidate ``c8`` byte for
-byte. Release 4.1's figures came from runs ``full11`` and ``full12``, whose
+They are rebuilt from the checkout. ``make views`` writes them for release
+5.0; no target writes them from the ECO's database yet, whose GDS is
+``build/eco/flow/gaspeite_esc.gds``. The figures of these notes
+are those of release 5.0, the signed-off 9 ns grade of the 2,738 um chip with
+spare cells. They come from the release build of commit e5728d0, a clean
+``make signoff`` (run ``full13``), whose final DEF equals that of candidate
+``c8`` byte for byte. Release 5.1 changes six nets on Metal1 to Metal3 and
+leaves every figure here as it is except the sync pulse rule below and the
+spares in use (run ``full14``, run record r21). Release 4.1's figures came from runs ``full11`` and ``full12``, whose
 layout this one replaces.
 
 =========================  =============================================================
