@@ -203,3 +203,14 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - 781 tracks
      - 0 router, 0 at sign-off
      - 982,973 um2, 75.5%
+   * - :doc:`r21_release_5_1`
+     - d4df82d
+     - extra-rules DRC on 5.0 (``extra50``), ECO trials ``e1``, clean
+       rebuild of 5.0 and the ECO with record (``full14``), release run,
+       release 5.1 by a metal-only ECO
+     - +0.021
+     - 0
+     - +0.066 (shift)
+     - 781 tracks (5.0's route; the ECO routes 6 nets)
+     - 0 router, 0 at sign-off with the extra rules
+     - 982,973 um2, 75.5%
