@@ -749,8 +749,8 @@ Release 5.1 changes the sync pulse rule by a metal-only ECO on the 5.0
 database (the ECO chapter). Before the layout was signed off, the
 specification's new text, the interface rows, the ECO method with its script
 and sign-off configuration, the spare table and the ECO's first timing
-reports were read against the requirements by a reviewer with no part in the
-change. The review ran no layout tool. It traced the 5.0 netlist and DEF of
+reports were reviewed against the requirements, apart from the work on the
+change, with concrete cases. The review ran no layout tool. It traced the 5.0 netlist and DEF of
 ``full13`` with its own scripts. Runs ``e1`` are the ECO's development trials
 on a copy of ``full13``'s build.
 
