@@ -908,6 +908,8 @@ def run_commit():
     sc.commit(anchor=(0, anchor, 3000))
     for _ in range(3):
         long_frame(sync=False)
+    # the first long frame triggers 0.75 us after the preload, inside its pulse, and is ignored
+    # since release 5.1, so every pulse is 100 cycles (5.0 merged the two into one of 187)
     sc.check_sync()
 
     # cancelled commit
@@ -930,7 +932,8 @@ def run_commit():
     sc.frame(0, 300, [Datagram(LRW, logical, 268)])
     sc.read_reg(REG_ACTIVE + 16 * 3, 11)
 
-    # merged pulses
+    # frames 0.61 us apart against a pulse of 0.9 us. Since release 5.1 the second and fourth
+    # frames are ignored and the third starts a pulse of its own, where 5.0 merged all four.
     sc.write_reg(REG_SYNC_LENGTH, [100, 0])
     sc.frame(0, 64, [Datagram(LWR, logical + 0x10, 32)])
     for _ in range(3):
@@ -944,6 +947,8 @@ def run_commit():
     counters_check(sc)
     sync_read_timing(sc, first, logical)
     counters_check(sc)
+    sync_rule(sc, first, logical)
+    counters_check(sc)
     sc.finish()
     return sc
 
@@ -953,6 +958,8 @@ def sync_read_timing(sc, table, logical):
     set_table(sc, table)
     sc.write_reg(REG_SYNC_LENGTH, [100, 0])
     sc.write_reg(REG_CONTROL, [SYNC_READ])
+    # two pulses of 100 cycles each since release 5.1, started by the first and the third frame
+    # (5.0 merged each group into one pulse)
     sc.frame(0, 64, [Datagram(LWR, logical + 0x40, 32)])
     for _ in range(3):
         sc.frame(0, 64, [Datagram(LRD, logical + 0x10, 32)], sync=False)
@@ -974,6 +981,111 @@ def sync_read_timing(sc, table, logical):
         sc.write_reg(REG_CONTROL, [value], sync=False, visible=False)
         sc.check_sync()
     sc.write_reg(REG_CONTROL, [0])
+
+
+# release 5.1: a trigger while sync_out is high is ignored
+def sync_rule(sc, table, logical):
+    set_table(sc, table)
+
+    def writes(**kw):
+        sc.frame(0, 64, [Datagram(LWR, logical + 0x40, 32)], **kw)
+
+    def reads(**kw):
+        sc.frame(0, 64, [Datagram(LRD, logical + 0x10, 32)], **kw)
+
+    def both(**kw):
+        sc.frame(0, 64, [Datagram(LRW, logical + 0x30, 32)], **kw)
+
+    # frames closer than the pulse, write hits alone
+    sc.write_reg(REG_SYNC_LENGTH, [200, 0])
+    for _ in range(4):
+        writes()
+        reads()
+    both()
+    reads(gap=20)
+    both()
+    sc.check_sync()
+
+    # and read hits
+    sc.write_reg(REG_CONTROL, [SYNC_READ])
+    sc.write_reg(REG_SYNC_LENGTH, [150, 0])
+    for _ in range(4):
+        reads()
+        writes()
+    both()
+    reads(gap=20)
+    sc.check_sync()
+
+    # pulses of one cycle, and none
+    sc.write_reg(REG_SYNC_LENGTH, [1, 0])
+    for _ in range(3):
+        reads(gap=4)
+        writes(gap=4)
+    sc.check_sync()
+    sc.write_reg(REG_SYNC_LENGTH, [0, 0])
+    for _ in range(3):
+        both(gap=4)
+    sc.check_sync()
+
+    # a long pulse, with PIPE reset and SYNC_LENGTH rewritten while it runs
+    sc.write_reg(REG_SYNC_LENGTH, [0xA0, 0x0F])
+    for _ in range(2):
+        writes(gap=60)
+        reads(gap=60)
+    sc.wait_frames(settle=200)
+    sc.write_reg(REG_CONTROL, [SYNC_READ | PIPE], sync=False)
+    sc.read_reg(REG_CONTROL, 2, sync=False, visible=False)
+    sc.write_reg(REG_CONTROL, [SYNC_READ], sync=False)
+    sc.delay_segment()
+    for _ in range(2):
+        both(gap=60)
+    sc.write_reg(REG_SYNC_LENGTH, [0, 0], sync=False)
+    for _ in range(2):
+        both(gap=60)
+    sc.write_reg(REG_SYNC_LENGTH, [50], sync=False)
+    for _ in range(2):
+        both(gap=60)
+    sc.write_reg(REG_SYNC_LENGTH, [0xA0, 0x0F], sync=False)
+    for _ in range(40):
+        reads(gap=60)
+    sc.check_sync()
+
+    # second frames around the end of a pulse of 80 cycles. With the receive clock at exactly 16/9 of
+    # the core period the trigger cycles repeat in every run, and the second triggers fall on both
+    # sides of the pulse end, the last high cycle and the first low one among them. Only a trigger in
+    # the first low cycle gives a low time of one cycle.
+    sc.set_ppm((0, 0))
+    sc.write_reg(REG_CONTROL, [0])
+    sc.write_reg(REG_SYNC_LENGTH, [80, 0])
+    for gap in range(10, 17):
+        for shift in range(4):
+            writes(gap=120 + shift)
+            writes(gap=gap)
+    sc.check_sync(edges=True, low=(1, 1))
+
+    # chip reset in mid-pulse
+    sc.write_reg(REG_SYNC_LENGTH, [0xA0, 0x0F])
+    for _ in range(4):
+        writes(gap=60)
+    sc.wait_frames(settle=5000)
+    reset_at = sc.t_ctrl
+    sc.rstn(0)
+    sc.wait_ns(400)
+    sc.rstn(1)
+    sc.model.reset()
+    sc.wait_ns(1000)
+    sc.ctrl_dirty = [True, True]
+    sc.delay_segment()
+    sc.check_sync(reset_at=reset_at)
+    ready = STATUS_FIXED | 1
+    sc.read_reg(REG_CONTROL, 2, status=(ready, ready, 0xFD), sync=False, visible=False)
+
+    # the rule after the reset, at the reset length of 100 cycles
+    set_table(sc, table)
+    for _ in range(3):
+        writes()
+        writes()
+    sc.check_sync()
 
 
 RUNS = {
@@ -1002,8 +1114,11 @@ def write_stream(path, words):
 def main():
     parser = argparse.ArgumentParser(description="write the bench's cases from the reference model")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--core-ps", type=int, default=None,
+                        help="core period of the runs that set none, written into their cases")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     args = parser.parse_args()
+    Scenario.default_core_ps = args.core_ps
     total = 0.0
     for name in args.runs:
         sc = RUNS[name]()

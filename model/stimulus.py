@@ -10,6 +10,7 @@ SPI_NS = 50.0
 LATENCY_NS = 1500.0   # last beat of a frame to its last memory access and counter update
 SETTLE_NS = 400.0     # SPI transaction end to its last access
 QUIET_NS = 2000.0     # transmit pins idle this long after the receive sides stop
+EDGE_NS = 100.0       # spread of the trigger latency between frames
 
 # stream opcodes, shared with tb/esc_tb.sv
 OP_END = 0x00
@@ -43,6 +44,7 @@ OP_SCAN = 0x0E
 OP_FORCED_MIN = 0x0F
 OP_SPI = 0x10
 OP_SYNC_CHECK = 0x12
+OP_SYNC_LOW = 0x13
 
 OPTIONAL, MAYCUT, MUSTCUT, RETURN, ABSENT, DRY = 1, 2, 4, 8, 16, 32
 FIGURE_LINE_RATE, FIGURE_CYCLES_PER_WORD = 1, 2
@@ -190,7 +192,10 @@ class Datagram:
 
 
 class Scenario:
+    default_core_ps = None           # core period of runs that set none; None is 10 ns, unwritten
+
     def __init__(self, name, seed, ppm=(0, 0), watchdog_us=1000, core_ps=None):
+        core_ps = core_ps or self.default_core_ps
         self.name = name
         self.number = seed
         self.rng = random.Random(seed * 7919 + 17)
@@ -603,26 +608,42 @@ class Scenario:
             expect += [(value & 0xFF, value & 0xFF, mask), (value >> 8, value >> 8, mask)]
         self.read_reg(0x0010, 20, read=expect, sync=False, visible=False)
 
-    # a trigger while high restarts the count. A chip reset at reset_at ends
-    # the pulse that runs then, which rose up to LATENCY_NS after its trigger.
-    def check_sync(self, reset_at=None):
+    # Release 5.1: a trigger while sync_out is high is ignored, so every pulse lasts exactly the
+    # SYNC_LENGTH its trigger saw, and the first trigger after it falls starts the next one. A
+    # trigger within EDGE_NS of a pulse end may fall on either side of it, which only edges=True
+    # allows, as a range of counts. A chip reset at reset_at ends the pulse that runs then, which
+    # rose up to LATENCY_NS after its trigger. low=(min, max) also checks the shortest low time
+    # between two pulses, in core cycles.
+    def check_sync(self, reset_at=None, edges=False, low=None):
         self.quiet()
         triggers = self.triggers[self.sync_seen:]
         self.sync_seen = len(self.triggers)
-        pulses = []
+        # pulses of every way the triggers can fall, by count and end of the last pulse
+        ways = {(0, None): ()}
+        started = []
         for time, length in triggers:
             if length == 0:
                 continue
             span = length * self.core_ns
-            if pulses and time < pulses[-1][1] + 100:
-                if time > pulses[-1][1] - 100:
-                    raise ModelError("sync trigger at the end of a pulse")
-                pulses[-1][1] = time + span
-                pulses[-1][2] = True
-            else:
-                pulses.append([time, time + span, False])
+            after = {}
+            for (count, last_end), pulses in ways.items():
+                taken = ((count + 1, time + span), pulses + ((time, time + span),))
+                if last_end is not None and time < last_end - EDGE_NS:
+                    after.setdefault((count, last_end), pulses)
+                    continue
+                if last_end is not None and time <= last_end + EDGE_NS:
+                    if not edges:
+                        raise ModelError("sync trigger at the end of a pulse")
+                    after.setdefault((count, last_end), pulses)
+                after.setdefault(*taken)
+                started.append(taken[1][-1])
+            ways = after
+        if reset_at is not None and len(ways) > 1:
+            raise ModelError("chip reset after a trigger at the end of a pulse")
+        if reset_at is not None:
+            started = next(iter(ways.values()))
         ranges = []
-        for begin, end, merged in pulses:
+        for begin, end in set(started):
             if reset_at is not None and begin < reset_at < end + LATENCY_NS:
                 if reset_at < begin + LATENCY_NS or reset_at > end:
                     raise ModelError("chip reset too close to a pulse edge")
@@ -630,14 +651,17 @@ class Scenario:
                                (reset_at - begin) / self.core_ns))
             else:
                 n = round((end - begin) / self.core_ns)
-                ranges.append((n - (3 if merged else 0), n + (3 if merged else 0)))
-        low = high = 0
+                ranges.append((n, n))
+        counts = [count for count, _ in ways]
+        low_length = high_length = 0
         if ranges:
-            low = int(min(r[0] for r in ranges))
-            high = int(max(r[1] for r in ranges) + 0.999)
-        self.wait_ns(high * self.core_ns + 200)
-        count = len(pulses)
-        self.ctrl += [word(OP_SYNC_CHECK), count << 16 | count, high << 16 | low]
+            low_length = int(min(r[0] for r in ranges))
+            high_length = int(max(r[1] for r in ranges) + 0.999)
+        self.wait_ns(high_length * self.core_ns + 200)
+        if low is not None:
+            self.ctrl += [word(OP_SYNC_LOW), low[1] << 16 | low[0]]
+        self.ctrl += [word(OP_SYNC_CHECK), max(counts) << 16 | min(counts),
+                      high_length << 16 | low_length]
 
     # pulses so far pass unjudged
     def forget_sync(self):

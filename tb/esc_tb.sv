@@ -34,6 +34,7 @@ module esc_tb;
   localparam logic [7:0] OP_FORCED_MIN = 8'h0F;
   localparam logic [7:0] OP_SPI = 8'h10;
   localparam logic [7:0] OP_SYNC_CHECK = 8'h12;
+  localparam logic [7:0] OP_SYNC_LOW = 8'h13;
 
   localparam int F_OPTIONAL = 1;
   localparam int F_MAYCUT = 2;
@@ -758,16 +759,28 @@ module esc_tb;
   int sync_pulses = 0;
   int sync_min = 0;
   int sync_max = 0;
+  int sync_low = 0;
+  int sync_gaps = 0;
+  int sync_gap_min = 0;
 
+  // low time between two pulses, counted from the first low cycle after a pulse
   always @(posedge clk_core) begin
     if (armed) begin
       if (sync_late) begin
+        if (sync_run == 0 && sync_low > 0) begin
+          if (sync_gaps == 0 || sync_low < sync_gap_min) sync_gap_min = sync_low;
+          sync_gaps++;
+        end
+        sync_low = 0;
         sync_run++;
       end else if (sync_run > 0) begin
         if (sync_pulses == 0 || sync_run < sync_min) sync_min = sync_run;
         if (sync_pulses == 0 || sync_run > sync_max) sync_max = sync_run;
         sync_pulses++;
         sync_run = 0;
+        sync_low = 1;
+      end else if (sync_low > 0) begin
+        sync_low++;
       end
     end
   end
@@ -1040,6 +1053,18 @@ module esc_tb;
             fail($sformatf("sync_out: pulses of %0d to %0d cycles, expected %0d to %0d", sync_min,
                            sync_max, lengths[15:0], lengths[31:16]));
           sync_pulses = 0;
+          sync_gaps = 0;
+          sync_low = 0;
+        end
+        OP_SYNC_LOW: begin
+          logic [31:0] lows;
+          lows = ctrl_mem[pc];
+          pc++;
+          if (sync_gaps == 0)
+            fail("sync_out: no low time between two pulses to check");
+          else if (sync_gap_min < int'(lows[15:0]) || sync_gap_min > int'(lows[31:16]))
+            fail($sformatf("sync_out: shortest low time %0d cycles over %0d gaps, expected %0d to %0d",
+                           sync_gap_min, sync_gaps, lows[15:0], lows[31:16]));
         end
         default: begin
           fail($sformatf("control stream: bad opcode %h at %0d", w, pc - 1));

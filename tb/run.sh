@@ -20,8 +20,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --time
   "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "${sources[@]}" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
-# runs that fail as listed in signoff/pending are reported as listed misses; a listed run that passes fails
-mapfile -t listed < <(sed -n 's/^[^:]*:bench:run\/test=\([^ ]*\) .*/\1/p' signoff/pending 2>/dev/null)
+# runs that fail as listed in tb/pending are reported as listed misses; a listed run that passes fails
+mapfile -t listed < <(sed -n 's/^[^:]*:bench:run\/test=\([^ ]*\) .*/\1/p' tb/pending 2>/dev/null)
 
 failed=0
 ran=0
@@ -46,9 +46,9 @@ for entry in "${plusargs[@]}"; do
   fi
   if [[ " ${listed[*]} " == *" $name "* ]]; then
     if [ "$miss" -eq 1 ]; then
-      echo "    listed miss in signoff/pending"
+      echo "    listed miss in tb/pending"
     else
-      echo "    passes, but signoff/pending lists it as a miss"
+      echo "    passes, but tb/pending lists it as a miss"
       failed=1
     fi
   elif [ "$miss" -eq 1 ]; then
