@@ -35,6 +35,13 @@ module esc_regs #(
 
   localparam COUNTERS = 10;
 
+  // ID register: "GSC1" on the 64 KB chip, "GS32" on the 32 KB chip, least significant byte at 0x0000
+`ifdef ESC_MEMORY_32K
+  localparam [31:0] CHIP_ID = 32'h47533332;
+`else
+  localparam [31:0] CHIP_ID = 32'h47534331;
+`endif
+
   // access decode
   wire       access       = reg_valid & ~reg_done;
   wire       write        = access & reg_write;
@@ -276,8 +283,10 @@ module esc_regs #(
   reg [15:0] sync_count;
   reg [15:0] sync_count_next;
 
+  // a trigger is taken only while the count is 0, so every pulse lasts SYNC_LENGTH cycles and a trigger
+  // that comes while it runs is ignored
   always @(*) begin
-    if (sync_pulse) begin
+    if (sync_pulse && sync_count == 16'd0) begin
       sync_count_next = sync_length;
     end else if (sync_count != 16'd0) begin
       sync_count_next = sync_count - 16'd1;
@@ -349,10 +358,10 @@ module esc_regs #(
     read_value = 8'h00;
     if (page == 8'h00) begin
       case (offset)
-        8'h00: read_value = 8'h31;
-        8'h01: read_value = 8'h43;
-        8'h02: read_value = 8'h53;
-        8'h03: read_value = 8'h47;
+        8'h00: read_value = CHIP_ID[7:0];
+        8'h01: read_value = CHIP_ID[15:8];
+        8'h02: read_value = CHIP_ID[23:16];
+        8'h03: read_value = CHIP_ID[31:24];
         8'h04: read_value = {2'b00, control};
         8'h05: read_value = status;
         8'h07: read_value = NUM_WINDOWS;
