@@ -1,13 +1,15 @@
 Interface
 =========
 
-This chapter gives what is seen at the pins of ``gaspeite_esc`` and in its
-registers, in release 5.1. Frame format, core words, hit rules, the SPI
-protocol and the register map are in the specification chapter. This chapter
-adds the pin timing and the outcome wherever two requests can meet on one
-address or resource. Release 5.0 has the same pins and timing, but restarts
-the sync count at a trigger that comes while ``sync_out`` is high. Release 1.0
-lacks ``SYNC_READ`` and with it the rows on that bit below.
+This chapter gives what is seen at the pins of ``gaspeite_esc`` and
+``gaspeite_esc_32k`` and in their registers, in release 6.0. The two chips
+have the same pins, pin timing and outcomes, except where a row names the
+32 KB chip. Frame format, core words, hit rules, the SPI protocol and the
+register map are in the specification chapter. This chapter adds the pin
+timing and the outcome wherever two requests can meet on one address or
+resource. Release 5.1 has the same pins, timing and sync rule. Release 5.0
+restarts the sync count at a trigger that comes while ``sync_out`` is high.
+Release 1.0 lacks ``SYNC_READ`` and with it the rows on that bit below.
 
 The rows on the sync pulse name core cycles. A frame's trigger is registered
 one cycle after the rewrite finishes its last word, and seen at the pins that
@@ -73,6 +75,15 @@ of one word                              data, a read in a higher lane the new d
 more than four windows hit a word        The first four in window order are served, the
                                          rest are dropped and not counted in the working
                                          counter, and ``HIT_DROP`` counts the word once.
+a frame access or SPI memory command     Reaches byte A - 0x8000 (A[15] is ignored), so
+with A[15] set, 32 KB chip               the memory appears twice. A read returns, and a
+                                         write changes, the byte that address A - 0x8000
+                                         reaches. The working counter counts the hit as
+                                         for any other address.
+a window or SPI stream that runs past    Continues at byte 0x0000. A window of more than
+0x7FFF, 32 KB chip                       32 KB meets its own first bytes again.
+reading ``ID``                           0x47534331 on the 64 KB chip, 0x47533332 on the
+                                         32 KB chip, least significant byte at 0x0000.
 a lane and the SPI host, one bank, one   The lane is served. The host waits for the next
 cycle                                    cycle in which that bank has no lane request.
 an SPI write and a frame read of one     Order free. The frame reads the whole byte old or

@@ -14,6 +14,24 @@ The chip is one level, ``gaspeite_esc``, laid out flat in IHP SG13G2. The pad
 ring and the scan-out multiplexers sit in ``gaspeite_esc``. All logic sits in
 ``esc_core``.
 
+Two chips are built from one RTL. They differ only in the depth of the eight
+banks, which the design file selects (``design_32k.json`` defines
+``ESC_MEMORY_32K``):
+
+=====================  ======================================  ======================================
+                       ``gaspeite_esc``                        ``gaspeite_esc_32k``
+=====================  ======================================  ======================================
+process memory         64 KB                                   32 KB
+bank macro             ``RM_IHPSG13_1P_1024x64_c2_bm_bist``    ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+row address            A[15:6]                                 A[14:6], A[15] ignored
+ID register            0x47534331                              0x47533332
+=====================  ======================================  ======================================
+
+Both chips have the same ports, pads, pad order and package leads, the same
+clocks and port timing, and the same windows, lanes, crossbar, latency and
+throughput. Both are laid out with the top cell ``gaspeite_esc``. The 32 KB
+chip's hand-off views name it ``gaspeite_esc_32k``.
+
 Frame format
 ------------
 
@@ -192,7 +210,12 @@ Memory map and hits
 -------------------
 
 A byte address A[15:0] selects bank A[5:3], row A[15:6] and byte A[2:0], so
-consecutive 64-bit words lie in consecutive banks.
+consecutive 64-bit words lie in consecutive banks. On the 32 KB chip the row
+is A[14:6] and A[15] is ignored, so its memory appears twice in the 64 KB
+physical space: byte 0x8000 + x is byte x. This holds for frame accesses and
+SPI memory commands alike. A window or an SPI stream that runs past 0x7FFF
+therefore continues at byte 0x0000 of the memory, as one past 0xFFFF does on
+the 64 KB chip.
 
 A window covers logical bytes from its start L for its length, from its
 start bit in the first byte to its stop bit in the last byte (both inclusive;
@@ -356,8 +379,14 @@ Release 5.0 and the releases before it restart the count at a trigger that
 comes while the pulse is high. Triggers ``SYNC_LENGTH`` core cycles apart or
 closer then hold ``sync_out`` high without end, and the drives see no edge.
 ``SYNC_LENGTH`` = 4,000 (36 us at 9 ns) against a 31.25 us ring cycle (3,472
-core cycles) is such a case. Release 5.1 pulses on every second ring cycle
-there, every 62.5 us.
+core cycles) is such a case. Releases 5.1 and 6.0 pulse on every second ring
+cycle there, every 62.5 us.
+
+The pulse is held by a count of core cycles, and ``sync_out`` is high while
+the count is not 0. A trigger is taken only while the count is 0. Out of
+reset the two always agree. A scan shift can load them apart, and the count
+then decides at the first edge with ``scan_en`` low: with a count of 0 a
+trigger starts a pulse even though ``sync_out`` was shifted in high.
 
 A frame takes ``SYNC_READ`` as it stands in the core cycle in which the
 rewrite finishes the frame's last word. The trigger is registered at the end
@@ -440,7 +469,8 @@ little-endian. Unlisted addresses read 0x00 and ignore writes.
 =============  ===========  ======  ========  ===============================================
 address        name         bytes   access    content
 =============  ===========  ======  ========  ===============================================
-0x0000         ID           4       RO        0x47534331
+0x0000         ID           4       RO        0x47534331 ("GSC1") on the 64 KB chip,
+                                              0x47533332 ("GS32") on the 32 KB chip
 0x0004         CONTROL      1       RW        bit 0 PIPE, 1 P0_RX, 2 P1_RX, 3 P0_TX, 4 P1_TX
                                               (1 holds the domain in reset), bit 5 SYNC_READ
                                               (1 lets read hits start the sync pulse);

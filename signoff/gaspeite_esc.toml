@@ -1,10 +1,14 @@
 include = "signoff/gaspeite_esc.limits.toml"
 design = "design.json"
 
+# -D results=FOLDER judges another build of the chip
+[vars]
+results = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/gaspeite_esc.gds"
+synth = "$results/synth.v"
+def = "$results/final.def"
+gds = "$results/gaspeite_esc.gds"
 
 [[mode]]
 name = "func"
