@@ -15,6 +15,9 @@ includes=()
 for dir in $RTL_INCLUDES; do
   includes+=(-I "$dir")
 done
+for name in ${RTL_DEFINES:-}; do
+  includes+=(-D "$name")
+done
 
 # pads are read as wires in both designs, so that the held inputs reach the core through them
 # and the supply pads, which hold no logic, are left out of the netlist
@@ -52,4 +55,14 @@ log_file: eqcheck.log
 JOB
 
 cd "$work"
-"$EQCHECK" --config job.yaml
+status=0
+"$EQCHECK" --config job.yaml || status=$?
+
+# the verdict in plain words for scripts outside tools/: equal, different, or undecided
+python3 - <<'PY' > verdict || echo undecided > verdict
+import json
+verdict = json.load(open("report.json")).get("verdict", "")
+print({"EQUIVALENT": "equal", "NOT_EQUIVALENT": "different", "NONEQUIVALENT": "different",
+       "NOT EQUIVALENT": "different"}.get(verdict.upper(), "undecided"))
+PY
+exit $status

@@ -6,5 +6,10 @@ files=$1
 top=$2
 shift 2
 
-exec poppy sim --threads "${TOOL_THREADS:-4}" -f "$files" +define+FUNCTIONAL --timescale 1ns/1ps \
+defines=()
+for name in ${RTL_DEFINES:-}; do
+  defines+=("+define+$name")
+done
+
+exec poppy sim --threads "${TOOL_THREADS:-4}" -f "$files" +define+FUNCTIONAL "${defines[@]}" --timescale 1ns/1ps \
   --top "$top" --seed 1 "$@"

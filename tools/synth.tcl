@@ -20,7 +20,13 @@ set includes {}
 foreach dir $::env(SYNTH_INCLUDES) {
   lappend includes -include $dir
 }
-read_rtl -top $::env(SYNTH_TOP) {*}$includes {*}$::env(SYNTH_FILES)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend defines -define $name
+  }
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$includes {*}$defines {*}$::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize -stages $::env(SYNTH_STAGES)
