@@ -831,6 +831,142 @@ Metal2 (run ``d1``, rule M2Fil.h, 25% at least). The Metal2 fill now keeps only
 the kit's 0.42 um, which gives 25.5% there and passed the deck (``d2``).
 The stream, the seal ring and the fill take about two minutes together.
 
+The 32 KB chip
+--------------
+
+``gaspeite_esc_32k`` is built by the same scripts as the 64 KB chip. Its
+configuration (``flow/gaspeite_esc/chip_32k.tcl``, chosen by ``make
+CHIP=32k``) names the bank macro, the synthesis cell area and the die. The
+scripts read the sizes of the bank and pad cells from their LEF views, and
+derive every box, region, strap and pad slot from these, so the 64 KB chip's
+floorplan comes out of them unchanged (``chip_64k.tcl``).
+
+Die and pad ring
+~~~~~~~~~~~~~~~~
+
+The die is the smallest square on the 1 um pad grid that the pad ring and the
+core allow. The pad ring binds. A side holds 24 pads of 80 um between two
+corner cells of 180 um, and its row starts 140 um inside the die edge (the
+70 um seal band and the 70 um bond band). With the pads abutted a side would
+need 2 x (140 + 180) + 24 x 80 = 2,560 um. Some of the kit's supply pads
+break its rules where they abut another pad, so a filler stays between every
+two pads and between each end pad and its corner, as on the 64 KB chip. The
+smallest filler, ``sg13g2_Filler200``, is 1 um wide, and the pads sit on the
+1 um pad site, so a side needs 25 gaps of at least 1 um:
+2 x 320 + 24 x 80 + 25 = 2,585 um. The pad pitch is then 81.04 um and every
+gap is exactly 1 um. The bond pads stand 11.04 um apart, above the 8.4 um
+that the kit's extra rule ``Pad.bR`` recommends. They keep 70 um from the die
+edge, as on the 64 KB chip, which meets ``Pad.d`` (7.5 um to the seal) and
+``Pad.dR`` (25 um).
+
+=====================================  =============================================  ==========================
+quantity                               32 KB chip                                     64 KB chip
+=====================================  =============================================  ==========================
+die                                    2,585 um, 6,682,225 um2 (goal 6,900,000)       2,738 um, 7,496,644 um2
+pad pitch, gap between pads            81.04 um, 1 um                                 87.42 um, 7 or 8 um
+core                                   (356.16, 359.10) to (2,228.64, 2,226.42)       (356.16, 359.10) to
+                                                                                      (2,381.76, 2,381.40)
+core size                              1,872.48 by 1,867.32 um, 3.497 mm2             2,025.60 by 2,022.30 um
+bank area, 8 banks                     8 x 784.48 x 191.34 = 1,200,822 um2            2,111,569 um2
+cell area at synthesis, scan swapped   818,057 um2                                    795,055 um2 (at 3.0)
+utilization at synthesis               (818,057 + 1,200,822) / 3,496,542 = 57.7%      71.0%
+=====================================  =============================================  ==========================
+
+The margin from die edge to core is that of the 64 KB chip (356 um), and so is
+the core's rounding to sites and rows. The 32 KB chip's utilization is lower
+because its die is set by the pads and not by the cells.
+
+Banks and channels
+~~~~~~~~~~~~~~~~~~
+
+The eight 512x64 banks form the same clockwise pinwheel, two a side, pins to
+the centre, rotations R0, R270, R180 and R90. Along each axis the pinwheel
+needs 2 x 784.48 + 20 + 191.34 = 1,780.30 um, two insets and one channel.
+Both chips now take the inset from the band it must hold, the 20 um pad strip
+and the 10 um halo, rounded up to a row: 30.24 um. On the 64 KB chip that is
+the inset it already had. The channels take the rest:
+
+=========================  ============================================  ============================================
+quantity                   32 KB chip                                    64 KB chip
+=========================  ============================================  ============================================
+inset from core edge       30.24 um                                      30.24 um
+channel, north and south   1,872.48 - 60.48 - 1,780.30 = 31.70 um        39.70 um
+channel, east and west     1,867.32 - 60.48 - 1,780.30 = 26.54 um        36.40 um
+square inside the ring     1,429.3 by 1,424.1 um                         1,292.2 by 1,288.9 um
+=========================  ============================================  ============================================
+
+The square is larger than the 64 KB chip's, because a turned 512x64 is
+145 um shorter. A pair's first bank overhangs the next channel by 191.34 um,
+and the 512x64 puts 51 of its 206 functional pins and 34 of its 142 test pins
+into each end's 191.34 um, against 88 and 60 on the 1024x64. Counted as in
+Channels below:
+
+=========  ===========  ===============  ==========  ===============================  ==========
+channel    width        tracks, drawn    usable      wires that need it               share of
+                                                                                      usable
+=========  ===========  ===============  ==========  ===============================  ==========
+north      31.70 um     66 + 66 on       79          51 of bank 2, 22 of the north    92%
+                        Metal2, 4                    pads
+east       26.54 um     63 + 63 on       85          51 of bank 4                     60%
+                        Metal3, 5
+south      31.70 um     66 + 66 on       79          51 of bank 6, 20 of the south    90%
+                        Metal2, 4                    pads
+west       26.54 um     63 + 63 on       85          51 of bank 0                     60%
+                        Metal3, 5
+=========  ===========  ===============  ==========  ===============================  ==========
+
+The pad ring binds before the channels do. On the 2,585 um die the north and
+south channels stay below their usable tracks, where the 64 KB chip's run
+over at 112% and 110%. A die of 2,584 um would abut an end pad to its corner.
+
+The regions are those of the 64 KB chip, derived from the new boxes: pad
+strips 20 um deep along the core edge, and a 40 um bank strip beyond each
+halo, cut to the square.
+
+Power grid and clock trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is the 64 KB chip's (see Power grid): the two core rings, the
+Metal1 rails, the 60 um TopMetal1 and TopMetal2 straps, and bank straps every
+40 um from 10 um (``VSS``) and 30 um (``VDD``) off the bank's lower or left
+edge. The 512x64 has the same supply pins as the 1024x64, with its ``VDD!``
+supply band along the pin edge, so the first ``VDD`` strap again lies inside
+that band whichever way the bank is turned. The stubs join the same 8 core
+supply pads. The five clock trees are built from their pads with the same
+settings (see Clock trees). The ``clk_core`` tree spans a core 153 um
+narrower.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare plan is the 64 KB chip's (see Spare cells): the same 13-cell
+clusters along each pad strip every 190 um, on a 170 um triangular grid, on
+the offset grid over the parser, registers, rewrite and windows, and
+wherever a row point is still more than 100 um from a cluster. The larger
+square holds more grid nodes, so the plan gives more clusters than on the
+64 KB chip.
+
+Read path and chain heads
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's slow Liberty gives the 512x64 a clock-to-output of about 6.42 ns,
+against 7.27 ns for the 1024x64. Only 17 of the 64 outputs of an overhanging
+bank lie past the bank strip's end, at most 191 um from it, against 29 and up
+to 336 um on the 64 KB chip. A short read wire on the 64 KB chip gives +0.44
+to +0.55 ns and a 400 um one about +0.40 ns (run record r20), so the 32 KB
+chip's read path (T1) is expected near +1.2 ns, and at least +1.0 ns.
+
+The binding margin of both chips is the chain-head window: a scan-in pin's
+path to its chain head, bounded to 9 ns in the function mode after the 5.2 ns
+receive budget, must also carry the shift mode's hold padding. It depends on
+the pad, the head's clock insertion and the delay cells rather than on the
+die, and the trim (``flow/gaspeite_esc/eco_heads.tcl``) stops at +0.03 ns of
+setup with +0.07 ns of shift hold where it can. The 64 KB chip had +0.021 ns
+of function setup and +0.066 ns of shift hold in release 5.0 (run ``full13``).
+Both chips are expected within a few tens of ps of that: +0.02 to +0.05 ns of
+setup and +0.06 to +0.08 ns of shift hold. The 32 KB chip's pads lie 76 um
+nearer the square, which shortens the heads' wires a little.
+
 Floorplan check
 ---------------
 
