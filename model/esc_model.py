@@ -18,7 +18,11 @@ REG_COMMIT = 0x0006
 REG_SYNC_LENGTH = 0x0008
 REG_WINDOW = 0x0100
 REG_ACTIVE = 0x0200
-ID_VALUE = 0x47534331
+# memory size and ID register by chip
+CHIPS = {
+    "64k": (0x10000, 0x47534331),
+    "32k": (0x8000, 0x47533332),
+}
 SYNC_LENGTH_RESET = 100
 
 PIPE, P0_RX, P1_RX, P0_TX, P1_TX, SYNC_READ = 1, 2, 4, 8, 16, 32
@@ -189,9 +193,11 @@ def parse(frame: bytes, end: int) -> list[Datagram]:
 
 
 class Esc:
-    def __init__(self):
-        self.mem = bytearray(65536)
-        self.known = bytearray(65536)   # bits of each byte written since start
+    def __init__(self, chip="64k"):
+        self.chip = chip
+        self.size, self.id_value = CHIPS[chip]
+        self.mem = bytearray(self.size)
+        self.known = bytearray(self.size)   # bits of each byte written since start
         self.lane_offsets = [0] * 8     # served lanes by byte offset of their physical words
         self.test_mode = False          # rst_n alone drives every domain reset
         self.reset()
@@ -217,7 +223,7 @@ class Esc:
     def read_reg(self, address: int) -> int:
         address &= 0xFFFF
         if address < 4:
-            return (ID_VALUE >> (8 * address)) & 0xFF
+            return (self.id_value >> (8 * address)) & 0xFF
         if address == REG_CONTROL:
             return self.control
         if address == REG_STATUS:
@@ -289,7 +295,9 @@ class Esc:
 
     # memory
 
+    # physical addresses are 16 bits; on the 32 KB chip A[15] is ignored
     def store(self, address, value, mask, uncertain=False):
+        address &= self.size - 1
         self.mem[address] = (self.mem[address] & ~mask & 0xFF) | (value & mask)
         if uncertain:
             self.known[address] &= ~mask & 0xFF
@@ -297,6 +305,7 @@ class Esc:
             self.known[address] |= mask
 
     def load(self, address, mask) -> int:
+        address &= self.size - 1
         if self.known[address] & mask != mask:
             raise ModelError(f"read of unwritten memory at {address:#06x}")
         return self.mem[address]
@@ -386,7 +395,7 @@ class Esc:
                     self.store(address, frame[f], mask, uncertain=blind)
                     write_any = True
                 else:
-                    value = self.mem[address] if blind else self.load(address, mask)
+                    value = self.mem[address & self.size - 1] if blind else self.load(address, mask)
                     reads.setdefault(f, []).append((lane, mask, value))
                     read_any = True
         for f, sources in reads.items():

@@ -152,8 +152,7 @@ def run_workload():
 
 
 def run_throughput():
-    # 64/6 ns, rounded up to whole picoseconds a half period, so a word is at most six cycles
-    sc = Scenario("throughput", 2, watchdog_us=400, core_ps=10668)
+    sc = Scenario("throughput", 2, watchdog_us=400)
     sc.start()
     workload_frames(sc, 6, lengths=[1518, 64, 1517, 200, 1518, 999])
     counters_check(sc)
@@ -258,10 +257,49 @@ def run_windows():
     })
     for command in (LRW, LWR, LRD, LRW):
         sc.frame(0, 80, [Datagram(command, base - 5, 40)])
+    if sc.model.size < 0x10000:
+        frame_alias(sc)
     readback(sc, region, size)
     counters_check(sc)
     sc.finish()
     return sc
+
+
+# addresses that differ from base in one of the bits A[15:6], each bank row bit and A[15]
+def row_walk(base):
+    return [base ^ 1 << bit for bit in range(6, 16)]
+
+
+# frames on the 32 KB chip, whose memory appears twice
+def frame_alias(sc):
+    logical = 0x00033000
+
+    # a write window on each walked row, read back with A[15] flipped
+    places = [0x1234] + row_walk(0x1234)
+    for group in range(0, len(places), NUM_WINDOWS):
+        chunk = places[group:group + NUM_WINDOWS]
+        writes = {n: Window(logical + 0x10 * n, 6, phys, 0, 7, True, True)
+                  for n, phys in enumerate(chunk)}
+        set_table(sc, writes)
+        sc.frame(0, 128, [Datagram(LWR, logical - 2, 0x10 * len(chunk))])
+        reads = {n: Window(logical + 0x10 * n, 6, phys ^ 0x8000, 0, 7, True, False)
+                 for n, phys in enumerate(chunk)}
+        set_table(sc, reads)
+        sc.frame(0, 128, [Datagram(LRD, logical - 2, 0x10 * len(chunk))])
+        sc.read_mem(chunk[0] ^ 0x8000, 6)
+        sc.read_mem(chunk[-1], 6)
+
+    # a window over 0x7FFF continues at 0x0000, read back above 32 KB and below it
+    set_table(sc, {
+        0: Window(logical, 24, 0x7FF5, 0, 7, True, True),
+        1: Window(logical + 0x40, 24, 0xFFF5, 0, 7, True, False),
+        2: Window(logical + 0x60, 16, 0x8000, 3, 6, True, False),
+        3: Window(logical + 0x80, 16, 0x0008, 0, 7, True, True),
+    })
+    sc.frame(0, 192, [Datagram(LRW, logical - 4, 0xA0)])
+    sc.frame(0, 192, [Datagram(LRW, logical - 4, 0xA0)])
+    sc.read_mem(0x7FF0, 0x20)
+    sc.read_mem(0x8000, 0x10)
 
 
 def run_errors():
@@ -331,8 +369,21 @@ def run_errors():
     counters_check(sc)
     sync_read_kinds(sc, region)
     counters_check(sc)
+    if sc.model.size < 0x10000:
+        empty_datagrams(sc)
+        counters_check(sc)
     sc.finish()
     return sc
+
+
+# datagrams without data, alone, first and between others
+def empty_datagrams(sc):
+    logical = 0x00061000
+    sc.frame(0, 64, [Datagram(LRW, logical, 0)])
+    sc.frame(0, 80, [Datagram(LRD, logical, 0), Datagram(LRW, logical + 0x80, 16)])
+    sc.frame(0, 96, [Datagram(LWR, logical + 0x90, 8), Datagram(LRW, logical + 0x10, 0),
+                     Datagram(LRD, logical + 0x80, 16)])
+    sc.frame(0, 65, [Datagram(LWR, logical + 0x80, 0), Datagram(0x04, logical, 0)])
 
 
 # sync triggers by kind of hit, with SYNC_READ clear and set
@@ -870,9 +921,34 @@ def run_spi():
     sc.read_mem(region + 8, 16, read=expect, sync=False, visible=False)
     sc.write_mem(region + 15, [burst[7]])
     sc.read_mem(region + 14, 3)
+    if sc.model.size < 0x10000:
+        spi_alias(sc)
     counters_check(sc)
     sc.finish()
     return sc
+
+
+# SPI on the 32 KB chip, whose memory appears twice
+def spi_alias(sc):
+    rng = sc.rng
+
+    # one byte on each walked row, the last one above 32 KB on the first
+    base = 0x2345
+    places = row_walk(base) + [base]
+    for place in places:
+        sc.write_mem(place, [rng.randrange(256)])
+    sc.write_mem(base ^ 0x8000, [rng.randrange(256)])
+    for place in places:
+        sc.read_mem(place ^ 0x8000, 1)
+        sc.read_mem(place, 1)
+
+    # streams over 0x7FFF and over 0xFFFF
+    sc.write_mem(0x7FF8, bytes(rng.randrange(256) for _ in range(16)))
+    sc.read_mem(0x0000, 8)
+    sc.read_mem(0xFFF8, 16)
+    sc.write_mem(0xFFFC, bytes(rng.randrange(256) for _ in range(8)))
+    sc.read_mem(0x7FF8, 16)
+    sc.read_mem(0x8000, 8)
 
 
 def run_commit():
@@ -1104,6 +1180,18 @@ RUNS = {
 }
 
 
+# core period of each run in ps, written into its case; a run left out runs at the bench's 10 ns
+# default and writes no period word. Throughput runs at 64/6 ns, rounded up to whole picoseconds a
+# half period, so that a word is at most six cycles. The 32 KB cases were all written at 9 ns,
+# the 64 KB chip's at 10 ns but for the runs whose sync checks fail there.
+PERIODS_PS = {
+    "64k": {"throughput": 10668, "cuts": 9000, "resets_rx": 9000, "commit": 9000},
+    "32k": {**{name: 9000 for name in RUNS}, "throughput": 10668},
+}
+
+CASES = {"64k": "cases", "32k": "cases_32k"}
+
+
 def write_stream(path, words):
     with open(path, "w") as f:
         f.write(HEADER + "\n")
@@ -1113,16 +1201,22 @@ def write_stream(path, words):
 
 def main():
     parser = argparse.ArgumentParser(description="write the bench's cases from the reference model")
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--chip", choices=sorted(PERIODS_PS), default="64k")
+    parser.add_argument("--out", help="case folder (default tests/cases or tests/cases_32k)")
     parser.add_argument("--core-ps", type=int, default=None,
-                        help="core period of the runs that set none, written into their cases")
+                        help="core period of the runs that the table leaves out, written into their cases")
+    parser.add_argument("--no-periods", action="store_true",
+                        help="leave out the table, so that every run is at --core-ps or the 10 ns default")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     args = parser.parse_args()
+    out = args.out or os.path.join(os.path.dirname(__file__), "..", "tests", CASES[args.chip])
+    Scenario.chip = args.chip
+    Scenario.periods = {} if args.no_periods else PERIODS_PS[args.chip]
     Scenario.default_core_ps = args.core_ps
     total = 0.0
     for name in args.runs:
         sc = RUNS[name]()
-        folder = os.path.join(args.out, name)
+        folder = os.path.join(out, name)
         os.makedirs(folder, exist_ok=True)
         write_stream(os.path.join(folder, "rx0.hex"), sc.ports[0])
         write_stream(os.path.join(folder, "rx1.hex"), sc.ports[1])

@@ -193,13 +193,15 @@ class Datagram:
 
 class Scenario:
     default_core_ps = None           # core period of runs that set none; None is 10 ns, unwritten
+    periods = {}                     # core period by run name, ahead of the default
+    chip = "64k"
 
     def __init__(self, name, seed, ppm=(0, 0), watchdog_us=1000, core_ps=None):
-        core_ps = core_ps or self.default_core_ps
+        core_ps = core_ps or self.periods.get(name) or self.default_core_ps
         self.name = name
         self.number = seed
         self.rng = random.Random(seed * 7919 + 17)
-        self.model = Esc()
+        self.model = Esc(self.chip)
         self.dictionary = Dictionary()
         self.ports = [[], []]
         self.expect = [[], []]       # by transmit port: 0 carries the return path
@@ -491,7 +493,7 @@ class Scenario:
         self.rstn(1)
         self.wait_ns(10)
         self.model.reset()
-        self.model.known = bytearray(65536)
+        self.model.known = bytearray(self.model.size)
         self.sync_seen = len(self.triggers)
 
     def test_mode(self, level):

@@ -169,3 +169,20 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/status_shows_bit5.patch"
 fails = "bench"
+
+# the 32 KB memory map and ID
+[[fault]]
+patch = "tests/faults/memory_32k_bits_9_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/memory_32k_a15_for_a14.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/memory_32k_a13_twice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_64k_on_32k.patch"
+fails = "bench"

@@ -11,13 +11,14 @@ mkdir -p "$out"
 
 mapfile -t sources < <(python3 -c 'import json; d = json.load(open("'"$design"'")); print("\n".join(d["files"] + d["bench"]["files"]))')
 mapfile -t plusargs < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["bench"]["plusargs"]))')
+mapfile -t chip < <(python3 -c 'import json, sys; d = json.load(open("'"$design"'")); sys.stdout.write("".join(["+define+%s\n" % n for n in d.get("defines") or []] + ["'"$sram"'/%s.v\n" % m for m in d["macros"]]))')
 period=$(python3 -c 'import json; print(json.load(open("'"$design"'"))["clocks"][0]["period_ns"])')
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --timescale 1ns/1ps \
   -j 4 --top-module esc_tb +define+FUNCTIONAL \
   -Mdir "$out/obj" -o esc_tb \
   tb/cells/*.v "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "${sources[@]}" > "$out/build.log" 2>&1 \
+  "${chip[@]}" "${sources[@]}" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
 # runs that fail as listed in tb/pending are reported as listed misses; a listed run that passes fails

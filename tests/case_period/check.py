@@ -1,13 +1,15 @@
 """Checks that every committed bench case expects what the reference model expects at the core period
-the case runs at: its own core-period word if it writes one, else design.json's clk_core period, which
-the bench applies with +period_ns.
+the case runs at: the period the case generator's table gives the run on the design file's chip
+(written into the case as a core-period word), else the design file's clk_core period, which the
+bench applies with +period_ns. The chip is the 32 KB one where the design file defines
+ESC_MEMORY_32K.
 
 Each case is written again by the case generator at that period and compared word for word with the
 committed files. The receive and expected transmit streams must be equal. In the control stream,
 every sync_out check (pulse count and the range of its length in core cycles) and every other word
 must be equal, except that a committed wait may be longer than the one written at the period (a
 longer settle time judges nothing), never shorter. A committed case without a core-period word is
-compared as if it carried design.json's.
+compared as if it carried the design file's.
 
 usage: python3 tests/case_period/check.py [--cases DIR] [--design FILE]
 Prints a line per case and CASE PERIOD PASS or CASE PERIOD FAIL; exits 1 on a failure.
@@ -29,11 +31,13 @@ parser.add_argument("--cases", default=os.path.join(root, "tests", "cases"))
 parser.add_argument("--design", default=os.path.join(root, "design.json"))
 args = parser.parse_args()
 
-clocks = {clock["port"]: clock for clock in json.load(open(args.design))["clocks"]}
+design = json.load(open(args.design))
+clocks = {clock["port"]: clock for clock in design["clocks"]}
 period_ps = round(clocks["clk_core"]["period_ns"] * 1000)
+chip = "32k" if "ESC_MEMORY_32K" in design.get("defines", []) else "64k"
 
-# the generator's scenarios, each given the design's period when it sets none, with the index of
-# every wait and every sync_out check word it writes
+# the generator's scenarios, each given the design's period where neither the run nor the table
+# sets one, with the index of every wait and every sync_out check word it writes
 marks = {}
 plain_init = stimulus.Scenario.__init__
 plain_wait = stimulus.Scenario.wait_ns
@@ -41,8 +45,8 @@ plain_sync = stimulus.Scenario.check_sync
 plain_forget = stimulus.Scenario.forget_sync
 
 
-def init_at_period(self, *positional, core_ps=None, **named):
-    plain_init(self, *positional, core_ps=core_ps or period_ps, **named)
+def init_at_period(self, *positional, **named):
+    plain_init(self, *positional, **named)
     core = stimulus.word(stimulus.OP_CORE_PERIOD, round(self.core_ns * 1000))
     marks[self.name] = {"wait": set(), "sync": set(), "period": self.ctrl.index(core),
                         "period_ps": round(self.core_ns * 1000)}
@@ -69,6 +73,10 @@ stimulus.Scenario.check_sync = sync_marked
 stimulus.Scenario.forget_sync = forget_marked
 
 import gen_cases  # noqa: E402
+
+stimulus.Scenario.chip = chip
+stimulus.Scenario.periods = gen_cases.PERIODS_PS[chip]
+stimulus.Scenario.default_core_ps = period_ps
 
 
 def read_words(path):
@@ -106,6 +114,7 @@ for name in names:
     model = [w & 0xFFFFFFFF for w in sc.ctrl]
     checks = len(mark["sync"]) // 3
     longer = 0
+    own = False
     if not os.path.isfile(path):
         problems.append("ctrl.hex missing")
     else:
@@ -135,7 +144,7 @@ for name in names:
                     problems.append(f"word {i}: sync_out check {w:08x}, the model expects {m:08x}")
                 else:
                     problems.append(f"word {i}: {w:08x}, the model writes {m:08x}")
-    at = f"at {mark['period_ps'] / 1000:.3f} ns ({'own period' if mark['period_ps'] != period_ps else 'design.json'})"
+    at = f"at {mark['period_ps'] / 1000:.3f} ns ({'own period' if own else 'design file'})"
     if problems:
         failed.append(name)
         print(f"FAIL {name} {at}: {len(problems)} differences")
