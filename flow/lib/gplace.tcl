@@ -6,6 +6,11 @@ estimate_parasitics -placement
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# read-data flops beside their bank pins, ahead of the stitch
+foreach file [lsort [glob -nocomplain $::env(BLOCK_DIR)/read_*.tcl]] {
+  source $file
+}
+
 scan_stitch $results/scan_chains.txt
 
 estimate_parasitics -placement
