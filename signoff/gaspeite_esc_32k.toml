@@ -186,3 +186,24 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/id_64k_on_32k.patch"
 fails = "bench"
+
+# the sync rule of release 5.1, a trigger taken only while the count is 0
+[[fault]]
+patch = "tests/faults/last_cycle_restarts.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/restart_rule_back.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/trigger_always_blocked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/trigger_constant_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/trigger_select_inverted.patch"
+fails = "bench"
