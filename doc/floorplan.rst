@@ -853,17 +853,18 @@ break its rules where they abut another pad, so a filler stays between every
 two pads and between each end pad and its corner, as on the 64 KB chip. The
 smallest filler, ``sg13g2_Filler200``, is 1 um wide, and the pads sit on the
 1 um pad site, so a side needs 25 gaps of at least 1 um:
-2 x 320 + 24 x 80 + 25 = 2,585 um. The pad pitch is then 81.04 um and every
-gap is exactly 1 um. The bond pads stand 11.04 um apart, above the 8.4 um
-that the kit's extra rule ``Pad.bR`` recommends. They keep 70 um from the die
-edge, as on the 64 KB chip, which meets ``Pad.d`` (7.5 um to the seal) and
-``Pad.dR`` (25 um).
+2 x 320 + 24 x 80 + 25 = 2,585 um. The slots are then 81.04 um wide, and the
+pads, rounded to the site, start every 81 um with every gap exactly 1 um. The
+bond pads stand 11 um apart and their passivation openings 15.27 um, above
+the 8.4 um that the kit's extra rule ``Pad.bR`` recommends between openings.
+They keep 70 um from the die edge, as on the 64 KB chip, which meets
+``Pad.d`` (7.5 um to the seal) and ``Pad.dR`` (25 um).
 
 =====================================  =============================================  ==========================
 quantity                               32 KB chip                                     64 KB chip
 =====================================  =============================================  ==========================
 die                                    2,585 um, 6,682,225 um2 (goal 6,900,000)       2,738 um, 7,496,644 um2
-pad pitch, gap between pads            81.04 um, 1 um                                 87.42 um, 7 or 8 um
+pad pitch, gap between pads            81 um, 1 um                                    87.42 um, 7 or 8 um
 core                                   (356.16, 359.10) to (2,228.64, 2,226.42)       (356.16, 359.10) to
                                                                                       (2,381.76, 2,381.40)
 core size                              1,872.48 by 1,867.32 um, 3.497 mm2             2,025.60 by 2,022.30 um
@@ -905,19 +906,22 @@ Channels below:
 channel    width        tracks, drawn    usable      wires that need it               share of
                                                                                       usable
 =========  ===========  ===============  ==========  ===============================  ==========
-north      31.70 um     66 + 66 on       79          51 of bank 2, 22 of the north    92%
-                        Metal2, 4                    pads
-east       26.54 um     63 + 63 on       85          51 of bank 4                     60%
+north      31.70 um     66 + 66 on       79          51 of bank 2, 22 of the north    94%
+                        Metal2, 4                    pads, the side's clock
+east       26.54 um     63 + 63 on       85          51 of bank 4, the side's clock   61%
                         Metal3, 5
-south      31.70 um     66 + 66 on       79          51 of bank 6, 20 of the south    90%
-                        Metal2, 4                    pads
-west       26.54 um     63 + 63 on       85          51 of bank 0                     60%
+south      31.70 um     66 + 66 on       79          51 of bank 6, 20 of the south    91%
+                        Metal2, 4                    pads, the side's clock
+west       26.54 um     63 + 63 on       85          51 of bank 0, the side's clock   61%
                         Metal3, 5
 =========  ===========  ===============  ==========  ===============================  ==========
 
 The pad ring binds before the channels do. On the 2,585 um die the north and
 south channels stay below their usable tracks, where the 64 KB chip's run
-over at 112% and 110%. A die of 2,584 um would abut an end pad to its corner.
+over at 112% and 110%. The 64 KB chip's final route put 119 wires through a
+north channel planned for 110, and the same share would bring the 32 KB
+north channel to about 80 wires, still well inside its 132 drawn tracks. A
+die of 2,584 um would abut an end pad to its corner.
 
 The regions are those of the 64 KB chip, derived from the new boxes: pad
 strips 20 um deep along the core edge, and a 40 um bank strip beyond each
@@ -950,11 +954,26 @@ Read path and chain heads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The kit's slow Liberty gives the 512x64 a clock-to-output of about 6.42 ns,
-against 7.27 ns for the 1024x64. Only 17 of the 64 outputs of an overhanging
-bank lie past the bank strip's end, at most 191 um from it, against 29 and up
-to 336 um on the 64 KB chip. A short read wire on the 64 KB chip gives +0.44
-to +0.55 ns and a 400 um one about +0.40 ns (run record r20), so the 32 KB
-chip's read path (T1) is expected near +1.2 ns, and at least +1.0 ns.
+against 7.27 ns for the 1024x64, which gives the capture cycle of the read
+path (T1) about 0.85 ns more budget. Only 17 of the 64 outputs of an
+overhanging bank lie past the bank strip's end, at most 191 um from it,
+against 29 and up to 336 um on the 64 KB chip. That budget is not a margin
+the layout keeps by itself. The repair sizes paths that already meet down to
+the design's worst slack (run record r20), and the 6.0 RTL laid out with the
+5.0 scripts read +0.047 ns on the 64 KB chip's bank 2.
+
+Both chips therefore move the read-data flops that lie past their strip's
+end to their own ``A_DOUT`` pins, just outside the halo, with the repeaters
+between pin and flop taken out (``flow/gaspeite_esc/read_flops.tcl``, after
+global placement and before the chains are stitched). The capture cycle then
+has a short wire, and the long wire moves into the cycle from the flop to the
+crossbar, which has a whole period. The moved flops leave their bank's
+region, and the floorplan check's region item no longer covers them. On the
+64 KB chip 126 flops move, and the read path reads +0.439 ns on sign-off's
+extraction in trial B (run record r22), against +0.298 ns in release 4.1 and
++0.225 ns in 5.0. The 32 KB chip's read path is expected above that by most
+of its larger budget, but no figure is planned for it beyond meeting +0.298
+ns.
 
 The binding margin of both chips is the chain-head window: a scan-in pin's
 path to its chain head, bounded to 9 ns in the function mode after the 5.2 ns
@@ -962,10 +981,12 @@ receive budget, must also carry the shift mode's hold padding. It depends on
 the pad, the head's clock insertion and the delay cells rather than on the
 die, and the trim (``flow/gaspeite_esc/eco_heads.tcl``) stops at +0.03 ns of
 setup with +0.07 ns of shift hold where it can. The 64 KB chip had +0.021 ns
-of function setup and +0.066 ns of shift hold in release 5.0 (run ``full13``).
-Both chips are expected within a few tens of ps of that: +0.02 to +0.05 ns of
-setup and +0.06 to +0.08 ns of shift hold. The 32 KB chip's pads lie 76 um
-nearer the square, which shortens the heads' wires a little.
+of function setup and +0.066 ns of shift hold in release 5.0 (run ``full13``)
+and +0.013 and +0.028 ns in trial B of 6.0. Both chips are expected within a
+few tens of ps of zero on one side of the window, and the run records give
+the measured figures. On the 32 KB chip's first trial the next margin after
+the heads was a crossbar merge path (``held_offset[0]`` to ``out_data[16]``,
++0.121 ns).
 
 Floorplan check
 ---------------

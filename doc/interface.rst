@@ -80,8 +80,9 @@ with A[15] set, 32 KB chip               the memory appears twice. A read return
                                          write changes, the byte that address A - 0x8000
                                          reaches. The working counter counts the hit as
                                          for any other address.
-a window or SPI stream that runs past    Continues at byte 0x0000. A window of more than
-0x7FFF, 32 KB chip                       32 KB meets its own first bytes again.
+a window or SPI stream that runs past    Continues at byte 0x0000. Two windows mapped to
+0x7FFF, 32 KB chip                       A and A + 0x8000 reach the same word, and their
+                                         lanes follow the lane-order rows above.
 reading ``ID``                           0x47534331 on the 64 KB chip, 0x47533332 on the
                                          32 KB chip, least significant byte at 0x0000.
 a lane and the SPI host, one bank, one   The lane is served. The host waits for the next

@@ -513,7 +513,9 @@ The whole table resets to 0.
 Pads
 ----
 
-Each side has 24 pads, at a pitch of 101.54 um on the 3,077 um die of releases 1.x and 2.0 and 87.42 um on the 2,738 um die of release 3.0. Each port group has its clock pad
+Each side has 24 pads, at a pitch of 87.42 um on the 2,738 um die of the 64 KB chip (release
+3.0 on, 101.54 um on the 3,077 um die of releases 1.x and 2.0) and 81 um on the 2,585 um die of the
+32 KB chip. Each port group has its clock pad
 in its middle. Inputs use ``sg13g2_IOPadIn``, outputs
 ``sg13g2_IOPadOut30mA`` (about 4.1 ns into 10 pF at the slow corner).
 
