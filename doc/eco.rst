@@ -6,6 +6,14 @@ layers alone. The chip is not laid out again. The change is built from spare
 cells that the 5.0 layout already holds in its rows, so that every base layer,
 and every mask from Metal4 up, stays as in 5.0.
 
+This chapter is kept as the record of that change and of the spare method,
+for the next metal-only change. Release 6.0 writes the rule into the RTL and
+lays both chips out again, so ``eco/``, the ECO's scripts and targets and its
+sign-off configuration are no longer at the head. Release 5.1 is built from
+its release commit 40b9066 (design commit d4df82d), whose ``make signoff``
+rebuilds the 5.0 database and then the ECO on it, as run ``full14`` did. The
+file names below are those of that commit, and the picture is of ``full14``.
+
 Frozen start
 ------------
 
