@@ -8,7 +8,22 @@ include tools/tools.mk
 DESIGN := gaspeite_esc
 BLOCK_DIR := flow/$(DESIGN)
 FLOW_LIB := flow/lib
+
+# chip of the build: the 64 KB chip, or its 32 KB derivative from the same RTL and top cell
+CHIP ?= 64k
+ifeq ($(CHIP),64k)
+DESIGN_JSON ?= design.json
 RESULTS ?= build/flow
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+else ifeq ($(CHIP),32k)
+DESIGN_JSON ?= design_32k.json
+RESULTS ?= build/flow_32k
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)_32k.toml
+else
+$(error CHIP is 64k or 32k, not $(CHIP))
+endif
+CHIP_TCL := $(BLOCK_DIR)/chip_$(CHIP).tcl
+CHIP_SUFFIX := $(if $(filter 32k,$(CHIP)),_32k)
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
 
@@ -17,13 +32,19 @@ export FLOW_HOME ?= /opt/orfs/flow
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # design sources and constraints
-DESIGN_JSON ?= design.json
 ifneq ($(wildcard $(DESIGN_JSON)),)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
+RTL_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
+BANK_MACRO ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("macros") or []))')
 else
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 RTL_INCLUDES ?=
+RTL_DEFINES ?=
+BANK_MACRO ?= RM_IHPSG13_1P_1024x64_c2_bm_bist
+endif
+ifneq ($(words $(BANK_MACRO)),1)
+$(error $(DESIGN_JSON) names $(words $(BANK_MACRO)) macros, the flow takes one bank macro)
 endif
 SDC ?= constraints/$(DESIGN).func.sdc
 SHIFT_SDC ?= constraints/$(DESIGN).shift.sdc
@@ -31,16 +52,16 @@ SDC_FILES := $(SDC) $(SHIFT_SDC) $(wildcard constraints/$(DESIGN).common.sdc)
 SDC_DIR ?= /opt/signoff
 FLOORPLAN_TCL ?= $(BLOCK_DIR)/floorplan.tcl
 PDN_TCL ?= $(BLOCK_DIR)/pdn.tcl
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
 SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+  $(KIT)/sg13g2_sram/lib/$(BANK_MACRO)_slow_1p08V_125C.lib
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-export BLOCK_DIR FLOW_LIB RESULTS SDC SHIFT_SDC FLOORPLAN_TCL PDN_TCL
+export BLOCK_DIR FLOW_LIB RESULTS SDC SHIFT_SDC FLOORPLAN_TCL PDN_TCL CHIP BANK_MACRO RTL_DEFINES
 
-SETUP := $(BLOCK_DIR)/setup.tcl $(FLOW_LIB)/load.tcl
+SETUP := $(BLOCK_DIR)/setup.tcl $(CHIP_TCL) $(FLOW_LIB)/load.tcl
+FLOORPLAN_SETTINGS := $(BLOCK_DIR)/floorplan_settings.tcl $(BLOCK_DIR)/floorplan_regions.tcl $(BLOCK_DIR)/pdn_pads.tcl
 
 # a stamp is rewritten only when the checksums of its inputs change, so stages follow content, not dates
 define stamp
@@ -59,18 +80,19 @@ endef
 
 .PHONY: all synth units floorplan gplace spares place checks picture cts groute route final stream seal gds views \
   xcheck signoff-function clock-report port-report floorplan-check spare-report pads-check pads pads-check-final ci readme-picture density \
-  equivalence early ci-flow signoff bench case-period fwd-delay scan-test power-estimate power-split worst-path detour-report period-survey tree-margins clean FORCE
+  equivalence early ci-flow signoff bench case-period fwd-delay scan-test power-estimate power-split worst-path detour-report period-survey tree-margins clean FORCE \
+  chip-signoff release latency cases-check rtl-equivalence scan-sync handoff
 
 all: place
 
 # synthesis
 $(RESULTS)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_LIBS),$(DESIGN) $(RTL_INCLUDES))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_LIBS),$(DESIGN) $(RTL_INCLUDES)$(if $(RTL_DEFINES), defines $(RTL_DEFINES)))
 
 $(RESULTS)/synth.v: $(RESULTS)/synth.stamp
 	@rm -rf $(RESULTS)/synth_stages
 	$(call run,synth,SYNTH_THREADS=$(LAYOUT_THREADS) SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" \
-	  SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
+	  SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
 	  SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SDC_DIR) SYNTH_STAGES=$(RESULTS)/synth_stages \
 	  SYNTH_REPORTS=$(REPORTS) SYNTH_OUT=$@ $(SYNTH))
 	@tclsh $(FLOW_LIB)/units.tcl $@ | tee $(REPORTS)/synth_units.rpt
@@ -82,7 +104,7 @@ units: $(RESULTS)/synth.v
 
 # floorplan, scan flops and power grid
 $(RESULTS)/floorplan.stamp: FORCE | $(RESULTS)/synth.v
-	$(call stamp,$| $(SETUP) $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/floorplan.tcl $(FLOORPLAN_TCL) $(PDN_TCL) $(SDC_FILES))
+	$(call stamp,$| $(SETUP) $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/floorplan.tcl $(FLOORPLAN_TCL) $(FLOORPLAN_SETTINGS) $(PDN_TCL) $(SDC_FILES))
 
 $(RESULTS)/floorplan.odb: $(RESULTS)/floorplan.stamp
 	$(call run,floorplan,$(LAYOUT) $(FLOW_LIB)/floorplan.tcl)
@@ -91,7 +113,7 @@ floorplan: $(RESULTS)/floorplan.odb
 
 # global placement and scan stitching
 $(RESULTS)/gplace.stamp: FORCE | $(RESULTS)/floorplan.odb
-	$(call stamp,$| $(SETUP) $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/gplace.tcl $(SDC_FILES))
+	$(call stamp,$| $(SETUP) $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/gplace.tcl $(wildcard $(BLOCK_DIR)/read_*.tcl) $(SDC_FILES))
 
 $(RESULTS)/gplace.odb: $(RESULTS)/gplace.stamp
 	$(call run,gplace,$(LAYOUT) $(FLOW_LIB)/gplace.tcl)
@@ -122,17 +144,19 @@ picture: $(RESULTS)/place.odb
 
 # the small picture of the README, from the last stage that has a DEF
 README_PICTURE_STAGE ?= final
+README_PICTURE ?= doc/layout$(CHIP_SUFFIX).png
 readme-picture:
-	$(call run,readme_picture,PICTURE_STAGE=$(README_PICTURE_STAGE) PICTURE_WIDTH=1000 PICTURE_OUT=doc/layout.png \
+	$(call run,readme_picture,PICTURE_STAGE=$(README_PICTURE_STAGE) PICTURE_WIDTH=1000 PICTURE_OUT=$(README_PICTURE) \
 	  $(PICTURE) $(FLOW_LIB)/picture.tcl)
 
 # request and return paths of every bank on the final database, with the cycles of the latency simulation;
 # BANK_TABLE_LAYOUT names the commit and run that built the database
 BANK_TABLE_LAYOUT ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo ' with local changes')
+BANK_TABLE ?= doc/bank_table$(CHIP_SUFFIX).rst
 bank-table:
 	@mkdir -p $(LOGS)
 	$(call run,latency,OBJ_DIR=$(abspath $(RESULTS))/latency bash tests/latency/run.sh)
-	$(call run,bank_table,LATENCY_LOG=$(LOGS)/latency.log BANK_TABLE=doc/bank_table.rst BANK_TABLE_LAYOUT="$(BANK_TABLE_LAYOUT)" \
+	$(call run,bank_table,LATENCY_LOG=$(LOGS)/latency.log BANK_TABLE=$(BANK_TABLE) BANK_TABLE_LAYOUT="$(BANK_TABLE_LAYOUT)" \
 	  $(LAYOUT) $(FLOW_LIB)/bank_table.tcl)
 
 # checks of the placed design: constraints, macros and supplies
@@ -184,9 +208,9 @@ GDS := $(RESULTS)/$(DESIGN).gds
 STREAM := $(RESULTS)/stream.gds
 SEAL := $(RESULTS)/sealring.gds
 GDS_LEFS := $(TECH_LEF) $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
-  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(KIT)/sg13g2_sram/lef/$(BANK_MACRO).lef
 GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
-  $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds
+  $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds $(KIT)/sg13g2_sram/gds/$(BANK_MACRO).gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 GDS_MAP := $(KIT_KLAYOUT)/tech/sg13g2.map
 
@@ -210,7 +234,7 @@ seal: $(SEAL)
 gds: $(GDS)
 
 # hand-off views: LEF, Liberty and SPEF for each corner, netlist, SDC and GDS
-VIEWS := build/views
+VIEWS := build/views$(CHIP_SUFFIX)
 views: $(GDS)
 	@mkdir -p $(VIEWS)
 	$(call run,views_slow,CORNER=slow VIEWS=$(VIEWS) $(LAYOUT) $(FLOW_LIB)/views.tcl)
@@ -235,7 +259,7 @@ port-report: $(RESULTS)/final.odb
 # groups; an estimate for judging clock trees before routing, which fails without the activity
 # file (by default that of make signoff)
 STAGE ?= cts
-ACTIVITY ?= build/signoff/full/activity/activity.tcl
+ACTIVITY ?= build/signoff$(CHIP_SUFFIX)/full/activity/activity.tcl
 power-estimate: $(RESULTS)/$(STAGE).odb
 	$(call run,stage_def_$(STAGE),STAGE=$(STAGE) $(LAYOUT) $(FLOW_LIB)/stage_def.tcl)
 	$(call run,power_estimate_$(STAGE),STAGE=$(STAGE) ACTIVITY=$(ACTIVITY) $(OPENROAD) -no_init -no_splash \
@@ -243,7 +267,7 @@ power-estimate: $(RESULTS)/$(STAGE).odb
 	@cat $(REPORTS)/power_estimate_$(STAGE).rpt
 
 # power of a sign-off run by group, tree level and clock
-POWER_RUN ?= build/signoff/full
+POWER_RUN ?= build/signoff$(CHIP_SUFFIX)/full
 power-split:
 	python3 $(FLOW_LIB)/power_split.py --run $(POWER_RUN) --netlist $(RESULTS)/final.v \
 	  --out $(REPORTS)/power_split_$(notdir $(POWER_RUN)).rpt
@@ -280,7 +304,7 @@ tree-margins: $(RESULTS)/final.odb
 
 # equivalence of the last netlist of the placement flow with the RTL
 EQUIVALENCE_NETLIST ?= $(RESULTS)/gplace.v
-EQUIVALENCE_WORK ?= build/equivalence
+EQUIVALENCE_WORK ?= build/equivalence$(CHIP_SUFFIX)
 EQUIVALENCE_LOG ?= equivalence
 EQUIVALENCE_NEEDS ?= $(RESULTS)/gplace.odb
 equivalence: $(EQUIVALENCE_NEEDS)
@@ -292,30 +316,64 @@ equivalence: $(EQUIVALENCE_NEEDS)
 
 # sign-off of the constraints on the placed design
 early: $(RESULTS)/gplace.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/gplace.def --out build/signoff/early -j $(TOOL_THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/gplace.def --out build/signoff$(CHIP_SUFFIX)/early -j $(TOOL_THREADS)
 
 ci-flow: checks
 	$(MAKE) equivalence
 	$(MAKE) scan-test
 	$(MAKE) early
 
-# whole sign-off, with the flow's own checks of its final netlist, layout and placement; it runs long,
-# so start it with nohup or in the background and read build/signoff-full.log; SIGNOFF_FLAGS passes
-# options to the run (--record writes its figures to runs/signoff.csv)
-signoff: $(GDS)
+# whole sign-off of both chips, with the flow's own checks of each chip's final netlist, layout and
+# placement: both layouts are built side by side, then each chip is checked and signed off in turn. It runs
+# long, so start it with nohup or in the background and read build/signoff-full.log (signoff-full_32k.log
+# for the 32 KB chip); SIGNOFF_FLAGS passes options to the runs (--record writes their figures to
+# runs/signoff.csv), and SIGNOFF_THREADS sets the threads of the sign-off runs alone
+CHIPS := 64k 32k
+SIGNOFF_THREADS ?= $(TOOL_THREADS)
+signoff:
+	$(MAKE) -j 2 $(addprefix layout-,$(CHIPS))
+	status=0; for chip in $(CHIPS); do $(CHIP_ENV) $(MAKE) chip-signoff CHIP=$$chip || status=1; done; exit $$status
+
+# a make of another chip starts without this chip's exported choices
+CHIP_ENV := env -u RESULTS -u BANK_MACRO -u RTL_DEFINES
+layout-%:
+	$(CHIP_ENV) $(MAKE) gds CHIP=$*
+
+chip-signoff: $(GDS)
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(RESULTS)/final.v
 	$(MAKE) scan-test SCAN_NETLIST=$(RESULTS)/final.v
+	$(MAKE) scan-sync SCAN_NETLIST=$(RESULTS)/final.v
+	$(MAKE) xcheck
 	$(MAKE) pads-check-final
 	$(MAKE) floorplan-check
 	$(MAKE) spare-report
-	$(MAKE) case-period
+	$(MAKE) handoff
+	$(if $(filter 64k,$(CHIP)),$(MAKE) case-period cases-check rtl-equivalence)
 	@mkdir -p build
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) > build/signoff-full.log 2>&1 || status=$$?; \
-	  tail -n 5 build/signoff-full.log; exit $$status
-	$(MAKE) eco-signoff
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff$(CHIP_SUFFIX)/full -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  > build/signoff-full$(CHIP_SUFFIX).log 2>&1 || status=$$?; \
+	  tail -n 5 build/signoff-full$(CHIP_SUFFIX).log; exit $$status
+
+# release run of one chip's sign-off build
+release:
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out build/signoff$(CHIP_SUFFIX)/release -j $(SIGNOFF_THREADS) \
+	  > build/signoff-release$(CHIP_SUFFIX).log 2>&1 || status=$$?; \
+	  tail -n 5 build/signoff-release$(CHIP_SUFFIX).log; exit $$status
 
 bench:
-	bash tb/run.sh
+	DESIGN_JSON=$(DESIGN_JSON) BENCH_OUT=build/verif/bench$(CHIP_SUFFIX) bash tb/run.sh
+
+# latency of every bank in cycles, on the RTL
+latency:
+	OBJ_DIR=$(abspath build/latency$(CHIP_SUFFIX)) bash tests/latency/run.sh
+
+# both case sets against the case generator, with a damaged copy that must fail
+cases-check:
+	bash tests/cases_check/run.sh
+
+# the RTL at 64 KB against release 5.1's, with a copy of release 5.0's sync rule that must not pass
+rtl-equivalence:
+	bash tests/equivalence/release51.sh
 
 # every committed bench case against the case generator at the core period it runs at; fails if it
 # passes the cases written at 10 ns
@@ -328,11 +386,11 @@ fwd-delay:
 
 # four-state run from reset
 xcheck:
-	SIMULATE="$(SIMULATE)" bash tests/xcheck/run.sh
+	SIMULATE="$(SIMULATE)" DESIGN_JSON=$(DESIGN_JSON) XCHECK_OUT=build/xcheck$(CHIP_SUFFIX) bash tests/xcheck/run.sh
 
 # function checks of sign-off: lock, design, testbench, mutants and coverage
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(TOOL_THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff$(CHIP_SUFFIX)/function -j $(TOOL_THREADS)
 
 # legalized placement against the floorplan targets, and the pad ring against the pad table; global
 # placement leaves its timing buffers where it computed them, halos included, until legalization
@@ -348,21 +406,24 @@ spare-report: $(RESULTS)/final.odb
 	  --rst $(SPARE_TABLE) --label "the final DEF of $(SPARE_LAYOUT)"
 	bash tests/spares/check_fails.sh $(RESULTS)/final.def $(RESULTS)/spares.txt
 
+# each chip's pad list and bonding diagram
+PADS_LIST ?= doc/pads$(CHIP_SUFFIX).rst
+PADS_DIAGRAM ?= doc/bonding$(CHIP_SUFFIX).svg
 pads-check: $(RESULTS)/place.odb
-	python3 tests/pads/check_pads.py --def $(RESULTS)/place.def
+	python3 tests/pads/check_pads.py --def $(RESULTS)/place.def --list $(PADS_LIST)
 
 # pad list and bonding diagram from the final GDS, and their check against it with its damaged copies
 PADS_LAYOUT ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo ' with local changes')
 pads: $(GDS)
-	python3 flow/lib/pads.py --gds $(GDS) --layout "$(PADS_LAYOUT)"
+	python3 flow/lib/pads.py --gds $(GDS) --layout "$(PADS_LAYOUT)" --rst $(PADS_LIST) --svg $(PADS_DIAGRAM)
 
 # density of each filled layer over the die and in 800 um windows at a 400 um step, as the kit's deck counts it
 density: $(GDS)
 	python3 $(FLOW_LIB)/density.py $(GDS)
 
 pads-check-final: $(GDS)
-	python3 tests/pads/check_pads.py --gds $(GDS)
-	python3 tests/pads/check_pads.py --gds $(GDS) --self-test
+	python3 tests/pads/check_pads.py --gds $(GDS) --list $(PADS_LIST)
+	python3 tests/pads/check_pads.py --gds $(GDS) --list $(PADS_LIST) --self-test
 
 # continuous integration, as .ci/run calls it
 ci:
@@ -377,153 +438,32 @@ scan-test: $(SCAN_NEEDS)
 	$(call run,$(SCAN_LOG),SIMULATE="$(SIMULATE)" SCAN_WORK=$(SCAN_WORK) bash tests/scan/run.sh $(SCAN_NETLIST) $(RESULTS)/scan_chains.txt)
 	@tail -n 3 $(LOGS)/$(SCAN_LOG).log
 
-# release 5.1: the metal-only change on the routed 5.0 database
-ECO := build/eco
-ECO_RESULTS := $(ECO)/flow
-ECO_SRC := $(ECO)/src
-ECO_DESIGN := $(ECO_SRC)/design.json
-ECO_SYNTH := $(ECO)/synth
-ECO_LOGS := $(ECO_RESULTS)/logs
-ECO_REPORTS := $(ECO_RESULTS)/reports
-ECO_CONFIG := signoff/$(DESIGN)_eco.toml
-ECO_SCRIPT := eco/sync_trigger.tcl
-ECO_LAYERS := Metal1-Metal3
-ECO_ROUTE_LAYERS := Metal1 Metal2 Metal3 Via1 Via2
-ECO_GDS := $(ECO_RESULTS)/$(DESIGN).gds
-ECO_ENV := RESULTS=$(ECO_RESULTS) ECO_FROM=$(RESULTS) ECO_LAYERS=$(ECO_LAYERS)
-ECO_LOCKED := $(sort $(wildcard rtl/*.v tb/*.sv model/*.py tests/cases/*/*)) design.json
-ECO_EDIT := $(ECO_SCRIPT) $(FLOW_LIB)/eco_lib.tcl $(BLOCK_DIR)/setup.tcl
+# the sync rule at the first capture edge after a shift, on the last stitched netlist
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+SYNC_WORK ?= $(RESULTS)/scan_sync
+SYNC_LOG ?= scan_sync
+scan-sync: $(SCAN_NEEDS)
+	@mkdir -p $(LOGS)
+	$(call run,$(SYNC_LOG),SIMULATE="$(SIMULATE)" SYNC_WORK=$(SYNC_WORK) bash tests/scan/sync_after_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS))
+	@tail -n 3 $(LOGS)/$(SYNC_LOG).log
 
-define eco_run
-	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	@echo "$(1): running, log in $(ECO_LOGS)/$(1).log"
-	@start=$$(date +%s); \
-	  if ! $(2) > $(ECO_LOGS)/$(1).log 2>&1; then tail -n 30 $(ECO_LOGS)/$(1).log; echo "$(1): failed"; exit 1; fi; \
-	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(ECO_LOGS)/$(1).time
-endef
-
-.PHONY: eco-src eco-synth eco eco-timing eco-gds eco-equivalence eco-scan-test eco-pads-check eco-spare-report \
-  mask-table rebuild-check eco-picture eco-case-period eco-bench eco-signoff-function eco-signoff
-
-# patched copies of the frozen sources; fails where a patch no longer applies
-$(ECO)/src.stamp: FORCE
-	$(call stamp,eco/apply.sh $(wildcard eco/*.patch) $(ECO_LOCKED))
-
-$(ECO_DESIGN): $(ECO)/src.stamp
-	bash eco/apply.sh $(ECO_SRC)
-
-eco-src: $(ECO_DESIGN)
-
-# the patched RTL resynthesized, the reference of the netlist proof in sign-off
-eco-synth: $(ECO_DESIGN)
-	$(MAKE) synth RESULTS=$(ECO_SYNTH) DESIGN_JSON=$(ECO_DESIGN)
-
-# rewiring on the 5.0 database, the touched nets routed with every other wire held, and the splice
-$(ECO_RESULTS)/edit.stamp: FORCE | $(RESULTS)/final.odb
-	@mkdir -p $(ECO_RESULTS)
-	$(call stamp,$| $(RESULTS)/spares.txt $(ECO_EDIT))
-
-$(ECO_RESULTS)/edit.def: $(ECO_RESULTS)/edit.stamp
-	$(call eco_run,eco_edit,$(ECO_ENV) $(LAYOUT) $(ECO_SCRIPT))
-
-$(ECO_RESULTS)/eco_routed.def: $(ECO_RESULTS)/edit.def $(FLOW_LIB)/eco_route.tcl
-	$(call eco_run,eco_route,$(ECO_ENV) $(LAYOUT) $(FLOW_LIB)/eco_route.tcl)
-
-$(ECO_RESULTS)/final.def: $(ECO_RESULTS)/eco_routed.def $(FLOW_LIB)/eco_splice.py
-	python3 $(FLOW_LIB)/eco_splice.py --edited $(ECO_RESULTS)/edit.def --routed $(ECO_RESULTS)/eco_routed.def \
-	  --nets $(ECO_RESULTS)/eco_nets.txt --start $(RESULTS)/final.def \
-	  --layers "$(ECO_ROUTE_LAYERS)" --out $@.tmp
-	mv $@.tmp $@
-
-$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/final.def $(FLOW_LIB)/eco_final.tcl
-	cp $(RESULTS)/spares.txt $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
-	$(call eco_run,eco_final,$(ECO_ENV) $(LAYOUT) $(FLOW_LIB)/eco_final.tcl)
-
-eco: $(ECO_RESULTS)/final.odb
-
-# slack of both modes, and the worst paths through the touched nets, one corner a session
-eco-timing: $(ECO_RESULTS)/final.odb
-	$(call eco_run,eco_timing_slow,$(ECO_ENV) CORNER=slow $(LAYOUT) $(FLOW_LIB)/eco_timing.tcl)
-	$(call eco_run,eco_timing_fast,$(ECO_ENV) CORNER=fast $(LAYOUT) $(FLOW_LIB)/eco_timing.tcl)
-	@head -n 2 $(ECO_REPORTS)/eco_timing_slow.rpt $(ECO_REPORTS)/eco_timing_fast.rpt
-
-# the stream of the changed DEF, with the 5.0 seal ring and fill, the touched layers' fill drawn again
-$(ECO_RESULTS)/stream.gds: $(ECO_RESULTS)/final.odb $(FLOW_LIB)/gds.py
-	$(call eco_run,eco_gds,$(KLAYOUT) -zz -rd def=$(ECO_RESULTS)/final.def -rd out=$@ -rd top=$(DESIGN) -rd map=$(GDS_MAP) \
-	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r $(FLOW_LIB)/gds.py)
-
-ECO_FILL_LAYERS := Metal1 Metal2 Metal3
-$(ECO_GDS): $(ECO_RESULTS)/stream.gds $(SEAL) $(GDS) $(FLOW_LIB)/eco_fill.py $(FLOW_LIB)/fill_rules.py
-	$(call eco_run,eco_fill,$(KLAYOUT) -zz -rd input=$(ECO_RESULTS)/stream.gds -rd seal=$(SEAL) -rd base=$(GDS) \
-	  -rd layers="$(ECO_FILL_LAYERS)" -rd out=$@ -rd top=$(DESIGN) -rd threads=$(LAYOUT_THREADS) -r $(FLOW_LIB)/eco_fill.py)
-
-eco-gds: $(ECO_GDS)
-
-# layer by layer comparison of the 5.0 and 5.1 streams; MASK_TABLE=doc/masks.rst writes the hand-off's table
-MASK_TABLE ?= $(ECO_REPORTS)/masks.rst
-MASK_LAYOUT ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo ' with local changes')
-MASK_OLD_RUN ?= the 5.0 build of $(MASK_LAYOUT)
-MASK_NEW_RUN ?= the ECO on that build
-MASK_CHANGES := Metal1 Metal2 Metal3 Via1 Via2
-mask-table: $(ECO_GDS)
-	python3 $(FLOW_LIB)/mask_table.py $(GDS) $(ECO_GDS) --old-run "$(MASK_OLD_RUN)" --new-run "$(MASK_NEW_RUN)" \
-	  --allow "$(MASK_CHANGES)" --rst $(MASK_TABLE) --threads $(TOOL_THREADS)
-	sh tests/masks/check_fails.sh $(GDS)
-
-# the rebuilt 5.0 database and GDS against a released build's (RELEASED names its folder), no layer may differ
-rebuild-check: $(GDS)
-	@test -n "$(RELEASED)" || { echo "rebuild-check: RELEASED names no folder"; exit 1; }
-	cmp $(RESULTS)/final.def $(RELEASED)/final.def
-	python3 $(FLOW_LIB)/mask_table.py $(RELEASED)/$(DESIGN).gds $(GDS) --old-run "$(RELEASED)" --new-run "the rebuild" \
-	  --allow "" --rst $(REPORTS)/rebuild_masks.rst --threads $(TOOL_THREADS)
-
-# Both run on the 5.0 build as it stands: with the patched RTL named, the 5.0 stages behind them would
-# otherwise be synthesized and placed again from it.
-eco-equivalence: $(ECO_RESULTS)/final.odb $(ECO_DESIGN)
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(ECO_RESULTS)/final.v EQUIVALENCE_WORK=$(ECO)/equivalence \
-	  EQUIVALENCE_LOG=equivalence_eco DESIGN_JSON=$(ECO_DESIGN) EQUIVALENCE_NEEDS=
-
-eco-scan-test: $(ECO_RESULTS)/final.odb
-	$(MAKE) scan-test SCAN_NETLIST=$(ECO_RESULTS)/final.v SCAN_WORK=$(ECO_RESULTS)/scan SCAN_LOG=scan_test_eco SCAN_NEEDS=
-
-eco-pads-check: $(ECO_GDS)
-	python3 tests/pads/check_pads.py --gds $(ECO_GDS)
-	python3 tests/pads/check_pads.py --gds $(ECO_GDS) --self-test
-
-eco-spare-report: $(ECO_RESULTS)/final.odb
-	python3 tests/spares/report.py --def $(ECO_RESULTS)/final.def --list $(ECO_RESULTS)/spares.txt \
-	  --used $(ECO_RESULTS)/eco_spares.txt --rst $(ECO_REPORTS)/spares.rst --label "the final DEF of the ECO on $(SPARE_LAYOUT)"
-	SPARE_USED=$(ECO_RESULTS)/eco_spares.txt bash tests/spares/check_fails.sh $(ECO_RESULTS)/final.def $(ECO_RESULTS)/spares.txt
-
-# the die with the touched nets' wiring alone, and boxes round the used spares
-ECO_PICTURE ?= $(ECO_REPORTS)/eco.png
-eco-picture: $(ECO_RESULTS)/final.odb
-	$(call eco_run,eco_picture,PICTURE_OUT=$(ECO_PICTURE) RESULTS=$(ECO_RESULTS) $(PICTURE) $(FLOW_LIB)/eco_picture.tcl)
-
-# the patched cases against the patched model at the core period, and a copy written with the 5.0 rule
-eco-case-period: $(ECO_DESIGN)
-	bash tests/case_period/run_eco.sh $(ECO_SRC)
-
-eco-bench: $(ECO_DESIGN)
-	DESIGN_JSON=$(ECO_DESIGN) BENCH_OUT=$(ECO)/bench bash tb/run.sh
-
-eco-signoff-function: $(ECO_DESIGN)
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco-function -j $(TOOL_THREADS)
-
-# the change and its checks on the 5.0 build, then the ECO's sign-off
-eco-signoff: $(ECO_GDS)
-	$(MAKE) eco-synth
-	$(MAKE) eco-case-period
-	$(MAKE) eco-timing
-	$(MAKE) eco-equivalence
-	$(MAKE) eco-scan-test
-	$(MAKE) eco-pads-check
-	$(MAKE) eco-spare-report
-	$(MAKE) mask-table
-	status=0; $(SIGNOFF) run $(ECO_CONFIG) --out build/signoff/eco -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) > build/signoff-eco.log 2>&1 || status=$$?; \
-	  tail -n 5 build/signoff-eco.log; exit $$status
+# hand-off copies of the views under the chip's name; the 32 KB chip's copies have the top cell
+# renamed to it, and the check holds every copy to its view
+CHIP_NAME := $(DESIGN)$(CHIP_SUFFIX)
+HANDOFF := build/handoff/$(CHIP_NAME)
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+handoff: views
+	@rm -rf $(HANDOFF)
+	$(call run,handoff_rename,python3 $(FLOW_LIB)/handoff_rename.py --views $(VIEWS) --design $(DESIGN) \
+	  --name $(CHIP_NAME) --out $(HANDOFF))
+	$(call run,handoff_check,$(HANDOFF_PYTHON) tests/handoff/check_rename.py --views $(VIEWS) --design $(DESIGN) \
+	  --handoff $(HANDOFF) --name $(CHIP_NAME))
+	@tail -n 1 $(LOGS)/handoff_check.log
+ifneq ($(CHIP_NAME),$(DESIGN))
+	PYTHON_EXE=$(HANDOFF_PYTHON) sh tests/handoff/check_fails.sh $(VIEWS) $(HANDOFF) $(DESIGN) $(CHIP_NAME)
+endif
 
 clean:
-	rm -rf $(RESULTS) $(ECO) build/equivalence build/views build/scan
+	rm -rf $(RESULTS) $(EQUIVALENCE_WORK) $(VIEWS) $(HANDOFF) build/scan
 
 FORCE:

@@ -869,7 +869,8 @@ core                                   (356.16, 359.10) to (2,228.64, 2,226.42) 
                                                                                       (2,381.76, 2,381.40)
 core size                              1,872.48 by 1,867.32 um, 3.497 mm2             2,025.60 by 2,022.30 um
 bank area, 8 banks                     8 x 784.48 x 191.34 = 1,200,822 um2            2,111,569 um2
-cell area at synthesis, scan swapped   818,057 um2                                    795,055 um2 (at 3.0)
+cell area planned                      818,057 um2, the 6.0 synthesis with the scan   795,055 um2, the 3.0
+                                       flops swapped                                  synthesis
 utilization at synthesis               (818,057 + 1,200,822) / 3,496,542 = 57.7%      71.0%
 =====================================  =============================================  ==========================
 

@@ -5,16 +5,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# views the plan was made for
-set bank_view [$db findMaster $bank_master]
-if {$bank_view eq "NULL"} {
-  error "floorplan: $bank_master is not loaded"
-}
-set view_length [expr {double([$bank_view getWidth]) / $dbu}]
-set view_depth [expr {double([$bank_view getHeight]) / $dbu}]
-if {abs($view_length - $bank_length) > 0.001 || abs($view_depth - $bank_depth) > 0.001} {
-  error "floorplan: $bank_master measures $view_length by $view_depth um, the plan takes $bank_length by $bank_depth"
-}
+# views the plan needs
 if {[$db findMaster $bond_master] eq "NULL"} {
   error "floorplan: $bond_master is not loaded"
 }
@@ -31,6 +22,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %.0f um2 of cells in the netlist, %.0f um2 planned; die %d um, core %s by %s um" \
   $netlist_area $cell_area $die_size $core_width $core_height]
+puts [format "floorplan: %s by %s um banks %s um from the core edge, channels %s um (north, south) and %s um (east, west)" \
+  [format_um $bank_length] [format_um $bank_depth] $bank_inset $bank_channel_x $bank_channel_y]
 
 # die, rows and tracks
 initialize_floorplan -site $site_name \
@@ -68,14 +61,12 @@ proc pad_instance {block token side supply_pads} {
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
   -corner_site sg13g2_cornerSite -offset $pad_offset
 
-set pad_row_start [expr {$pad_offset + $pad_depth}]
 set placed_pads {}
 foreach side {west north east south} {
   set slot 0
   foreach token $pad_order($side) {
     set inst [pad_instance $block $token $side $supply_pads]
-    set centre [expr {$pad_row_start + ($slot + 0.5) * $pad_pitch}]
-    place_pad -row IO_[string toupper $side] -location [expr {round($centre - $pad_width / 2)}] [$inst getName]
+    place_pad -row IO_[string toupper $side] -location [lindex $pad_starts $slot] [$inst getName]
     lappend placed_pads [$inst getName]
     incr slot
   }

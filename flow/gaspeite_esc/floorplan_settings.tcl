@@ -27,18 +27,26 @@ proc bus_bits {name first last} {
   return $bits
 }
 
+set chip_name [expr {[info exists ::env(CHIP)] ? $::env(CHIP) : "64k"}]
+source [file join [file dirname [info script]] chip_$chip_name.tcl]
+
+# size of a loaded view in um
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "floorplan: $name is not loaded"
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
 # standard cells
 set site_name CoreSite
 set site_width 0.48
 set row_height 3.78
 
-# standard-cell area in um2 from synthesis at six windows (banks and pads aside), fixed at RTL freeze
-set cell_area 795055.0
-
-# banks, as the macro's LEF draws them
-set bank_master RM_IHPSG13_1P_1024x64_c2_bm_bist
-set bank_length 784.48
-set bank_depth 336.46
+# banks
+lassign [master_size $bank_master] bank_length bank_depth
 set bank_count 8
 set bank_halo 10.0
 set bank_pair_gap [expr {2 * $bank_halo}]
@@ -49,8 +57,7 @@ set seal_band 70.0
 set bond_band 70.0
 set bond_master bondpad_70x70
 set bond_offset {5.0 -70.0}
-set pad_depth 180.0
-set pad_width 80.0
+lassign [master_size sg13g2_IOPadIn] pad_width pad_depth
 set pads_per_side 24
 set core_ring_offset 4.0
 set core_ring_width 10.0
@@ -58,16 +65,11 @@ set core_ring_spacing 5.0
 set core_ring_clearance 7.0
 set ring_gap [expr {$core_ring_offset + 2 * $core_ring_width + $core_ring_spacing + $core_ring_clearance}]
 set pad_offset [expr {$seal_band + $bond_band}]
-
-# Release 3.0 takes the largest square die on the 1 um pad grid within its area goal; releases 1.x
-# and 2.0 sized the die for a core utilization of 52%, which gave 3,077 um. The utilization follows.
-set die_area_max 7500000.0
-set die_size [expr {int(floor(sqrt($die_area_max)))}]
+if {$die_size * $die_size > $die_area_max} {
+  error "floorplan: a die of $die_size um exceeds the area goal of $die_area_max um2"
+}
 set bank_area [expr {$bank_count * $bank_length * $bank_depth}]
 set core_margin [expr {$pad_offset + $pad_depth + $ring_gap}]
-if {2 * ($pad_offset + $pad_depth) + $pads_per_side * $pad_width > $die_size} {
-  error "floorplan: $pads_per_side pads of $pad_width um do not fit a side of a $die_size um die"
-}
 
 # rows sit on multiples of the row height from the die corner
 set core_x0 [snap_up $core_margin $site_width]
@@ -76,14 +78,44 @@ set core_x1 [snap_down [expr {$die_size - $core_margin}] $site_width]
 set core_y1 [snap_down [expr {$die_size - $core_margin}] $row_height]
 set core_width [format_um [expr {$core_x1 - $core_x0}]]
 set core_height [format_um [expr {$core_y1 - $core_y0}]]
-set pad_row_length [expr {$die_size - 2 * ($pad_offset + $pad_depth)}]
-set pad_pitch [expr {double($pad_row_length) / $pads_per_side}]
 set utilization [expr {($cell_area + $bank_area) / ($core_width * $core_height)}]
 
-# bank ring: equal inset and channel, pairs a pair gap apart
-set core_short [expr {min($core_width, $core_height)}]
-set bank_inset [snap_down [expr {($core_short - 2 * $bank_length - $bank_depth - $bank_pair_gap) / 3.0}] $row_height]
-set bank_channel [format_um [expr {$core_short - 2 * $bank_inset - 2 * $bank_length - $bank_depth - $bank_pair_gap}]]
+# pads in the middle of equal slots, on the 1 um pad site
+# Some of the kit's supply pads break its rules where they abut another pad, so a filler must stay
+# between every two pads and between each end pad and its corner.
+set pad_row_start [expr {$pad_offset + $pad_depth}]
+set pad_row_end [expr {$die_size - $pad_offset - $pad_depth}]
+set pad_pitch [expr {double($pad_row_end - $pad_row_start) / $pads_per_side}]
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set io_filler_min [lindex [master_size [lindex $io_fillers end]] 0]
+set pad_starts {}
+for {set slot 0} {$slot < $pads_per_side} {incr slot} {
+  lappend pad_starts [expr {round($pad_row_start + ($slot + 0.5) * $pad_pitch - $pad_width / 2)}]
+}
+set pad_gaps [list [expr {[lindex $pad_starts 0] - $pad_row_start}]]
+foreach left [lrange $pad_starts 0 end-1] right [lrange $pad_starts 1 end] {
+  lappend pad_gaps [expr {$right - $left - $pad_width}]
+}
+lappend pad_gaps [expr {$pad_row_end - [lindex $pad_starts end] - $pad_width}]
+set pad_gap_min [tcl::mathfunc::min {*}$pad_gaps]
+if {$pad_gap_min < $io_filler_min - 0.001} {
+  error "floorplan: $pads_per_side pads of $pad_width um on a side of a $die_size um die leave $pad_gap_min um\
+    beside a pad, less than a filler of $io_filler_min um"
+}
+
+# capture and launch flops in a strip along the pads; the rest of each port is left to the placer, since
+# the band between pads and banks is only as deep as the strip and the halo
+set pad_strip_depth 20.0
+set pad_strips [side_strips $core_x0 $core_y0 $core_x1 $core_y1 $pad_strip_depth]
+
+# bank ring: insets as deep as the pad strip and halo, pairs a pair gap apart, and the channels take the rest
+set bank_inset [snap_up [expr {$pad_strip_depth + $bank_halo}] $row_height]
+set bank_span [expr {2 * $bank_inset + 2 * $bank_length + $bank_depth + $bank_pair_gap}]
+set bank_channel_x [format_um [expr {$core_width - $bank_span}]]
+set bank_channel_y [format_um [expr {$core_height - $bank_span}]]
+if {min($bank_channel_x, $bank_channel_y) <= 0} {
+  error "floorplan: the banks need $bank_span um across, the core is $core_width by $core_height um"
+}
 set bank_step [expr {$bank_length + $bank_pair_gap}]
 
 # bank N: side, orientation, lower left corner of the placed outline
@@ -132,11 +164,6 @@ dict for {bank strip} $bank_strips {
   }
 }
 
-# capture and launch flops in a strip along the pads; the rest of each port is left to the placer, since
-# the band between pads and banks is only as deep as the strip and the halo
-set pad_strip_depth 20.0
-set pad_strips [side_strips $core_x0 $core_y0 $core_x1 $core_y1 $pad_strip_depth]
-
 # pads per side from the lower coordinate up, with VDD to IOVSS for that side's supply pads
 set pad_order(west) [concat rst_n clk_core \
   [bus_bits p0_rx_data 0 3] IOVSS [bus_bits p0_rx_data 4 7] VSS \
@@ -156,7 +183,6 @@ set supply_pads [dict create \
   VSS {sg13g2_IOPadVss u_pad_vss_%s} \
   IOVDD {sg13g2_IOPadIOVdd u_pad_iovdd_%s} \
   IOVSS {sg13g2_IOPadIOVss u_pad_iovss_%s}]
-set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set io_corner sg13g2_Corner
 
 # routing

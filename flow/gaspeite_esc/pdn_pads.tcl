@@ -128,6 +128,7 @@ proc add_pad_stub {block inst net_name side} {
   set width [expr {min($high - $low, 30 * $dbu)}]
   set low [expr {($low + $high - $width) / 20 * 10}]
   set high [expr {$low + $width}]
+
   if {$vertical_row} {
     set stub [list [lindex $cross 0] $low [lindex $cross 1] $high]
   } else {
@@ -135,6 +136,33 @@ proc add_pad_stub {block inst net_name side} {
   }
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   odb::dbSBox_create $swire [$tech findLayer $layer] {*}$stub STRIPE
+
+  # A strap of the stub's own net that ends short of it by less than the spacing breaks the layer's
+  # spacing rule (1.6 um from an east VDD stub on the 32 KB die), so a bridge joins them outside the pad.
+  foreach box [net_boxes $block $net_name $layer] {
+    lassign $box bx0 by0 bx1 by1
+    if {$vertical_row} {
+      lassign [list $bx0 $bx1 $by0 $by1] across_low across_high from to
+    } else {
+      lassign [list $by0 $by1 $bx0 $bx1] across_low across_high from to
+    }
+    set across_low [expr {max($across_low, [lindex $cross 0])}]
+    set across_high [expr {min($across_high, [lindex $cross 1])}]
+    if {$across_low >= $across_high} continue
+    if {$from > $high && $from - $high < $spacing} {
+      set gap [list $high $from]
+    } elseif {$to < $low && $low - $to < $spacing} {
+      set gap [list $to $low]
+    } else {
+      continue
+    }
+    if {$vertical_row} {
+      set bridge [list $across_low [lindex $gap 0] $across_high [lindex $gap 1]]
+    } else {
+      set bridge [list [lindex $gap 0] $across_low [lindex $gap 1] $across_high]
+    }
+    odb::dbSBox_create $swire [$tech findLayer $layer] {*}$bridge STRIPE
+  }
 
   # cuts where the stub crosses a ring wire on the other top metal, clear of the grid's own cuts
   if {$layer ne $ring_layer} {
@@ -172,7 +200,10 @@ proc add_pad_stub {block inst net_name side} {
 }
 
 set block [ord::get_db_block]
-set die_dbu [expr {$die_size * [$block getDbUnitsPerMicron]}]
+set die_dbu [[$block getDieArea] xMax]
+if {[[$block getDieArea] yMax] != $die_dbu || [[$block getDieArea] xMin] != 0 || [[$block getDieArea] yMin] != 0} {
+  error "pdn: the die is no square from the origin"
+}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     sg13g2_IOPadVdd {

@@ -3,7 +3,12 @@ set design gaspeite_esc
 # kit views
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
+set chip_name [expr {[info exists ::env(CHIP)] ? $::env(CHIP) : "64k"}]
+source [file join [file dirname [info script]] chip_$chip_name.tcl]
+set sram $bank_master
+if {[info exists ::env(BANK_MACRO)] && $::env(BANK_MACRO) ne $sram} {
+  error "setup: the design file names $::env(BANK_MACRO), the $chip_name chip takes $sram"
+}
 
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lefs [list \

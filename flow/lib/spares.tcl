@@ -125,6 +125,55 @@ proc find_anchor {x y width count} {
       }
     }
   }
+
+  # The rows next to the point are too short for a cluster, as in a channel narrower than a cluster
+  # and its halos, so the cluster goes to the nearest stack of rows anywhere that can hold it.
+  set candidates {}
+  for {set index 0} {$index + $count <= [llength $::row_ys]} {incr index} {
+    set base [lindex $::row_ys $index]
+    if {abs([lindex $::row_ys [expr {$index + $count - 1}]] - $base - ($count - 1) * $::row_height) > 0.01} continue
+    foreach segment $::segments($base) {
+      set low [lindex $segment 0]
+      set high [lindex $segment 1]
+      foreach row_y [lrange $::row_ys [expr {$index + 1}] [expr {$index + $count - 1}]] {
+        set overlap {}
+        foreach other $::segments($row_y) {
+          lassign $other x0 x1
+          if {$x0 < $high && $x1 > $low} {
+            set overlap [list [expr {max($low, $x0)}] [expr {min($high, $x1)}]]
+            break
+          }
+        }
+        if {$overlap eq {}} {
+          set high $low
+          break
+        }
+        lassign $overlap low high
+      }
+      if {$high - $low < $width} continue
+      set start [expr {min(max($x - $width / 2, $low), $high - $width)}]
+      set centre_y [expr {$base + $count * $::row_height / 2}]
+      lappend candidates [list [expr {hypot($start + $width / 2 - $x, $centre_y - $y)}] $index $low $high $start]
+    }
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate distance index low high start
+    foreach shift {0 1 -1 2 -2 3 -3} {
+      set left [expr {$start + $shift * ($width + $::site_width)}]
+      set left [expr {$::core_x0 + ceil(($left - $::core_x0) / $::site_width - 1e-6) * $::site_width}]
+      if {$left < $low - 1e-6 || $left + $width > $high + 1e-6} continue
+      set free 1
+      foreach row_y [lrange $::row_ys $index [expr {$index + $count - 1}]] {
+        if {![is_free $left [expr {$left + $width}] $row_y]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return [list $index $left]
+      }
+    }
+  }
   error "spares: no free rows for a cluster near ([format %.1f $x], [format %.1f $y])"
 }
 
@@ -376,6 +425,7 @@ proc sample_distances {} {
 }
 set distances [sample_distances]
 set fill_count 0
+set beyond {}
 while 1 {
   set worst -1
   set worst_index -1
@@ -389,6 +439,16 @@ while 1 {
   }
   if {$worst <= $spare_fill_radius} break
   lassign [lindex $samples $worst_index] x y
+
+  # a row point whose nearest room for a cluster lies beyond the radius keeps its distance
+  lassign [find_anchor $x $y $cluster_width [llength $cluster_rows]] anchor_index anchor_left
+  set anchor_x [expr {$anchor_left + $cluster_width / 2}]
+  set anchor_y [expr {[lindex $row_ys $anchor_index] + [llength $cluster_rows] * $row_height / 2}]
+  if {hypot($anchor_x - $x, $anchor_y - $y) > $spare_fill_radius} {
+    lappend beyond [list $x $y $worst]
+    lset distances $worst_index -1
+    continue
+  }
   lassign [make_cluster $x $y] cx cy
   incr fill_count
   set index 0
@@ -397,6 +457,16 @@ while 1 {
     lset distances $index [expr {min([lindex $distances $index], hypot($cx - $sx, $cy - $sy))}]
     incr index
   }
+}
+foreach point $beyond {
+  lassign $point x y
+  set distance 1e9
+  foreach centre $clusters {
+    set distance [expr {min($distance, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+  }
+  set worst [expr {max($worst, $distance)}]
+  puts [format "spares: row point (%.1f, %.1f) stays %.1f um from a cluster centre, no room for a cluster within %.0f um" \
+    $x $y $distance $spare_fill_radius]
 }
 puts [format "spares: %d clusters (%d in the pad strips, %d on the lattice, %d over the likely units, %d to fill), %d cells, farthest row point %.1f um from a cluster centre" \
   [llength $clusters] $strip_count $lattice_count $dense_count $fill_count [llength $listing] $worst]

@@ -61,9 +61,13 @@ awk '
   }' "$good" >"$work/swapped.def"
 expect swapped_pads "$work/swapped.def" "pads in order"
 
+# the middle of the die, in database units
+middle=$(awk '/^DIEAREA / { print int($7 / 2), int($8 / 2); exit }' "$good")
+[ -n "$middle" ] || { echo "FAIL setup: $good has no DIEAREA"; exit 1; }
+
 # a capture flop taken from its pad to the middle of the die
-awk 'NR == FNR { if ($0 ~ /^ *- pads_west [^(]/) { split($0, word, " "); flop = word[3] } next }
-  index($0, "- " flop " ") && flop != "" { sub(/\( [0-9]+ [0-9]+ \)/, "( 1500000 1500000 )") } { print }' \
+awk -v middle="$middle" 'NR == FNR { if ($0 ~ /^ *- pads_west [^(]/) { split($0, word, " "); flop = word[3] } next }
+  index($0, "- " flop " ") && flop != "" { sub(/\( [0-9]+ [0-9]+ \)/, "( " middle " )") } { print }' \
   "$good" "$good" >"$work/flop.def"
 expect flop_away "$work/flop.def" "pad flops"
 
@@ -78,9 +82,27 @@ expect no_halo "$work/halo.def" "banks placed"
 
 # a chain head moved to the middle of the die
 head=$(awk '/^head / { print $3; exit }' "$work/good.log")
-awk -v head="$head" 'index($0, "- " head " ") && head != "" { sub(/\( [0-9]+ [0-9]+ \)/, "( 1369000 1369000 )") } { print }' \
+awk -v head="$head" -v middle="$middle" 'index($0, "- " head " ") && head != "" { sub(/\( [0-9]+ [0-9]+ \)/, "( " middle " )") } { print }' \
   "$good" >"$work/head.def"
 expect far_head "$work/head.def" "chain heads"
+
+# the first west pad moved onto its corner, with the filler between them moved above it
+awk '/^ *- IO_CORNER_SOUTH_WEST_INST / { match($0, /\( [0-9]+ [0-9]+ \)/); split(substr($0, RSTART + 2, RLENGTH - 4), xy, " ");
+  corner = xy[2] + 180000 } { line[NR] = $0 }
+  /^ *- u_pad_rst_n / { pad = NR }
+  END {
+    match(line[pad], /\( [0-9]+ [0-9]+ \)/); split(substr(line[pad], RSTART + 2, RLENGTH - 4), xy, " ")
+    gap = xy[2] - corner
+    sub(/\( [0-9]+ [0-9]+ \)/, "( " xy[1] " " corner " )", line[pad])
+    for (i = 1; i <= NR; i++) {
+      if (line[i] ~ /^ *- IO_FILL_IO_WEST_/ && match(line[i], /\( [0-9]+ [0-9]+ \)/)) {
+        split(substr(line[i], RSTART + 2, RLENGTH - 4), fill, " ")
+        if (fill[2] == corner) sub(/\( [0-9]+ [0-9]+ \)/, "( " fill[1] " " corner + 80000 " )", line[i])
+      }
+      print line[i]
+    }
+  }' "$good" >"$work/abut.def"
+expect corner_abutted "$work/abut.def" "a filler of"
 
 # die one micron wider
 awk '/^DIEAREA / { $7 += 1000 } { print }' "$good" >"$work/die.def"

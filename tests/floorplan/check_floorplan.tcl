@@ -1,5 +1,4 @@
 set root [file normalize [file join [file dirname [info script]] .. ..]]
-source $root/flow/gaspeite_esc/floorplan_settings.tcl
 
 if {![info exists ::env(FLOORPLAN_DEF)] || ![file exists $::env(FLOORPLAN_DEF)]} {
   puts "FAIL setup: FLOORPLAN_DEF names no DEF file"
@@ -7,12 +6,17 @@ if {![info exists ::env(FLOORPLAN_DEF)] || ![file exists $::env(FLOORPLAN_DEF)]}
   exit 1
 }
 
+# the chip's own targets, which need its views loaded
+set chip_name [expr {[info exists ::env(CHIP)] ? $::env(CHIP) : "64k"}]
+puts "chip $chip_name"
+source $root/flow/gaspeite_esc/chip_$chip_name.tcl
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/$bond_master.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 read_lef $kit/sg13g2_sram/lef/$bank_master.lef
+source $root/flow/gaspeite_esc/floorplan_settings.tcl
 read_def $::env(FLOORPLAN_DEF)
 
 set block [ord::get_db_block]
@@ -386,6 +390,7 @@ check "chain heads within $scan_head_reach um of their scan-in pads" $faults
 # ring of I/O cells: corners, pads and fillers abut without gaps, each pad with its bond pad
 set faults {}
 set spans {west {} north {} east {} south {}}
+set pad_spans {west {} north {} east {} south {}}
 set corners 0
 foreach inst [$block getInsts] {
   if {![$inst isPad]} continue
@@ -397,15 +402,24 @@ foreach inst [$block getInsts] {
   }
   if {$master eq $bond_master} continue
   if {[same $x0 $pad_offset]} {
-    dict lappend spans west [list $y0 $y1]
+    set side west
+    set span [list $y0 $y1]
   } elseif {[same $x1 [expr {$die_size - $pad_offset}]]} {
-    dict lappend spans east [list $y0 $y1]
+    set side east
+    set span [list $y0 $y1]
   } elseif {[same $y0 $pad_offset]} {
-    dict lappend spans south [list $x0 $x1]
+    set side south
+    set span [list $x0 $x1]
   } elseif {[same $y1 [expr {$die_size - $pad_offset}]]} {
-    dict lappend spans north [list $x0 $x1]
+    set side north
+    set span [list $x0 $x1]
   } else {
     lappend faults "[$inst getName] ($master) is off the pad rows"
+    continue
+  }
+  dict lappend spans $side $span
+  if {[string match sg13g2_IOPad* $master]} {
+    dict lappend pad_spans $side [list {*}$span [$inst getName]]
   }
 }
 if {$corners != 4} {
@@ -434,6 +448,28 @@ if {$bonded != 4 * $pads_per_side} {
   lappend faults "$bonded bond pads for [expr {4 * $pads_per_side}] pads"
 }
 check "pad ring closed by abutment, corners and bond pads in place" $faults
+
+# a filler between every two pads and between each end pad and its corner
+set faults {}
+set narrowest ""
+dict for {side list} $pad_spans {
+  set reach $io_start
+  set before "the corner"
+  foreach span [concat [lsort -real -index 0 $list] [list [list $io_end $io_end "the corner"]]] {
+    lassign $span from to name
+    set gap [expr {$from - $reach}]
+    if {$narrowest eq "" || $gap < $narrowest} {
+      set narrowest $gap
+    }
+    if {$gap < $io_filler_min - 0.001} {
+      lappend faults [format "%s row: %.3f um between %s and %s" $side $gap $before $name]
+    }
+    set reach $to
+    set before $name
+  }
+}
+check [format "a filler of %g um or more beside every pad (narrowest %s um)" $io_filler_min \
+  [expr {$narrowest eq "" ? "none" : [format %.3f $narrowest]}]] $faults
 
 # pad supplies by abutment
 set faults {}

@@ -7,14 +7,20 @@ root=$(cd "$here/../.." && pwd)
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 out=${OBJ_DIR:-$root/build/latency}
 
+defines=
+for name in ${RTL_DEFINES:-}; do
+    defines="$defines -D$name"
+done
+
 mkdir -p "$out"
+# shellcheck disable=SC2086
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-LATCH \
-    -DFUNCTIONAL --top-module latency_tb --Mdir "$out" -o latency_tb \
+    -DFUNCTIONAL $defines --top-module latency_tb --Mdir "$out" -o latency_tb \
     "$here/latency_tb.v" \
     "$root/rtl/esc_window_bank.v" "$root/rtl/esc_xbar.v" "$root/rtl/esc_bank.v" \
     "$root/rtl/esc_sram.v" "$root/rtl/esc_clock_gate.v" \
     "$root/tb/cells/sg13g2_slgcp_1.v" \
-    "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
+    "$sram/${BANK_MACRO:-RM_IHPSG13_1P_1024x64_c2_bm_bist}.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$out/build.log" 2>&1 \
     || { cat "$out/build.log"; exit 1; }
 

@@ -29,7 +29,7 @@ models=(
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   "$kit/sg13g2_io/verilog/sg13g2_io.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/${BANK_MACRO:-RM_IHPSG13_1P_1024x64_c2_bm_bist}.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
 

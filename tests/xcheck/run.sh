@@ -5,14 +5,14 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 simulate=${SIMULATE:?the simulator command, from tools/tools.mk}
-out=build/xcheck
+out=${XCHECK_OUT:-build/xcheck}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 {
   ls tb/cells/*.v
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  echo "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+  echo "$sram/${BANK_MACRO:-RM_IHPSG13_1P_1024x64_c2_bm_bist}.v"
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}"
   echo tests/xcheck/xcheck_tb.sv
 } > "$out/files.f"
 
