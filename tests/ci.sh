@@ -1,46 +1,61 @@
 #!/usr/bin/env bash
 # usage: tests/ci.sh   (from make ci; every step runs, and the run fails if any step fails)
+# The two chips run side by side, each on CI_THREADS threads, and the steps of one chip one after another.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 logs=build/ci
-mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
+threads=${CI_THREADS:-6}
+rm -rf "$logs"
+mkdir -p "$logs/64k" "$logs/32k" "$logs/both"
 
 step() {
-  local name=$1
-  shift
+  local chip=$1 name=$2
+  shift 2
   local start
   start=$(date +%s)
-  if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($(( $(date +%s) - start )) s)"
+  if "$@" > "$logs/$chip/$name.log" 2>&1; then
+    echo "PASS $chip $name ($(( $(date +%s) - start )) s)" >> "$logs/$chip/results"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $logs/$name.log:"
-    tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+    {
+      echo "FAIL $chip $name ($(( $(date +%s) - start )) s), last lines of $logs/$chip/$name.log:"
+      tail -n 15 "$logs/$chip/$name.log" | sed 's/^/    /'
+    } >> "$logs/$chip/results"
   fi
 }
 
-# function
-step bench make bench
-step case-period make case-period
-step latency bash tests/latency/run.sh
-step xcheck make xcheck
-step signoff-function make signoff-function
+chip_steps() {
+  local chip=$1
+  local make=(make --no-print-directory CHIP="$chip" LAYOUT_THREADS="$threads" TOOL_THREADS="$threads")
 
-# the ECO's patches on copies of the frozen sources, and its lock, design and bench checks
-step eco-function make eco-signoff-function
+  # function
+  step "$chip" bench "${make[@]}" bench
+  step "$chip" latency "${make[@]}" latency
+  step "$chip" xcheck "${make[@]}" xcheck
+  step "$chip" signoff-function "${make[@]}" signoff-function
 
-# flow through global placement, its gate, equivalence, scan flush and early sign-off
-step flow make ci-flow
+  # flow through global placement, its gate, equivalence, scan flush and early sign-off
+  step "$chip" flow "${make[@]}" ci-flow
 
-# legalized placement against the floorplan and pad targets
-step floorplan make floorplan-check
-step pads make pads-check
+  # legalized placement against the floorplan and pad targets
+  step "$chip" floorplan "${make[@]}" floorplan-check
+  step "$chip" pads "${make[@]}" pads-check
+}
 
-echo "${passed} passed, ${failed} failed"
-[ "$failed" -eq 0 ]
+start=$(date +%s)
+chip_steps 64k &
+chip_steps 32k &
+
+# both case sets against their generator and their core periods, and the RTL against release 5.1's
+{
+  step both cases-check make --no-print-directory cases-check
+  step both case-period make --no-print-directory case-period
+  step both rtl-equivalence make --no-print-directory rtl-equivalence TOOL_THREADS=2 LAYOUT_THREADS=2
+} &
+wait
+
+cat "$logs/both/results" "$logs/64k/results" "$logs/32k/results"
+passed=$(cat "$logs"/*/results | grep -c '^PASS')
+failed=$(cat "$logs"/*/results | grep -c '^FAIL')
+echo "${passed} passed, ${failed} failed, $(( $(date +%s) - start )) s"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
