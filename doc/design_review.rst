@@ -895,3 +895,156 @@ meets the kit's I/O cell, inside cells that sign-off takes as black boxes, and
 are not counted. The metal of the design cannot reach them. A later full layout
 that wants them gone needs a bond pad of its own with the 7 um of exit metal
 that the rule asks for.
+
+Findings of release 6.0
+-----------------------
+
+Release 6.0 adds the 32 KB chip ``gaspeite_esc_32k`` beside the 64 KB chip,
+both from one RTL, and lays the 64 KB chip out again. Its plan (the
+specification's two-chip table, memory map and ID, the interface rows on
+A[15], the floorplan document's section on the 32 KB chip, the design file,
+the RTL change and the chip configurations) was reviewed against the
+requirements with concrete cases, apart from the work on the plan. D1 to D5
+were found in the plan before it was written out, and their fixes went into
+it. F1 to F8 are the review's findings on the written plan. The review ran no
+layout tool. It read the LEF and Liberty views, the trial builds and the
+committed cases with its own scripts (run ``review60``). The 32 KB chip's
+first placement and routing trials ran while it worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The locked 64 KB cases come from several generator calls at
+       different core periods (``cuts``, ``resets_rx`` and ``commit`` at
+       9,000 ps with a period word, ``throughput`` at 10,668 ps, the rest
+       at the 10 ns default), so a generator with one period cannot write
+       them again, and 32 KB cases written at 10 ns fail their sync waits
+       at 9 ns.
+     - high
+     - The generator takes a table of each run's period and writes the
+       locked set exactly with one call per chip. The 32 KB runs are
+       written at 9,000 ps, but ``throughput`` at 10,668 ps: at 9 ns its
+       input gives 7.1 core cycles a word, above the 6.0 goal, as on the
+       64 KB chip.
+     - ``make cases-check`` (both sets byte for byte, a damaged copy
+       fails), ``make case-period`` on both design files; ``full15``
+   * - D2
+     - The plan took T1 as the binding margin, but the worst setup path of
+       5.0 and 5.1 is a chain head's scan-in path, which touches no SRAM.
+     - medium
+     - The floorplan document gives the chain-head window as the binding
+       margin of both chips, with its expected and measured figures.
+     - ``full15``, run record r22
+   * - D3
+     - The 5.1 rule written on ``sync_out`` would reverse the 5.1 row for
+       the first edge after a scan shift (count 0 with ``sync_out`` high).
+     - high
+     - The rule is written on the count in ``rtl/esc_regs.v``, and proved
+       equal to the 5.1 RTL (the RTL of 40b9066 with the ECO's patch); a
+       copy with 5.0's rule does not pass the proof.
+     - ``make rtl-equivalence``; ``make scan-sync`` on both final
+       netlists
+   * - D4
+     - Both chips are built with the top cell ``gaspeite_esc``, which the
+       testbench instantiates, so a library or GDS holding both would
+       clash.
+     - medium
+     - ``make handoff`` renames the top cell to ``gaspeite_esc_32k`` in
+       the 32 KB chip's copies of every view, and its check fails on a copy
+       that differs in anything but that name (13 damaged copies).
+     - ``make handoff CHIP=32k`` in ``full15``
+   * - D5
+     - The testbench and the 64 KB cases are locked, so a mutant survivor
+       in the shared RTL could get no better test.
+     - medium
+     - A survivor takes its test in the 32 KB cases; one that only the
+       64 KB configuration shows is listed with its reason or a proof.
+     - mutant runs ``m64``, ``m32``: 30 of 30 and 20 of 20 on both; the
+       two 5.1 survivors (``esc_parser.v:213``, ``esc_rx_port.v:133``) are
+       proved equivalent
+   * - F1
+     - The plan expected the 32 KB read path near +1.2 ns from the
+       faster macro, and the chain heads at +0.06 to +0.08 ns of shift
+       hold, while r20 records that the repair eats any read-path budget:
+       the 6.0 RTL with the 5.0 scripts read +0.047 ns on the 64 KB chip
+       and failed shift hold (-0.020 ns).
+     - high
+     - The read-data flops past their strip's end move to their pins
+       before the chains are stitched (``read_flops.tcl``), on both chips.
+       The plan states the window from the measured figures and names the
+       crossbar merge path as the next margin.
+     - trials ``t60b`` (64 KB, +0.439 ns) and ``k32``; ``full15``
+   * - F2
+     - The 32 KB chip's pad list, bonding diagram and farthest-bank table
+       stayed in the build, and its bond wires were not documented.
+     - medium
+     - ``doc/pads_32k.rst``, ``doc/bonding_32k.svg`` and
+       ``doc/bank_table_32k.rst`` are written by ``make pads`` and ``make
+       bank-table`` with ``CHIP=32k``. The wires run 1,758 to 2,285 um
+       (64 KB: 1,682 to 2,179), the steepest at 40.0 degrees; the assembly
+       house's rules decide whether they can be made.
+     - ``make pads-check-final CHIP=32k`` in ``full15``
+   * - F3
+     - The 32 KB plan's cell area was changed to the scan-swapped figure,
+       while the 64 KB plan keeps 3.0's figure before the swap, so the two
+       utilizations are not on one basis.
+     - low
+     - The floorplan document names each basis. The 64 KB plan keeps its
+       figure so that its floorplan and check stay as signed off.
+     - open: one basis for both chips
+   * - F4
+     - On banks 4 to 7 (R180, R90) of the 32 KB chip no bank strap lies
+       wholly inside the ``VDD!`` band along the pin edge: the strap at
+       150 um misses it by 0.5 um, and the one at 190 um overlaps it by
+       3.34 um and hangs 0.66 um past the bank edge.
+     - low
+     - None in 6.0. The straps connect, and sign-off's grid, IR and LVS
+       checks judge them.
+     - open: straps placed from each bank's pin edge
+   * - F5
+     - Nothing simulated the interface row on the first edge after a scan
+       shift.
+     - low
+     - ``make scan-sync`` shifts in a count of 0 with ``sync_out`` high,
+       with and without a trigger, in test and function mode, and a copy
+       gated by ``sync_out`` fails. A count of 3 with ``sync_out`` low is
+       not loaded.
+     - ``full15``, both chips
+   * - F6
+     - The 32 KB configuration lacked the five sync-rule faults, while its
+       commit case is its own.
+     - low
+     - The five faults join it. Each failed the 32 KB bench on a patched
+       copy (run ``f32``).
+     - sign-off ``faults`` of ``gaspeite_esc_32k``
+   * - F7
+     - The pad pitch, bond pad spacing, ``Pad.bR`` basis and channel wire
+       counts were stated wrongly, and the specification's Pads section
+       gave no 32 KB pitch.
+     - low
+     - Pads every 81 um with 1 um gaps, 11 um between bond pads and
+       15.27 um between openings, channels with their clock (94% and
+       61%), and the pitch of each die.
+     - floorplan check
+   * - F8
+     - The interface row on a window of more than 32 KB described a case
+       that cannot occur (a datagram carries at most 1,500 bytes).
+     - low
+     - The row gives the case that can occur, two windows at A and
+       A + 0x8000.
+     - bench ``windows`` (32 KB cases)
+
+The review found sound: the memory map (a write over 0x7FFC to 0x8003 lands
+in bank 7 row 511 and bank 0 row 0, and the working counter adds 1 once),
+the SPI streams over 0x7FFF and 0xFFFF, the ID bytes, the sync rule at the
+pulse's last and first low cycles, the pad-ring and channel arithmetic, the
+pin counts of the 512x64, and the 32 KB cases, which the generator writes
+again byte for byte. Of the 82 SRAM sub-cells that share a name across the two
+macros none differs in its flattened geometry.
