@@ -968,8 +968,12 @@ end to their own ``A_DOUT`` pins, just outside the halo, with the repeaters
 between pin and flop taken out (``flow/gaspeite_esc/read_flops.tcl``, after
 global placement and before the chains are stitched). The capture cycle then
 has a short wire, and the long wire moves into the cycle from the flop to the
-crossbar, which has a whole period. The moved flops leave their bank's
-region, and the floorplan check's region item no longer covers them. On the
+crossbar, which has a whole period. A flop moves only where a row long
+enough for it lies within 20 um of its spot. The 32 KB chip's narrower
+channels have rows of 11 um, shorter than a scan flop, so 66 of its 80
+candidates stay in their strips (14 move), while all 126 of the 64 KB chip's
+move. The moved flops leave their bank's region, and the floorplan check's
+region item no longer covers them. On the
 64 KB chip 126 flops move, and the read path reads +0.439 ns on sign-off's
 extraction in trial B (run record r22), against +0.298 ns in release 4.1 and
 +0.225 ns in 5.0. The 32 KB chip's read path is expected above that by most

@@ -26,7 +26,7 @@ step() {
 
 chip_steps() {
   local chip=$1
-  local make=(make --no-print-directory CHIP="$chip" LAYOUT_THREADS="$threads" TOOL_THREADS="$threads")
+  local make=(env -u RESULTS -u BANK_MACRO -u RTL_DEFINES make --no-print-directory CHIP="$chip" LAYOUT_THREADS="$threads" TOOL_THREADS="$threads")
 
   # function
   step "$chip" bench "${make[@]}" bench

@@ -45,6 +45,21 @@ proc read_path {iterm} {
   return {}
 }
 
+# distance from a spot to the nearest row segment long enough for the flop
+proc room_distance {x y width height} {
+  set best -1
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < $width} continue
+    set dx [expr {max(0, max([$box xMin] - $x, $x + $width - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - $y, $y + $height - [$box yMax]))}]
+    if {$best < 0 || $dx + $dy < $best} {
+      set best [expr {$dx + $dy}]
+    }
+  }
+  return $best
+}
+
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -59,6 +74,8 @@ foreach inst [$block getInsts] {
 set banks 0
 set moved 0
 set removed 0
+set kept 0
+set room_limit [expr {20 * $dbu}]
 foreach macro $macros {
   set outputs [lsearch -all -inline -glob [lmap iterm [$macro getITerms] {[$iterm getMTerm] getName}] A_DOUT*]
   if {[llength $outputs] == 0} continue
@@ -99,6 +116,29 @@ foreach macro $macros {
       error "read flops: [$macro getName]/$name reaches [$flop getName] through $inversions inverters"
     }
 
+    # outside the halo, on the pin's line
+    set master [$flop getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set gaps [list \
+      [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}] \
+      [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}]]
+    set edge [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    switch $edge {
+      0 {set x [expr {[$box xMin] - [$halo xMin] - $width}]; set y [expr {$pin_y - $height / 2}]}
+      1 {set x [expr {[$box xMax] + [$halo xMax]}]; set y [expr {$pin_y - $height / 2}]}
+      2 {set x [expr {$pin_x - $width / 2}]; set y [expr {[$box yMin] - [$halo yMin] - $height}]}
+      3 {set x [expr {$pin_x - $width / 2}]; set y [expr {[$box yMax] + [$halo yMax]}]}
+    }
+
+    # a spot with no row long enough for the flop within 20 um, as in a channel narrower than a scan flop, would
+    # send it far away at legalization, so the flop stays in its strip
+    set room [room_distance $x $y $width $height]
+    if {$room < 0 || $room > $room_limit} {
+      incr kept
+      continue
+    }
+
     # repeaters out, the flop on the pin's net
     set first [$pin getNet]
     foreach repeater $repeaters {
@@ -116,20 +156,6 @@ foreach macro $macros {
       $load connect $first
     }
 
-    # outside the halo, on the pin's line
-    set master [$flop getMaster]
-    set width [$master getWidth]
-    set height [$master getHeight]
-    set gaps [list \
-      [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}] \
-      [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}]]
-    set edge [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
-    switch $edge {
-      0 {set x [expr {[$box xMin] - [$halo xMin] - $width}]; set y [expr {$pin_y - $height / 2}]}
-      1 {set x [expr {[$box xMax] + [$halo xMax]}]; set y [expr {$pin_y - $height / 2}]}
-      2 {set x [expr {$pin_x - $width / 2}]; set y [expr {[$box yMin] - [$halo yMin] - $height}]}
-      3 {set x [expr {$pin_x - $width / 2}]; set y [expr {[$box yMax] + [$halo yMax]}]}
-    }
     lassign [centre [$flop getBBox]] flop_x flop_y
     set farthest [expr {max($farthest, abs($flop_x - $pin_x) + abs($flop_y - $pin_y))}]
     $group removeInst $flop
@@ -144,4 +170,4 @@ foreach macro $macros {
 if {$banks == 0} {
   error "read flops: no bank with A_DOUT pins"
 }
-puts "read flops: $moved flops moved and $removed repeaters taken out on $banks banks"
+puts "read flops: $moved flops moved and $removed repeaters taken out on $banks banks, $kept kept in their strips for want of room at the pin"

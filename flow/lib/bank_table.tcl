@@ -137,8 +137,19 @@ foreach corner {slow fast} {
 }
 
 set merge_registers [cells_named u_core.u_xbar.out_data* {\.out_data\[\d+\]} 64 "merge registers"]
+# the macro's address width sets the row registers: 10 bits on the 1024x64, 9 on the 512x64
+set address_bits 0
+foreach mterm [[[$block findInst u_core.u_bank0.u_sram.u_macro] getMaster] getMTerms] {
+  if {[string match {A_ADDR\[*} [$mterm getName]]} {
+    incr address_bits
+  }
+}
+if {$address_bits == 0} {
+  fail "no address pins on u_core.u_bank0.u_sram.u_macro"
+}
+set request_count [expr {2 + $address_bits + 2 * 64}]
 set request_pin_names {A_WEN A_REN A_MEN}
-for {set bit 0} {$bit < 10} {incr bit} {
+for {set bit 0} {$bit < $address_bits} {incr bit} {
   lappend request_pin_names A_ADDR\[$bit\]
 }
 for {set bit 0} {$bit < 64} {incr bit} {
@@ -171,7 +182,7 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
   }
   set gate_name [get_full_name $gate]
   set request_registers [cells_named "u_core.u_xbar.g_bank\[$bank\].*" \
-    "\\.g_bank\\\[$bank\\\]\\.(valid|write|row|wdata|wmask)_q" 140 "request registers of bank $bank"]
+    "\\.g_bank\\\[$bank\\\]\\.(valid|write|row|wdata|wmask)_q" $request_count "request registers of bank $bank"]
   set read_registers [cells_named u_core.u_bank$bank.rdata* {\.rdata\[\d+\]} 64 "read-data registers of bank $bank"]
 
   # request pins and the centre of the pin edge
@@ -387,7 +398,7 @@ lappend text {*}[paragraph "Placement and wires come from $layout_source. Slacks
   timing of that database in function mode, with the constraints $::env(SDC) and the parasitics extracted into\
   $spef. Setup is checked at the slow corner and hold at the fast corner."]
 lappend text {*}[table {figure measured} [list \
-  [list "distance" "from the centre of the bank's 140 request registers to the centre of its macro's signal pins,\
+  [list "distance" "from the centre of the bank's $request_count request registers to the centre of its macro's signal pins,\
     along x plus y"] \
   [list "request wire" "routed length of every net from a request register (``valid_q``, ``write_q``, ``row_q``,\
     ``wdata_q`` and ``wmask_q`` of ``g_bank\[N\]``) through the buffers, inverters and hold delays that follow\
