@@ -1,25 +1,59 @@
 Integration notes
 =================
 
-gaspeite-esc is handed over as a finished chip for a 100-lead LQFP. These
-notes cover what a board and its firmware need, and the views that chip-level
-work reads.
+gaspeite-esc is handed over as two finished chips for one 100-lead LQFP:
+``gaspeite_esc`` with 64 KB of process memory and ``gaspeite_esc_32k`` with
+32 KB. These notes cover what a board and its firmware need, and the views
+that chip-level work reads. Where the chips differ, the section below says
+so. Figures of release 6.0 come from its clean ``make signoff`` (run
+``full15``, run record r22), and the sections after it keep those of release
+5.0 and 5.1 where 6.0 did not measure them again.
+
+The 32 KB chip
+--------------
+
+The 32 KB chip fits the same board and firmware as the 64 KB chip, with these
+differences:
+
+=====================  ======================================  ======================================
+item                   ``gaspeite_esc``                        ``gaspeite_esc_32k``
+=====================  ======================================  ======================================
+``ID`` (0x0000)        0x47534331, "GSC1"                      0x47533332, "GS32"
+process memory         64 KB, physical bytes 0x0000 to         32 KB, physical bytes 0x0000 to
+                       0xFFFF                                  0x7FFF
+addresses 0x8000 up    their own bytes                         the bytes 0x8000 below (A[15] is
+                                                               ignored), for frames and SPI alike
+wrap of a window or    at 0xFFFF to 0x0000                     at 0x7FFF and at 0xFFFF to 0x0000
+SPI stream
+die                    2,738 um square                         2,585 um square
+bond wires             1,682 to 2,179 um, steepest 39.8        1,758 to 2,285 um, steepest 40.0
+                       degrees (``doc/pads.rst``)              degrees (``doc/pads_32k.rst``)
+=====================  ======================================  ======================================
+
+Firmware reads ``ID`` to tell the chips apart. Every register of the 64 KB
+chip reads on the 32 KB chip as it does there, ``ID`` aside. A master that
+maps windows above 0x7FFF on the 32 KB chip reaches the lower half again, so
+the two halves must not hold different process data. Pins, pad order, leads,
+supplies, clocks and port timing are the same. Both dies bond every lead as
+the same pad list gives, with the same four leads not connected, and the
+32 KB chip's longer wires are checked against the same lead-frame model
+only; the assembly house's rules decide whether they can be made.
 
 Hand-off views
 --------------
 
-``make views`` writes every view of the chip into ``build/views/`` from the
-final routed database, in one session a corner. None of them is committed.
-They are rebuilt from the checkout. ``make views`` writes them for release
-5.0; no target writes them from the ECO's database yet, whose GDS is
-``build/eco/flow/gaspeite_esc.gds``. The figures of these notes
-are those of release 5.0, the signed-off 9 ns grade of the 2,738 um chip with
-spare cells. They come from the release build of commit e5728d0, a clean
-``make signoff`` (run ``full13``), whose final DEF equals that of candidate
-``c8`` byte for byte. Release 5.1 changes six nets on Metal1 to Metal3 and
-leaves every figure here as it is except the sync pulse rule below and the
-spares in use (run ``full14``, run record r21). Release 4.1's figures came from runs ``full11`` and ``full12``, whose
-layout this one replaces.
+``make views`` writes every view of a chip into ``build/views/`` (the 32 KB
+chip's, with ``CHIP=32k``, into ``build/views_32k/``) from the final routed
+database, in one session a corner, and ``make handoff`` copies them into
+``build/handoff/gaspeite_esc/`` and ``build/handoff/gaspeite_esc_32k/`` under
+the chip's name. Both chips are built with the top cell ``gaspeite_esc``,
+which the testbench instantiates, so the 32 KB chip's copies rename the top
+cell to ``gaspeite_esc_32k`` in the GDS, the LEF macro, the Liberty library
+and cell, the netlist module, the SPEF and the SDC, and a check holds each
+copy to its view exactly but for that name. None of them is committed. They
+are rebuilt from the checkout. The table names the 64 KB chip's files, and
+the 32 KB chip's carry ``gaspeite_esc_32k`` in their place. Other cells of the
+two GDS (the kit's cells and the via cells of the layout) keep their names.
 
 =========================  =============================================================
 view                       content
@@ -277,8 +311,11 @@ named ``spare_<cluster>_<kind>_0``, and its tie nets ``spare_<cluster>_lo_0``,
 of its kind, that every input is on a spare tie and every output open, and
 gives each kind's reach, and it then checks itself on damaged copies. The
 tables below are written by ``make spare-report SPARE_TABLE=doc/spare_table.rst``
-on the release build of commit e5728d0 (run ``full13``), where the report
-passed and each of its 14 damaged copies failed on its own item.
+on the 64 KB chip's release build of 6.0 (run ``full16``, whose layout equals
+``full15``'s), where the report passed and each of its 14 damaged copies
+failed on its own item. The 32 KB chip's table is ``doc/spare_table_32k.rst``
+(2,067 spares in 159 clusters, reaching 113.6 to 114.9 um, since the 32 KB
+chip's 11 um channel rows hold no cluster).
 
 .. include:: spare_table.rst
 
