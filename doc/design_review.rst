@@ -941,7 +941,7 @@ first placement and routing trials ran while it worked.
      - medium
      - The floorplan document gives the chain-head window as the binding
        margin of both chips, with its expected and measured figures.
-     - ``full15``, run record r22
+     - ``full15``, ``full16``, run record r22
    * - D3
      - The 5.1 rule written on ``sync_out`` would reverse the 5.1 row for
        the first edge after a scan shift (count 0 with ``sync_out`` high).
@@ -959,7 +959,7 @@ first placement and routing trials ran while it worked.
      - ``make handoff`` renames the top cell to ``gaspeite_esc_32k`` in
        the 32 KB chip's copies of every view, and its check fails on a copy
        that differs in anything but that name (13 damaged copies).
-     - ``make handoff CHIP=32k`` in ``full15``
+     - ``make handoff CHIP=32k`` in ``full16``
    * - D5
      - The testbench and the 64 KB cases are locked, so a mutant survivor
        in the shared RTL could get no better test.
@@ -980,7 +980,7 @@ first placement and routing trials ran while it worked.
        before the chains are stitched (``read_flops.tcl``), on both chips.
        The plan states the window from the measured figures and names the
        crossbar merge path as the next margin.
-     - trials ``t60b`` (64 KB, +0.439 ns) and ``k32``; ``full15``
+     - trials ``t60b`` (64 KB, +0.439 ns), ``k32`` and ``rf32``; ``full15``, ``full16``
    * - F2
      - The 32 KB chip's pad list, bonding diagram and farthest-bank table
        stayed in the build, and its bond wires were not documented.
@@ -990,7 +990,7 @@ first placement and routing trials ran while it worked.
        bank-table`` with ``CHIP=32k``. The wires run 1,758 to 2,285 um
        (64 KB: 1,682 to 2,179), the steepest at 40.0 degrees; the assembly
        house's rules decide whether they can be made.
-     - ``make pads-check-final CHIP=32k`` in ``full15``
+     - ``make pads-check-final CHIP=32k`` in ``full16``
    * - F3
      - The 32 KB plan's cell area was changed to the scan-swapped figure,
        while the 64 KB plan keeps 3.0's figure before the swap, so the two
@@ -1016,7 +1016,7 @@ first placement and routing trials ran while it worked.
        with and without a trigger, in test and function mode, and a copy
        gated by ``sync_out`` fails. A count of 3 with ``sync_out`` low is
        not loaded.
-     - ``full15``, both chips
+     - ``full15`` (64 KB) and ``full16`` (32 KB)
    * - F6
      - The 32 KB configuration lacked the five sync-rule faults, while its
        commit case is its own.
