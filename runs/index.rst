@@ -214,3 +214,14 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - 781 tracks (5.0's route; the ECO routes 6 nets)
      - 0 router, 0 at sign-off with the extra rules
      - 982,973 um2, 75.5%
+   * - :doc:`r22_release_6_0`
+     - d1c73ab
+     - trials ``t60base``, ``t60a``, ``t60b``, ``k32``, ``k32t``, ``rf32``,
+       clean rebuilds ``full15`` (64 KB) and ``full16`` (32 KB) with record,
+       release runs, release 6.0 with two chips
+     - +0.013 (64 KB), +0.019 (32 KB)
+     - 0
+     - +0.028, +0.026 (shift)
+     - 1,366 tracks (64 KB, ``t60b``), 497 (32 KB, ``k32``)
+     - 0 router, 0 at sign-off
+     - 985,927 um2, 75.6% (64 KB); 977,073 um2, 62.3% (32 KB)
