@@ -123,8 +123,9 @@ rows.
 
 The 64 KB chip's release run (``release14``, ``make release CHIP=64k`` on the
 ``full16`` build with ``full15``'s recorded figures, 2,793 s) ended in SIGNOFF
-PASS, 31 checks, record 19 of 19. The 32 KB chip's release run
-(``release15``) had not ended at this commit.
+PASS, 31 checks, record 19 of 19. The 32 KB chip's (``release15``, ``make
+release CHIP=32k`` on the same build with ``full16``'s recorded figures,
+2,236 s) ended in SIGNOFF PASS, 31 checks, record 19 of 19.
 
 Not run or open
 ---------------
