@@ -666,6 +666,7 @@ module esc_core #(
       .spi_miso  (spi_miso),
       .clk_core  (clk_core),
       .rst_n     (rst_n),
+      .core_rst_n(core_rst_n),
       .pipe_ready(pipe_up),
       .req_valid (spi_req_valid),
       .req_write (spi_req_write),

@@ -2,9 +2,10 @@ module esc_spi (
     input             spi_sclk,
     input             spi_cs_n,
     input             spi_mosi,
-    output reg        spi_miso,
+    output wire       spi_miso,
     input             clk_core,
     input             rst_n,
+    input             core_rst_n,
     input             pipe_ready,
     output reg        req_valid,
     output reg        req_write,
@@ -41,14 +42,25 @@ module esc_spi (
   wire        fire     = accept & cmd_valid & byte_end & (cmd_read ? (slot >= ADDR_LOW) : (slot >= TURN));
   wire [15:0] request_address = (slot == ADDR_LOW) ? {address[15:8], value} : address;
   wire [7:0]  status   = {6'b101001, memory_ready, 1'b1};
-  wire        sending  = accept & cmd_valid & cmd_read & (slot == STREAM);
+  wire        reading  = accept & cmd_valid & cmd_read;
+  wire        sending  = reading & (slot == STREAM);
 
   // Acceptance is sampled from the core domain at the first edge without a
   // synchronizer. The armed flag falls only with rst_n, which also clears the
-  // transaction, and rises within three core cycles of the port going idle,
-  // while spi_sclk is stopped. A refused transaction sends zeros, status byte
-  // included.
+  // transaction, and rises within three core cycles of spi_cs_n being seen
+  // high after the release, while spi_sclk is stopped. A refused transaction
+  // sends zeros, status byte included.
   wire ready_bit = (bit_count == 3'd0) ? armed : accept;
+
+  // MISO in mode 0: each bit is launched on the rising edge before the one on
+  // which the host samples it. Status bit 7 (a constant 1, gated by the
+  // acceptance flag) is driven from the fall of spi_cs_n until the first
+  // rising edge, and bit 7 of each read byte is launched on the last edge of
+  // the byte before it.
+  reg         miso_bit;
+  reg         in_transaction;
+
+  assign spi_miso = in_transaction ? miso_bit : (~spi_cs_n & armed);
 
   always @(posedge spi_sclk or negedge rst_n or posedge spi_cs_n) begin
     if (!rst_n) begin
@@ -60,7 +72,7 @@ module esc_spi (
       cmd_read  <= 1'b0;
       cmd_reg   <= 1'b0;
       shift_out <= 7'd0;
-      spi_miso  <= 1'b0;
+      miso_bit  <= 1'b0;
     end else if (spi_cs_n) begin
       accept    <= 1'b0;
       bit_count <= 3'd0;
@@ -70,7 +82,7 @@ module esc_spi (
       cmd_read  <= 1'b0;
       cmd_reg   <= 1'b0;
       shift_out <= 7'd0;
-      spi_miso  <= 1'b0;
+      miso_bit  <= 1'b0;
     end else begin
       bit_count <= bit_count + 3'd1;
       shift_in  <= value[6:0];
@@ -89,16 +101,16 @@ module esc_spi (
         cmd_reg   <= value[7];
       end
 
-      if (slot == COMMAND) begin
-        spi_miso <= status[~bit_count] & ready_bit;
-      end else if (sending & (bit_count == 3'd0)) begin
-        spi_miso  <= read_buffer[7];
+      if ((slot == COMMAND) & ~byte_end) begin
+        miso_bit <= status[3'd6 - bit_count] & ready_bit;
+      end else if (reading & (slot >= TURN) & byte_end) begin
+        miso_bit  <= read_buffer[7];
         shift_out <= read_buffer[6:0];
       end else if (sending) begin
-        spi_miso  <= shift_out[6];
+        miso_bit  <= shift_out[6];
         shift_out <= {shift_out[5:0], 1'b0};
       end else begin
-        spi_miso <= 1'b0;
+        miso_bit <= 1'b0;
       end
     end
   end
@@ -218,12 +230,8 @@ module esc_spi (
     end
   end
 
-  // transaction flag for the core
-  // Only spi_cs_n clears it, never rst_n, so a transaction that spans the end
-  // of a reset still reads as one transaction and cannot arm the port. The
-  // core sees the flag, not the pin, so spi_cs_n stays on spi_sclk's budget.
-  reg in_transaction;
-
+  // transaction flag: set by the first rising edge, cleared by spi_cs_n; it
+  // hands MISO from the first status bit to the launched bits
   always @(posedge spi_sclk or posedge spi_cs_n) begin
     if (spi_cs_n) begin
       in_transaction <= 1'b0;
@@ -233,19 +241,25 @@ module esc_spi (
   end
 
   // core side
-  wire selected;
+  // The port arms only once spi_cs_n has been seen high after rst_n. Its
+  // synchronizer reads "selected" while rst_n is low and is cleared by rst_n
+  // alone, so that it samples the pin from the first edge after the release,
+  // and a transaction that runs across the release (spi_cs_n low throughout,
+  // with or without spi_sclk edges) stays refused. The other core-side flops
+  // leave reset through the core's reset synchronizer.
+  wire idle;
 
-  esc_sync u_select_sync (
+  esc_sync u_idle_sync (
       .clk  (clk_core),
       .rst_n(rst_n),
-      .d    (in_transaction),
-      .q    (selected)
+      .d    (spi_cs_n),
+      .q    (idle)
   );
 
-  always @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       armed <= 1'b0;
-    end else if (!selected) begin
+    end else if (idle) begin
       armed <= 1'b1;
     end
   end
@@ -256,7 +270,7 @@ module esc_spi (
 
   esc_sync u_request_sync (
       .clk  (clk_core),
-      .rst_n(rst_n),
+      .rst_n(core_rst_n),
       .d    (request_toggle),
       .q    (request_core)
   );
@@ -278,8 +292,8 @@ module esc_spi (
       .gated_clk(done_clk)
   );
 
-  always @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       req_valid <= 1'b0;
     end else if (request_new) begin
       req_valid <= 1'b1;
@@ -288,8 +302,8 @@ module esc_spi (
     end
   end
 
-  always @(posedge request_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge request_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       request_seen <= 1'b0;
       req_write    <= 1'b0;
       req_reg      <= 1'b0;
@@ -304,8 +318,8 @@ module esc_spi (
     end
   end
 
-  always @(posedge done_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge done_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       ack_toggle <= 1'b0;
       read_hold  <= 8'd0;
     end else begin

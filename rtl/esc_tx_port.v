@@ -39,9 +39,12 @@ module esc_tx_port #(
   // resets
   // run holds the buffer as a whole, while the transmit logic and the dry
   // count follow rst_n alone, so a buffer reset in mid-frame is seen as the
-  // buffer running dry
+  // buffer running dry. The read side is cleared and released at tx_ref_clk
+  // edges: run reaches it through a two-flop synchronizer in tx_ref_clk, so
+  // the send flops, which rst_n alone clears, never sample a clear in flight.
   wire core_rst_n;
   wire line_rst_n;
+  wire line_run;
   wire count_rst_n;
   wire send_rst_n;
 
@@ -53,12 +56,18 @@ module esc_tx_port #(
     .rst_sync_n (core_rst_n)
   );
 
-  esc_reset_sync u_line_reset (
-    .clk        (tx_ref_clk),
-    .arst_n     (run),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (line_rst_n)
+  esc_sync u_line_sync (
+    .clk   (tx_ref_clk),
+    .rst_n (send_rst_n),
+    .d     (run),
+    .q     (line_run)
+  );
+
+  esc_test_mux u_line_bypass (
+    .func_in   (line_run),
+    .test_in   (rst_n),
+    .test_mode (test_mode),
+    .out       (line_rst_n)
   );
 
   esc_reset_sync u_count_reset (

@@ -785,7 +785,7 @@ module esc_tb;
     end
   end
 
-  // SPI master, mode 0; MISO is taken just before the rising edge after its launch
+  // SPI master, mode 0; MISO is taken just before each rising edge
   logic [7:0] miso_bytes[MAX_BYTES];
 
   task automatic spi_transfer(input int pc, input int count, input int cs_delay);
@@ -802,7 +802,7 @@ module esc_tb;
       for (int k = 7; k >= 0; k--) begin
         spi_mosi = mosi[k];
         #25.0;
-        if (sample > 0) miso_bytes[(sample-1)/8][7-(sample-1)%8] = spi_miso;
+        miso_bytes[sample/8][7-sample%8] = spi_miso;
         sample++;
         spi_sclk = 1'b1;
         #25.0;
@@ -810,7 +810,6 @@ module esc_tb;
       end
     end
     if (cs_delay > 25) #(real'(cs_delay - 25));
-    miso_bytes[(sample-1)/8][7-(sample-1)%8] = spi_miso;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #100.0;
