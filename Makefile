@@ -81,7 +81,7 @@ endef
 .PHONY: all synth units floorplan gplace spares place checks picture cts groute route final stream seal gds views \
   xcheck signoff-function clock-report port-report floorplan-check spare-report pads-check pads pads-check-final ci readme-picture density \
   equivalence early ci-flow signoff bench case-period fwd-delay scan-test power-estimate power-split worst-path detour-report period-survey tree-margins clean FORCE \
-  chip-signoff release latency cases-check rtl-equivalence scan-sync handoff
+  chip-signoff release latency cases-check rtl-equivalence scan-sync handoff spi-reset tx-reset
 
 all: place
 
@@ -344,11 +344,12 @@ chip-signoff: $(GDS)
 	$(MAKE) scan-test SCAN_NETLIST=$(RESULTS)/final.v
 	$(MAKE) scan-sync SCAN_NETLIST=$(RESULTS)/final.v
 	$(MAKE) xcheck
+	$(MAKE) spi-reset
 	$(MAKE) pads-check-final
 	$(MAKE) floorplan-check
 	$(MAKE) spare-report
 	$(MAKE) handoff
-	$(if $(filter 64k,$(CHIP)),$(MAKE) case-period cases-check rtl-equivalence)
+	$(if $(filter 64k,$(CHIP)),$(MAKE) case-period cases-check rtl-equivalence tx-reset)
 	@mkdir -p build
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff$(CHIP_SUFFIX)/full -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	  > build/signoff-full$(CHIP_SUFFIX).log 2>&1 || status=$$?; \
@@ -371,7 +372,7 @@ latency:
 cases-check:
 	bash tests/cases_check/run.sh
 
-# the RTL at 64 KB against release 5.1's, with a copy of release 5.0's sync rule that must not pass
+# the RTL at 64 KB against release 5.1's with this release's mends, with a copy of release 5.0's sync rule that must not pass
 rtl-equivalence:
 	bash tests/equivalence/release51.sh
 
@@ -383,6 +384,14 @@ case-period:
 # forwarding delay of every judged frame of cuts and workload at core periods of 9 and 10 ns
 fwd-delay:
 	bash tests/fwd_delay/run.sh
+
+# SPI transactions across an rst_n pulse, and the acceptance flag's rise, on the RTL
+spi-reset:
+	SIMULATE="$(SIMULATE)" DESIGN_JSON=$(DESIGN_JSON) SPI_RESET_OUT=build/spi_reset$(CHIP_SUFFIX) bash tests/spi_reset/run.sh
+
+# transmit side reset at every phase of tx_ref_clk, on the transmit port's RTL
+tx-reset:
+	SIMULATE="$(SIMULATE)" TX_RESET_OUT=build/tx_reset bash tests/tx_reset/run.sh
 
 # four-state run from reset
 xcheck:

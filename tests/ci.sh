@@ -32,6 +32,7 @@ chip_steps() {
   step "$chip" bench "${make[@]}" bench
   step "$chip" latency "${make[@]}" latency
   step "$chip" xcheck "${make[@]}" xcheck
+  step "$chip" spi-reset "${make[@]}" spi-reset
   step "$chip" signoff-function "${make[@]}" signoff-function
 
   # flow through global placement, its gate, equivalence, scan flush and early sign-off
@@ -46,9 +47,11 @@ start=$(date +%s)
 chip_steps 64k &
 chip_steps 32k &
 
-# both case sets against their generator and their core periods, and the RTL against release 5.1's
+# both case sets against their generator and their core periods, the transmit reset bench, and the RTL
+# against release 5.1's
 {
   step both cases-check make --no-print-directory cases-check
+  step both tx-reset make --no-print-directory tx-reset
   step both case-period make --no-print-directory case-period
   step both rtl-equivalence make --no-print-directory rtl-equivalence TOOL_THREADS=2 LAYOUT_THREADS=2
 } &
