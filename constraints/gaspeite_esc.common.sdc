@@ -54,7 +54,7 @@ set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -c
 set_max_delay $core_bound -ignore_clock_latency -from [all_registers -clock p1_rx_clk] -to [all_registers -clock clk_core]
 set_false_path -hold -from [all_registers -clock p1_rx_clk] -to [all_registers -clock clk_core]
 
-# transmit buffers, start and dry toggles and reset synchronizers, bounded as port 0 receive
+# transmit buffers, start and dry toggles and run flag synchronizers, bounded as port 0 receive
 set_max_delay $core_bound -ignore_clock_latency -from [all_registers -clock clk_core] -to [all_registers -clock tx_ref_clk]
 set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -clock tx_ref_clk]
 set_max_delay $core_bound -ignore_clock_latency -from [all_registers -clock tx_ref_clk] -to [all_registers -clock clk_core]
@@ -65,3 +65,7 @@ set_max_delay $core_bound -ignore_clock_latency -from [all_registers -clock clk_
 set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -clock spi_sclk]
 set_max_delay $core_bound -ignore_clock_latency -from [all_registers -clock spi_sclk] -to [all_registers -clock clk_core]
 set_false_path -hold -from [all_registers -clock spi_sclk] -to [all_registers -clock clk_core]
+
+# the acceptance flag drives MISO only between the fall of spi_cs_n and the first rising spi_sclk edge, and
+# rises only while spi_cs_n is high and MISO is held low, so it has no timed path to the pin
+set_false_path -from [all_registers -clock clk_core] -to [get_ports spi_miso]

@@ -47,10 +47,9 @@ reason = "the output pads drive the 10 pF board load, above their Liberty limit 
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["p0_tx_data[0]", "p0_tx_data[1]", "p0_tx_data[2]", "p0_tx_data[3]", "p0_tx_data[4]", "p0_tx_data[5]", "p0_tx_data[6]", "p0_tx_data[7]",
-         "p1_tx_data[0]", "p1_tx_data[1]", "p1_tx_data[2]", "p1_tx_data[3]", "p1_tx_data[4]", "p1_tx_data[5]", "p1_tx_data[6]", "p1_tx_data[7]"]
+ports = []
 stage = "layout"
-reason = "scan flops and chains are stitched after placement, which rewires the scan-out multiplexers in front of these outputs"
+reason = "scan flops and chains are stitched after placement; with scan_en and test_mode held at 0 the scan-out multiplexers pass their function inputs, so every output is compared"
 
 # the layout is built on the kit's own views: their I/O LEF has the corner site of the pad ring, and their technology
 # LEF has the top-metal via rules of the power grid
@@ -100,13 +99,14 @@ reason = "PIPE out of reset, a level for the SPI status byte that changes only w
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_spi.in_transaction"]
-reason = "the SPI transaction flag into clk_core, where it arms the next transaction; only spi_cs_n clears it, and it stays low for the whole gap between transactions"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi.u_idle_sync.stage1"]
+reason = "spi_cs_n into clk_core, where its high level arms the port; the synchronizer reads the port as selected while rst_n is low"
 
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_spi.armed"]
-reason = "acceptance flag taken at the first spi_sclk edge of a transaction without a synchronizer: it rises only while spi_cs_n is high and spi_sclk stopped, and falls only with rst_n, which also clears the transaction"
+reason = "acceptance flag taken at the first spi_sclk edge of a transaction, and driven on MISO before it, without a synchronizer: after each release of rst_n it rises once, within three core cycles of spi_cs_n being seen high, while spi_cs_n is high and spi_sclk stopped, and it falls only with rst_n, which also clears the transaction"
 
 # scan-in pins
 [[crossing]]
@@ -118,15 +118,20 @@ reason = "receive data, synchronous to its forwarded clock and captured by the r
 # resets
 [[crossing]]
 scheme = "reset"
-from = ["u_core.p0_rx_run", "u_core.p1_rx_run", "u_core.p0_tx_run", "u_core.p1_tx_run"]
-reason = "domain hold flops of CONTROL into the reset synchronizers of the port clocks, which assert at once and release after two edges of their own clock"
+from = ["u_core.p0_rx_run", "u_core.p1_rx_run"]
+reason = "receive hold flops of CONTROL into the reset synchronizers of the receive clocks, which assert at once and release after two edges of their own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.p0_tx_run", "u_core.p1_tx_run"]
+reason = "transmit hold flops of CONTROL into tx_ref_clk, where the synchronized level clears and releases the transmit buffer's read side at tx_ref_clk edges"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 modes = ["func"]
-reason = "the SPI registers are reset by rst_n alone, as the specification's Clocks and resets section states; a transaction that runs across the release is refused and writes nothing, so a flop that leaves reset one edge late changes no result"
+reason = "the spi_sclk registers of the SPI port and the idle synchronizer are reset by rst_n directly, as the specification's Clocks and resets section states, since spi_sclk is stopped between transactions; a transaction that runs across the release is refused and writes nothing, so a flop that leaves reset one edge late changes no result"
 
 [[crossing]]
 scheme = "reset"
