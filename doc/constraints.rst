@@ -15,7 +15,8 @@ file                               contents
 ``gaspeite_esc.shift.sdc``         shift clocks, case analysis, tester budgets
 ``gaspeite_esc.common.sdc``        forwarded clocks, scan pins, uncertainty,
                                    derates, board, ``rst_n``,
-                                   ``sync_out``, clock crossings
+                                   ``sync_out``, clock crossings,
+                                   ``clk_core`` to ``spi_miso``
 =================================  ===============================================
 
 All figures are in ns and pF. Pad delays quoted below are the kit's Liberty
@@ -148,8 +149,9 @@ SPI
 
 The master's budget is 40% of the 50 ns period each way, 20 ns. ``spi_mosi``
 is sampled on the rising edge and has 50 - 20 - 0.3 = 29.7 ns to reach its
-flop. ``spi_miso`` is launched on the rising edge and has the same 29.7 ns
-for the clock insertion, the flop and the 4.1 ns output pad.
+flop. ``spi_miso`` is launched on the rising edge before the one on which the
+host samples it, and has the same 29.7 ns for the clock insertion, the flop
+and the 4.1 ns output pad.
 
 The minimum of 0 ns makes hold binding. ``spi_mosi`` must reach its flops
 later than the ``spi_sclk`` insertion delay plus the hold time, so the
@@ -157,9 +159,24 @@ layout adds delay on this input. The setup side has more than 20 ns for it.
 
 ``spi_cs_n`` has the same budget as ``spi_mosi``. It clears the transaction
 flops of ``spi_sclk`` asynchronously, so its edges are recovery and removal
-checks against ``spi_sclk``. The core never sees the pin. It sees a
-``spi_sclk`` flop that only ``spi_cs_n`` clears, through a synchronizer, so
-the only path from the pin ends in ``spi_sclk`` flops.
+checks against ``spi_sclk``. It also feeds the two-flop synchronizer in
+``clk_core`` that arms the port once ``spi_cs_n`` is high. That path is
+bounded without clock latency to one core period beyond the pin's own
+budget (20 + 9 = 29 ns in the function mode, 10 + 9 = 19 ns in shift) and
+has no hold check, as a crossing is.
+
+The first MISO bit, status bit 7, has no launch edge. It is driven from the
+fall of ``spi_cs_n`` until the first rising edge, through logic from the
+``spi_cs_n`` pad to the ``spi_miso`` pad. ``spi_cs_n`` may arrive 20 ns after
+a rising edge and MISO is wanted 20 ns before the next one, so this path is
+timed inside the SPI budgets and has 10 ns at the 50 ns period. The host therefore lets
+``spi_cs_n`` fall at least 30 ns before the first rising edge. The bit is
+gated by the acceptance flag, a ``clk_core`` flop. The flag drives MISO only
+between the fall of ``spi_cs_n`` and the first rising edge, and it rises only
+while ``spi_cs_n`` is high, when MISO is held low, so the paths from
+``clk_core`` registers to ``spi_miso`` are false paths. An assertion in the
+SPI reset testbench checks that the flag rises only while ``spi_cs_n`` is
+high.
 
 sync_out
 ~~~~~~~~
@@ -257,9 +274,9 @@ The plan, by class:
 
 * Scan-in bounds fail because stitching took chain heads where the
   serpentine order ended, some of them across the core from their scan-in
-  pads (see Scan pins in the function mode). Each chain now
+  pads (see Scan pins in the function mode). Each chain
   starts at the flop of its clock nearest its pad, and the flow repairs the
-  heads' shift-mode hold with its own margin (0.07 ns), so that the hold
+  heads' shift-mode hold with its own margin (0.08 ns), so that the hold
   delay does not take the setup window.
 * The crossbar merge (``held_offset`` to ``out_data``, 19 logic levels) and
   the window compare were repaired against 10 ns in 3.0. The flow's repair
@@ -311,7 +328,8 @@ clk_core, p0_rx_clk         receive buffer: Gray pointers, liveness flags and
                             receive-side reset synchronizer
 clk_core, p1_rx_clk         the same for port 1
 clk_core, tx_ref_clk        both transmit buffers, the start and dry toggles,
-                            hold flops ``p0_tx_run`` and ``p1_tx_run``
+                            hold flops ``p0_tx_run`` and ``p1_tx_run`` into
+                            the read sides' two-flop synchronizers
 clk_core, spi_sclk          request and answer toggles with their held words,
                             ``PIPE`` ready flag, acceptance flag
 ==========================  ==================================================
@@ -342,6 +360,12 @@ clock, both ways
 ``set_max_delay 9 -ignore_clock_latency``   function              scan data pins are idle, see Scan pins
 and ``set_false_path -hold`` from the scan                        in the function mode
 pins to the ``SCD`` pins
+``set_max_delay 29 -ignore_clock_latency``  function (29),        the pin feeds the synchronizer that arms
+(19 in shift) and ``set_false_path``        shift (19)            the SPI port, see SPI
+``-hold`` from ``spi_cs_n`` to the
+registers of ``clk_core``
+``set_false_path`` from the registers of    both                  the acceptance flag rises only while
+``clk_core`` to ``spi_miso``                                      MISO is held low, see SPI
 ==========================================  ====================  ==========================================
 
 There is no multicycle path, no false path inside one clock, no clock group

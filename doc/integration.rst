@@ -179,10 +179,11 @@ Reset
 ~~~~~
 
 ``rst_n`` is asynchronous and active low. Every clock should run while it is
-low, so that each domain's reset synchronizer releases. Each reset asserts at
-once and is released through a two-flop synchronizer in its own clock. The
-table counts the rising edges of each domain's clock after ``rst_n`` rises,
-from the RTL, with ``CONTROL`` at its reset value 0x00.
+low, so that each domain's reset synchronizer releases. Where the table gives
+no other rule, each reset asserts at once and is released through a two-flop
+synchronizer in its own clock. The table counts the rising edges of each
+domain's clock after ``rst_n`` rises, from the RTL, with ``CONTROL`` at its
+reset value 0x00.
 
 .. list-table::
    :header-rows: 1
@@ -203,28 +204,39 @@ from the RTL, with ``CONTROL`` at its reset value 0x00.
      - receive clock
      - 2 edges after the run flag rises, then writing once the read side's
        running flag has passed a two-flop synchronizer
-   * - transmit buffer read side
+   * - transmit buffer read side and start logic
      - ``tx_ref_clk``
-     - 2 edges after the run flag rises, then reading once the write side's
-       running flag has passed a two-flop synchronizer
+     - 2 edges after the run flag rises, and not before the send logic, since
+       the run flag passes a two-flop synchronizer (which also clears the side
+       only at an edge); then reading once the write side's running flag has
+       passed a two-flop synchronizer
    * - transmit send logic and dry count
      - ``tx_ref_clk`` and ``clk_core``
      - edge 2 of each, since they follow ``rst_n`` alone
-   * - SPI shift logic
-     - ``spi_sclk``
-     - at once, and ``spi_cs_n`` high also clears it
+   * - SPI bridge ``spi_sclk`` side, ``spi_cs_n`` synchronizer
+     - ``spi_sclk``, ``clk_core``
+     - at once, since ``rst_n`` resets them directly; ``spi_cs_n`` high also
+       clears the bit counter and shift register
+   * - SPI port armed, so that it accepts a transaction
+     - ``clk_core``
+     - edge 3 if ``spi_cs_n`` is high from the release, otherwise within 3
+       edges of ``spi_cs_n`` going high
 
 Counted at the nominal periods, every domain is running within 0.15 us
 after ``rst_n`` rises. This is a count from the RTL, not a measurement. After release a receive port discards beats until the first beat of
 the next frame, and a transmit side discards words until the next frame
 start. Setting a ``CONTROL`` bit holds its domain in the same way, and
 clearing it releases the domain in the order above, counted from the
-``clk_core`` edge that updates the run flag.
+``clk_core`` edge that updates the run flag. A transmit bit set in mid-frame
+ends the frame being sent as a dry end, which counts once in ``DRY_P0`` or
+``DRY_P1``. Frames that arrive while a transmit side is held are discarded
+and not counted there.
 
 After the release the SPI host must hold ``spi_cs_n`` high for at least
-40 ns before its first transaction. A transaction is accepted only if
-``rst_n`` is high from its first rising ``spi_sclk`` edge to its end, and
-status bit 0 tells the host so.
+40 ns before its first transaction. A transaction during which ``rst_n`` falls
+is ignored from then on, and one that has ``spi_cs_n`` low across the release
+is refused whole and reads 0x00, status byte included, so status bit 0 tells
+the host.
 
 Start-up
 --------

@@ -2,13 +2,15 @@ Interface
 =========
 
 This chapter gives what is seen at the pins of ``gaspeite_esc`` and
-``gaspeite_esc_32k`` and in their registers, in release 6.0. The two chips
+``gaspeite_esc_32k`` and in their registers, in release 6.1. The two chips
 have the same pins, pin timing and outcomes, except where a row names the
 32 KB chip. Frame format, core words, hit rules, the SPI protocol and the
 register map are in the specification chapter. This chapter adds the pin
 timing and the outcome wherever two requests can meet on one address or
-resource. Release 5.1 has the same pins, timing and sync rule. Release 5.0
-restarts the sync count at a trigger that comes while ``sync_out`` is high.
+resource. Releases 6.0 and 5.1 have the same pins and sync rule, but differ in
+the SPI port's MISO timing and its reset and in the transmit reset (run record
+r23). Release 5.0 restarts the sync count at a trigger that comes while
+``sync_out`` is high.
 Release 1.0 lacks ``SYNC_READ`` and with it the rows on that bit below.
 
 The rows on the sync pulse name core cycles. A frame's trigger is registered
@@ -40,7 +42,8 @@ pin                    dir  side     clock           timing at the pin
 ``p1_tx_data[15:0]``   out  east     ``p1_tx_clk``   as ``p0_tx_data``
 ``p1_tx_valid``        out  east     ``p1_tx_clk``   as ``p0_tx_data``
 ``spi_sclk``           in   north    own             50 ns or longer, low while ``spi_cs_n`` is high
-``spi_cs_n``           in   north    ``spi_sclk``    input delay 40% of the SPI period
+``spi_cs_n``           in   north    ``spi_sclk``    input delay 40% of the SPI period; falls
+                                                     30 ns or more before the first rising edge
 ``spi_mosi``           in   north    ``spi_sclk``    input delay 40% of the SPI period
 ``spi_miso``           out  north    ``spi_sclk``    output delay 40% of the SPI period
 ``sync_out``           out  south    ``clk_core``    from a flop; untimed at the board
@@ -52,6 +55,15 @@ The receive ports sample on the rising edge of their forwarded clock. The
 transmit ports launch on the rising edge of ``tx_ref_clk``, and their
 forwarded clock leaves through an output pad of the same kind, so the
 receiver samples on the next rising edge of ``pN_tx_clk``.
+
+The SPI host samples ``spi_miso`` on the same rising ``spi_sclk`` edges on
+which the port samples ``spi_mosi``. Counting the first rising edge after the
+fall of ``spi_cs_n`` as edge 1, the host reads the status byte on edges 1 to 8
+(0xA7 with memory ready) and read byte j, from j = 0, on edges 33 + 8j to
+40 + 8j, and it needs no edge after the last byte. Status bit 7 is driven
+from the fall of ``spi_cs_n`` through the chip rather than from a clock edge,
+which is why ``spi_cs_n`` must fall 30 ns or more before the first rising
+edge.
 
 In scan shift (``test_mode`` = 1, ``scan_en`` = 1) ``p0_rx_data[7:0]`` and
 ``p1_rx_data[7:0]`` carry scan in, ``p0_tx_data[7:0]`` and
@@ -103,11 +115,25 @@ pending                                  bit 0 reads 0. The host must write ``CO
                                          again.
 a counter event and a write to that      The clear wins, and the counter reads 0.
 counter's low byte in one cycle
-a ``CONTROL`` reset bit set in           The domain enters reset at once. Frames are cut as
-mid-frame                                the specification's Frames and errors section
-                                         gives.
-``rst_n`` asserted during an SPI         The transaction is ignored from then on, and every
-transaction                              transaction that started before the release too.
+a ``CONTROL`` reset bit set in           The domain enters reset at once, apart from the
+mid-frame                                read side of a transmit buffer. Frames are cut as
+                                         the specification's Frames and errors section
+                                         gives. For ``P0_TX`` or ``P1_TX``,
+                                         ``pN_tx_valid`` falls at the third rising
+                                         ``tx_ref_clk`` edge after the run flag falls, or
+                                         the fourth when the synchronizer's first stage
+                                         misses the first edge. The beats sent until then
+                                         carry the frame's own data, and the frame counts
+                                         once in ``DRY_P0`` or ``DRY_P1``.
+``rst_n`` asserted during an SPI         The transaction is refused to its end. From the
+transaction                              assertion on, MISO stays 0 and nothing is written.
+                                         A transaction whose ``spi_cs_n`` fell before the
+                                         release and stays low across it, with or without
+                                         ``spi_sclk`` edges before the release, is refused
+                                         whole and reads 0x00, status byte included.
+a ``READ_REG`` stream and a change of a  Each byte is read when it is requested, so the
+multi-byte field                         stream can return old and new bytes of the field
+                                         (a counter at a carry, ``ACTIVEn`` at a commit).
 a ``CONTROL`` write and a frame end in   The frame uses the old value of ``SYNC_READ``,
 one core cycle                           because the register loads at the same edge at
                                          which the frame's trigger is registered. A frame

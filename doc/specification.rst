@@ -37,8 +37,9 @@ Frame format
 
 Frames follow the EtherCAT format: a 14-byte Ethernet header with EtherType
 0x88A4, a 2-byte EtherCAT header whose type field (bits 15:12) is 1, then
-datagrams. Each datagram has a 10-byte header, its data and a 2-byte working
-counter. Multi-byte fields are little-endian.
+datagrams. The length field of the EtherCAT header is ignored. Each datagram
+has a 10-byte header, its data and a 2-byte working counter. Multi-byte
+fields are little-endian.
 
 ============  ======  ===================================================
 field         bytes   use
@@ -46,7 +47,8 @@ field         bytes   use
 command       0       0x0A LRD, 0x0B LWR, 0x0C LRW; others pass unchanged
 index         1       unused
 address       2-5     32-bit logical address D
-length        6-7     bits 10:0 data length, bit 15 another datagram follows
+length        6-7     bits 10:0 data length, bits 14:11 ignored, bit 15
+                      another datagram follows
 interrupt     8-9     unused
 ============  ======  ===================================================
 
@@ -61,7 +63,11 @@ destination address to the FCS, as 16-bit beats with the earlier byte in bits
 beat. The filler byte is forwarded unchanged and is not part of the frame.
 Frames are at least 64 bytes and at most 1,518 bytes long. The master leaves
 at least six idle beats between frames, and every receive side accepts gaps
-down to four idle beats.
+down to four idle beats. A neighbour's gaps must average more than four beats,
+as the master's six do. A long run of four-beat gaps from a receive clock
+faster than ``tx_ref_clk`` fills the transmit buffer by about 1.2 ns for each
+1,518-byte frame at 100 ppm, and after about 400 such frames the buffer
+overflows, so frames are truncated and counted in ``DRY_P0`` or ``DRY_P1``.
 
 Core words
 ~~~~~~~~~~
@@ -90,7 +96,10 @@ A receive port finds the true end of each frame from the CRC-32 residue at
 both candidate ends (even length, and odd length with a filler byte). A frame
 that matches at neither is taken as even and bad. It releases a word into the
 core only once three more beats or the frame end have arrived, so the FCS
-bytes are marked when the word is released.
+bytes are marked when the word is released. A beat reaches the receive logic
+one rising edge of its clock after the pin samples it. When the receive clock
+stops, the last beat sampled stays in the capture flop, so a frame cut that
+way after n beats releases floor((n - 4) / 4) words before its cut word.
 
 Clocks and resets
 -----------------
@@ -133,26 +142,37 @@ one domain each. Bit 5 (``SYNC_READ``) resets nothing.
 bit        what it holds in reset
 =========  ===========================================================================
 ``PIPE``   the frame pipeline in ``clk_core`` (parser, windows, crossbar, bank
-           wrappers, rewrite, return path) and the core side of all four buffers;
-           not the registers or the SPI bridge
+           wrappers, rewrite, return path), and everything that bits 4:1 hold,
+           since it lowers every run flag; not the registers or the SPI bridge
 ``P0_RX``  port 0 receive logic and both sides of its receive buffer
 ``P1_RX``  port 1 receive logic and both sides of its receive buffer
-``P0_TX``  port 0 transmit logic and both sides of its transmit buffer
-``P1_TX``  port 1 transmit logic and both sides of its transmit buffer
+``P0_TX``  both sides of the port 0 transmit buffer and its start logic
+``P1_TX``  both sides of the port 1 transmit buffer and its start logic
 =========  ===========================================================================
 
-Each reset asserts asynchronously and is released through a two-flop
-synchronizer in its own domain. A buffer is reset as a whole. Each side of a
-buffer is held until its own reset is released and it has seen, through a
-synchronizer, that the other side is running. While the logic behind a port is
-in reset, the port accepts nothing:
+Each bit acts through a run flag, a hold flop in ``clk_core`` that follows
+``CONTROL`` one ``clk_core`` cycle after the write. Each reset asserts
+asynchronously and is released through a two-flop synchronizer in its own
+domain. The read side of a transmit buffer is the exception: its run flag
+reaches it through a plain two-flop synchronizer in ``tx_ref_clk``, so that
+side is cleared and released only at rising ``tx_ref_clk`` edges, while the
+write side in ``clk_core`` is cleared at once. The send flops (``tx_data``,
+``tx_valid``, the beat and gap counters) and the dry count follow ``rst_n``
+alone, so a transmit reset in mid-frame is seen as the buffer running dry (see
+Frames and errors). On release the read side leaves reset two ``tx_ref_clk``
+edges after the run flag rises, and not before the send logic's own release
+after ``rst_n``.
+
+A buffer is reset as a whole. Each side of a buffer is held until its own
+reset is released and it has seen, through a synchronizer, that the other
+side is running. While the logic behind a port is in reset, the port accepts
+nothing:
 
 * a receive port discards beats, and after release discards until the first
   beat of the next frame;
-* a transmit side holds ``valid`` low, and after release discards words until
-  the next frame start;
-* the SPI port reports not-ready in its status byte and ignores the
-  transaction (see SPI).
+* a transmit side ends the frame it is sending as a dry end, then holds
+  ``valid`` low, and after release discards words until the next frame start;
+* the SPI port refuses the transaction (see SPI).
 
 A reset of ``P0_RX`` or ``P1_RX`` in mid-frame cuts that frame (see Errors).
 A reset of ``PIPE`` in mid-frame ends nothing cleanly: the transmit sides run
@@ -167,9 +187,16 @@ in flight pass whole.
 
 ``spi_cs_n`` high clears the SPI bit counter and shift register directly,
 with no synchronizer, because ``spi_sclk`` is stopped and low while
-``spi_cs_n`` is high. The SPI hand-off registers are reset by ``rst_n``
-alone, so a write whose last bit arrives just before ``spi_cs_n`` rises still
-completes.
+``spi_cs_n`` is high. The SPI hand-off registers are not cleared by
+``spi_cs_n``, so a write whose last bit arrives just before ``spi_cs_n``
+rises still completes. The bridge's ``spi_sclk`` side is reset by ``rst_n``
+directly, because ``spi_sclk`` is stopped between transactions, and so is the
+``clk_core`` synchronizer that samples ``spi_cs_n`` (see SPI). The rest of the
+bridge's ``clk_core`` side leaves reset through the core's two-flop reset
+synchronizer, as the registers do.
+
+``rst_n`` leaves the process memory as it is. An SPI data byte whose last bit
+came before ``rst_n`` fell may or may not be written.
 
 Pipeline
 --------
@@ -219,15 +246,17 @@ the 64 KB chip.
 
 A window covers logical bytes from its start L for its length, from its
 start bit in the first byte to its stop bit in the last byte (both inclusive;
-with a length of one byte, bits start to stop). A window with length 0 or
-with its enable bit clear takes no part. A window is a read window or a write
-window. It takes part when its direction suits the command: read windows for
-LRD, write windows for LWR, both kinds for LRW.
+with a length of one byte, bits start to stop, and no bit if the start bit is
+above the stop bit). A window with length 0 or with its enable bit clear
+takes no part. A window is a read window or a write window. It takes part
+when its direction suits the command: read windows for LRD, write windows for
+LWR, both kinds for LRW.
 
 A frame byte f of a datagram with logical address D whose data starts at
 frame byte s has logical address D + f - s, and a window of logical start L and
 physical start P maps it to physical byte P - L + D + f - s (16 bits, wrapping
-at 64 KB). The parser supplies D - s for each word. Only the datagram's data
+at 64 KB). Logical addresses, D + f - s and a window's range alike, wrap at
+2^32. The parser supplies D - s for each word. Only the datagram's data
 bytes take part, never header, working counter or FCS bytes. The data bytes
 of one frame word belong to one datagram, since a working counter and the next
 header put 12 bytes between two datagrams' data.
@@ -281,8 +310,10 @@ Frames and errors
 
 The rewrite regenerates the FCS of every frame on the processed path over the
 bytes it sends. The regenerated FCS is inverted when the received FCS was bad
-or the frame was cut, so the frame stays bad downstream. The return path
-forwards every byte, FCS included, unchanged.
+or the frame was cut, so the frame stays bad downstream. A frame with a bad
+FCS reads and writes memory and changes its working counters as a good one
+does. Only its FCS and its sync trigger differ. The return path forwards
+every byte, FCS included, unchanged.
 
 A frame is cut when
 
@@ -291,10 +322,16 @@ A frame is cut when
 * no word arrives for 14 core cycles in mid-frame (a stopped receive clock), or
 * a frame start arrives while the core is in mid-frame.
 
+The 14 core cycles are counted on words seen through the buffer's pointer
+synchronizer, so a pause within about one core cycle of 14 cycles may cut the
+frame or not.
+
 A cut frame blocks its remaining hits and ends at once: the core sends a last
 word of two beats that holds the inverted regenerated FCS of the bytes sent so
 far. Writes made before the cut are not undone. A cut frame pulses no sync.
-After a cut the core discards words up to the next frame start.
+After a cut the core discards words up to the next frame start. A frame cut on
+the return path ends, after the words already released, with two beats of
+0x0000.
 
 Each transmitted frame starts a fixed number of core cycles and transmit
 beats after its first word reached the core, within the two crossings' steps
@@ -363,6 +400,11 @@ lost whole and counts there as well. The core has processed such a frame in
 full, so its memory accesses, counters and sync pulse are those of a frame
 that was sent.
 
+A transmit reset (``P0_TX``, ``P1_TX`` or ``PIPE``) in mid-frame ends the
+frame in the same way as a buffer running dry, and the frame counts once.
+Frames that arrive while a transmit side is held are discarded and do not
+count in ``DRY_P0`` or ``DRY_P1``.
+
 ``sync_out`` is high for ``SYNC_LENGTH`` core cycles after a processed frame
 ends with a good FCS and no cut and had at least one served write hit, or,
 with ``SYNC_READ`` set, at least one served read hit (LRD, or the read part of
@@ -379,7 +421,7 @@ Release 5.0 and the releases before it restart the count at a trigger that
 comes while the pulse is high. Triggers ``SYNC_LENGTH`` core cycles apart or
 closer then hold ``sync_out`` high without end, and the drives see no edge.
 ``SYNC_LENGTH`` = 4,000 (36 us at 9 ns) against a 31.25 us ring cycle (3,472
-core cycles) is such a case. Releases 5.1 and 6.0 pulse on every second ring
+core cycles) is such a case. Releases 5.1 to 6.1 pulse on every second ring
 cycle there, every 62.5 us.
 
 The pulse is held by a count of core cycles, and ``sync_out`` is high while
@@ -416,9 +458,12 @@ SPI
 ---
 
 SPI runs in mode 0 up to 20 MHz, most significant bit first. ``spi_sclk`` is
-low while ``spi_cs_n`` is high. MOSI is sampled on the rising edge. MISO
-changes after the rising edge, which leaves the whole period for the output
-pad, and is 0 while ``spi_cs_n`` is high.
+low while ``spi_cs_n`` is high. The port samples MOSI, and the host samples
+MISO, on the same rising edges. Each MISO bit is launched on the rising edge
+before the one on which the host samples it, which leaves the whole period for
+the output pad. The first bit, status bit 7, has no edge before it and is
+driven from the fall of ``spi_cs_n`` until the first rising edge. MISO is 0
+while ``spi_cs_n`` is high.
 
 A transaction is a command byte, a 16-bit address (high byte first), a
 turnaround byte for reads, then data bytes with auto-increment (wrapping at
@@ -444,21 +489,32 @@ bit   meaning
 0     ready: the port accepts this transaction
 ====  ==========================================================================
 
-The port accepts a transaction only if ``rst_n`` was high at its first rising
-``spi_sclk`` edge and stays high to its end. After any assertion of ``rst_n``
-the port ignores every bit, and reports not-ready, until ``spi_cs_n`` has been
-high for at least 40 ns after the release (the core sees ``spi_cs_n`` through a
-synchronizer). A refused transaction writes nothing and shifts out 0x00, its
-status byte included. A memory command while ``PIPE`` is in reset writes
-nothing and reads 0x00. Status bit 1 is ``PIPE`` seen through a synchronizer
-in ``spi_sclk``.
+Bit 7 is a constant 1 gated by the port's acceptance flag, so it reads 1 for a
+transaction that will be accepted and 0 for a refused one.
+
+The core arms the port only once it has seen ``spi_cs_n`` high after the
+release of ``rst_n``. It samples the pin through a two-flop synchronizer in
+``clk_core`` whose stages ``rst_n`` resets directly and which reads
+"selected" in reset, and the acceptance flag rises within three ``clk_core``
+cycles of ``spi_cs_n`` being high after the release. A transaction during
+which ``rst_n`` falls is ignored from the assertion to its end: MISO stays 0
+and nothing more is written. A transaction that is low on ``spi_cs_n`` while
+``rst_n`` is released, with or without ``spi_sclk`` edges before the release,
+is refused whole. A refused transaction writes nothing and shifts out 0x00,
+its status byte included.
+
+Each byte of a memory command is served, or refused (writing nothing and
+reading 0x00), by the state of ``PIPE`` when the byte reaches the core.
+Status bit 1 is ``PIPE`` seen through a synchronizer in ``spi_sclk`` and
+shows it at the start of the transaction only.
 
 Each data byte is handed to the core when its last bit is sampled, and the
 core completes it before the next byte's last bit. A read byte is requested
-when the previous byte (or the address) is complete, and is shifted out from
-the next rising edge after the turnaround or previous data byte. An SPI access
-and a frame access to one 64-bit word in one cycle are served frame first;
-otherwise they are served in the order they reach the bank.
+when the previous byte (or the address) is complete. Its bit 7 is launched on
+the last rising edge of the byte before it (the turnaround byte or the
+previous data byte), so the host needs no edge after the last byte it reads.
+An SPI access and a frame access to one 64-bit word in one cycle are served
+frame first; otherwise they are served in the order they reach the bank.
 
 Registers
 ---------
@@ -480,16 +536,20 @@ address        name         bytes   access    content
 0x0006         COMMIT       1       WO        bit 0 = 1 makes a commit pending; reads 0x00
 0x0007         WINDOWS      1       RO        ``NUM_WINDOWS``, the number of windows (6)
 0x0008         SYNC_LENGTH  2       RW        core cycles of the sync pulse; reset 100
-0x0010         FRAMES_P0    2       RO/clr    frames received on port 0
-0x0012         FRAMES_P1    2       RO/clr    frames received on port 1
-0x0014         FCS_ERR_P0   2       RO/clr    port 0 frames with a bad FCS
-0x0016         FCS_ERR_P1   2       RO/clr    port 1 frames with a bad FCS
+0x0010         FRAMES_P0    2       RO/clr    frames received on port 0, cut frames
+                                              included; not frames discarded while the
+                                              port 0 receive side or ``PIPE`` is held
+0x0012         FRAMES_P1    2       RO/clr    frames received on port 1, as ``FRAMES_P0``
+0x0014         FCS_ERR_P0   2       RO/clr    port 0 frames with a bad FCS and no cut
+0x0016         FCS_ERR_P1   2       RO/clr    port 1 frames with a bad FCS and no cut
 0x0018         CUT_P0       2       RO/clr    port 0 frames cut
 0x001A         CUT_P1       2       RO/clr    port 1 frames cut
 0x001C         DG_OVERRUN   2       RO/clr    datagrams running past the frame end
 0x001E         HIT_DROP     2       RO/clr    words with more than four hitting windows
-0x0020         DRY_P0       2       RO/clr    port 0 transmit frames ended dry or lost
-0x0022         DRY_P1       2       RO/clr    port 1 transmit frames ended dry or lost
+0x0020         DRY_P0       2       RO/clr    port 0 transmit frames ended dry (a transmit
+                                              reset in mid-frame included) or lost; not
+                                              frames discarded while the side is held
+0x0022         DRY_P1       2       RO/clr    port 1 transmit frames, as ``DRY_P0``
 0x0100+16n     WINDOWn      16      RW        shadow window n
 0x0200+16n     ACTIVEn      16      RO        active window n
 =============  ===========  ======  ========  ===============================================
@@ -508,6 +568,7 @@ offset  bytes  field
 11      5      reserved, read 0x00
 ======  =====  =========================================
 
+Bits 7:3 of bytes 8 and 9 and bits 7:2 of byte 10 read 0 and ignore writes.
 The whole table resets to 0.
 
 Pads

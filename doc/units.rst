@@ -75,7 +75,11 @@ hold flop           low when
 Each such flop drives the asynchronous reset of an ``esc_reset_sync`` in every
 domain that it holds. ``esc_reset_sync`` asserts at once, releases after two
 edges of its own clock, and passes ``rst_n`` straight through when
-``test_mode`` = 1.
+``test_mode`` = 1. The transmit buffer's read side is the exception:
+``pN_tx_run`` is the data input of an ``esc_sync`` in ``tx_ref_clk``, whose
+output (``rst_n`` when ``test_mode`` = 1) resets that side, so it is cleared
+and released at ``tx_ref_clk`` edges. That ``esc_sync`` is reset with the
+send flops, by ``rst_n`` through their ``esc_reset_sync``.
 
 Ports of the units
 ------------------
@@ -250,8 +254,12 @@ port                                                dir     meaning
 port                                      dir  meaning
 ========================================  ===  ====================================================
 ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``  in
-``spi_miso``                              out  registered in ``spi_sclk``
+``spi_miso``                              out  registered in ``spi_sclk``, except the first
+                                               status bit, which ``spi_cs_n`` and the
+                                               acceptance flag gate
 ``clk_core``, ``rst_n``                   in   raw chip reset
+``core_rst_n``                            in   ``rst_n`` through the core's reset
+                                               synchronizer, for the ``clk_core`` side
 ``pipe_ready``                            in   ``PIPE`` out of reset (core domain)
 ``req_valid``                             out  core domain, held until ``req_done``
 ``req_write``, ``req_reg``                out  write; register (1) or memory (0)
