@@ -28,17 +28,13 @@ set_output_delay -clock p1_tx_clk -min 0.0 [get_ports {p1_tx_data[*] p1_tx_valid
 
 # spi, 40% of the period each way
 # spi_cs_n is timed like the data: it clears the spi_sclk flops asynchronously, so its
-# edges are recovery and removal checks against spi_sclk, and its path to spi_miso for the
-# first status bit has the 10 ns left between the two budgets
+# edges are recovery and removal checks against spi_sclk, the core only sees a flag that a
+# spi_sclk flop holds, and its path to spi_miso for the first status bit has the 10 ns left
+# between the two budgets
 set_input_delay -clock spi_sclk -max 20.0 [get_ports {spi_cs_n spi_mosi}]
 set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
-
-# spi_cs_n into the core's idle synchronizer, which arms the port: a crossing, bounded to one core period
-# beyond the pin's own budget
-set_max_delay [expr {20.0 + $core_bound}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [all_registers -clock clk_core]
-set_false_path -hold -from [get_ports spi_cs_n] -to [all_registers -clock clk_core]
 
 # chain heads
 set chain_heads [get_pins -quiet */SCD]

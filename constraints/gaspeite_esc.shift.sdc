@@ -34,10 +34,6 @@ set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay -clock spi_sclk -max $tester_max [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
-# spi_cs_n into the idle synchronizer, bounded as in the function mode
-set_max_delay [expr {$tester_max + $core_bound}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [all_registers -clock clk_core]
-set_false_path -hold -from [get_ports spi_cs_n] -to [all_registers -clock clk_core]
-
 # scan chains
 # stitching gives each chain the scan pins nearest its ends, so the clock behind a scan pin follows the placement.
 # the tester drives every clock pin with the same 40 ns clock, so each scan pin is timed against all of them.

@@ -47,9 +47,9 @@ module esc_spi (
 
   // Acceptance is sampled from the core domain at the first edge without a
   // synchronizer. The armed flag falls only with rst_n, which also clears the
-  // transaction, and rises within three core cycles of spi_cs_n being seen
-  // high after the release, while spi_sclk is stopped. A refused transaction
-  // sends zeros, status byte included.
+  // transaction, and rises within three core cycles of the port going idle
+  // after the release, while spi_sclk is stopped. A refused transaction sends
+  // zeros, status byte included.
   wire ready_bit = (bit_count == 3'd0) ? armed : accept;
 
   // MISO in mode 0: each bit is launched on the rising edge before the one on
@@ -230,8 +230,13 @@ module esc_spi (
     end
   end
 
-  // transaction flag: set by the first rising edge, cleared by spi_cs_n; it
-  // hands MISO from the first status bit to the launched bits
+  // transaction flag for the core
+  // Only spi_cs_n clears it, never rst_n, so a transaction that spans the end
+  // of a reset still reads as one transaction. The core sees the flag, not
+  // the pin, so spi_cs_n stays on spi_sclk's budget. The flag's synchronizer
+  // reads "in transaction" while rst_n is low and is reset by rst_n alone, so
+  // the port arms only once the flag has been seen low after the release; the
+  // other core-side flops leave reset through the core's reset synchronizer.
   always @(posedge spi_sclk or posedge spi_cs_n) begin
     if (spi_cs_n) begin
       in_transaction <= 1'b0;
@@ -241,25 +246,21 @@ module esc_spi (
   end
 
   // core side
-  // The port arms only once spi_cs_n has been seen high after rst_n. Its
-  // synchronizer reads "selected" while rst_n is low and is cleared by rst_n
-  // alone, so that it samples the pin from the first edge after the release,
-  // and a transaction that runs across the release (spi_cs_n low throughout,
-  // with or without spi_sclk edges) stays refused. The other core-side flops
-  // leave reset through the core's reset synchronizer.
-  wire idle;
+  wire selected;
 
-  esc_sync u_idle_sync (
+  esc_sync #(
+      .RESET_VALUE(1'b1)
+  ) u_select_sync (
       .clk  (clk_core),
       .rst_n(rst_n),
-      .d    (spi_cs_n),
-      .q    (idle)
+      .d    (in_transaction),
+      .q    (selected)
   );
 
   always @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       armed <= 1'b0;
-    end else if (idle) begin
+    end else if (!selected) begin
       armed <= 1'b1;
     end
   end

@@ -1,4 +1,6 @@
-module esc_sync (
+module esc_sync #(
+  parameter RESET_VALUE = 1'b0
+) (
   input  wire clk,
   input  wire rst_n,
   input  wire d,
@@ -10,8 +12,8 @@ module esc_sync (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
     end else begin
       stage1 <= d;
       stage2 <= stage1;

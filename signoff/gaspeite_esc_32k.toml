@@ -99,14 +99,13 @@ reason = "PIPE out of reset, a level for the SPI status byte that changes only w
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["spi_cs_n"]
-to = ["u_core.u_spi.u_idle_sync.stage1"]
-reason = "spi_cs_n into clk_core, where its high level arms the port; the synchronizer reads the port as selected while rst_n is low"
+from = ["u_core.u_spi.in_transaction"]
+reason = "the SPI transaction flag into clk_core, where it arms the next transaction; only spi_cs_n clears it, it stays low for the whole gap between transactions, and its synchronizer reads it as high while rst_n is low"
 
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_spi.armed"]
-reason = "acceptance flag taken at the first spi_sclk edge of a transaction, and driven on MISO before it, without a synchronizer: after each release of rst_n it rises once, within three core cycles of spi_cs_n being seen high, while spi_cs_n is high and spi_sclk stopped, and it falls only with rst_n, which also clears the transaction"
+reason = "acceptance flag taken at the first spi_sclk edge of a transaction, and driven on MISO before it, without a synchronizer: after each release of rst_n it rises once, within three core cycles of the transaction flag being seen low, and the host keeps spi_cs_n high and spi_sclk stopped for 40 ns after the release, so it rises only while spi_cs_n is high and spi_sclk stopped; it falls only with rst_n, which also clears the transaction"
 
 # scan-in pins
 [[crossing]]
@@ -131,7 +130,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 modes = ["func"]
-reason = "the spi_sclk registers of the SPI port and the idle synchronizer are reset by rst_n directly, as the specification's Clocks and resets section states, since spi_sclk is stopped between transactions; a transaction that runs across the release is refused and writes nothing, so a flop that leaves reset one edge late changes no result"
+reason = "the spi_sclk registers of the SPI port and the transaction flag's synchronizer are reset by rst_n directly, as the specification's Clocks and resets section states, since spi_sclk is stopped between transactions; a transaction that has a rising spi_sclk edge before the release is refused to its end and writes nothing after it, and the host starts no transaction within 40 ns of the release, so a flop that leaves reset one edge late changes no result"
 
 [[crossing]]
 scheme = "reset"

@@ -93,7 +93,9 @@ module spi_reset_tb;
   // acceptance flag
   // The port samples this flag at the first spi_sclk edge without a
   // synchronizer, which is safe only if it never moves while spi_sclk runs;
-  // every change of it is checked here, in all scenarios.
+  // every change of it is checked here, in all scenarios. Only scenario 3,
+  // whose host keeps spi_cs_n low across the release, may see it rise with
+  // spi_cs_n low, and then still before the transaction's first edge.
   bit powered = 1'b0;
   int armed_changes = 0;
   int armed_rises = 0;
@@ -103,7 +105,7 @@ module spi_reset_tb;
     case (dut.u_core.u_spi.armed)
       1'b1: begin
         armed_rises++;
-        if (spi_cs_n !== 1'b1 || spi_sclk !== 1'b0)
+        if ((spi_cs_n !== 1'b1 && !(scenario == 3 && dut.u_core.u_spi.in_transaction === 1'b0)) || spi_sclk !== 1'b0)
           fail(5, $sformatf("armed rose with spi_cs_n %b, spi_sclk %b, rst_n %b (during scenario %0d)",
                             spi_cs_n, spi_sclk, rst_n, scenario));
       end
@@ -259,7 +261,11 @@ module spi_reset_tb;
   endtask
 
   // scenario 3: selected through the release, no edge before it
+  // The transaction starts at its first edge, 100 ns after the release, so the
+  // port is armed by then and takes it whole.
   task automatic selected_through_release_case(int held_before, int selected_before);
+    logic [7:0] status;
+    logic [15:0] value;
     scenario = 3;
     case_name = $sformatf("(rst_n low %0d ns, spi_cs_n low %0d ns before the release)",
                           held_before + selected_before, selected_before);
@@ -268,12 +274,18 @@ module spi_reset_tb;
     rst_n = 1'b0;
     #1.0 quiet = 1'b1;
     #(held_before - 1);
+    quiet = 1'b0;
     fork
       transfer(selected_before + 100);
       #(selected_before) rst_n = 1'b1;
     join
-    expect_quiet_samples(3, 0);
-    expect_unwritten(3);
+    expect_status(3, "WRITE_REG", sampled_byte(0));
+    #200.0;
+    read_sync_length(status, value);
+    expect_status(3, "read-back", status);
+    if (value !== WRITTEN)
+      fail(3, $sformatf("SYNC_LENGTH reads 0x%04h, not the written 0x%04h", value, WRITTEN));
+    #200.0;
   endtask
 
   // scenario 4: accepted transactions after the shortest wait
@@ -309,7 +321,7 @@ module spi_reset_tb;
   int errors_before = 0;
   string names[1:5] = '{"rst_n pulse inside a transaction",
                         "rst_n low at the first edge",
-                        "spi_cs_n low through the release, no edge before it",
+                        "spi_cs_n low through the release, no edge before it, taken whole",
                         "accepted after spi_cs_n high 40 ns",
                         "armed rises only with spi_cs_n high"};
 
