@@ -66,6 +66,7 @@ set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -c
 set_max_delay $core_bound -ignore_clock_latency -from [all_registers -clock spi_sclk] -to [all_registers -clock clk_core]
 set_false_path -hold -from [all_registers -clock spi_sclk] -to [all_registers -clock clk_core]
 
-# the acceptance flag drives MISO only between the fall of spi_cs_n and the first rising spi_sclk edge, and
-# rises only while spi_cs_n is high and MISO is held low, so it has no timed path to the pin
+# the acceptance flag drives MISO only between the fall of spi_cs_n and the first rising spi_sclk edge, and it
+# rises once after each release of rst_n, within three core cycles, while the host leaves 40 ns after the
+# release before its first edge, so it has no timed path to the pin
 set_false_path -from [all_registers -clock clk_core] -to [get_ports spi_miso]

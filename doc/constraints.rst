@@ -159,11 +159,10 @@ layout adds delay on this input. The setup side has more than 20 ns for it.
 
 ``spi_cs_n`` has the same budget as ``spi_mosi``. It clears the transaction
 flops of ``spi_sclk`` asynchronously, so its edges are recovery and removal
-checks against ``spi_sclk``. It also feeds the two-flop synchronizer in
-``clk_core`` that arms the port once ``spi_cs_n`` is high. That path is
-bounded without clock latency to one core period beyond the pin's own
-budget (20 + 9 = 29 ns in the function mode, 10 + 9 = 19 ns in shift) and
-has no hold check, as a crossing is.
+checks against ``spi_sclk``. The core never sees the pin. It sees a
+``spi_sclk`` flop that only ``spi_cs_n`` clears, through a synchronizer, so
+the only paths from the pin end in ``spi_sclk`` flops and, for the first
+status bit, at ``spi_miso``.
 
 The first MISO bit, status bit 7, has no launch edge. It is driven from the
 fall of ``spi_cs_n`` until the first rising edge, through logic from the
@@ -172,11 +171,14 @@ a rising edge and MISO is wanted 20 ns before the next one, so this path is
 timed inside the SPI budgets and has 10 ns at the 50 ns period. The host therefore lets
 ``spi_cs_n`` fall at least 30 ns before the first rising edge. The bit is
 gated by the acceptance flag, a ``clk_core`` flop. The flag drives MISO only
-between the fall of ``spi_cs_n`` and the first rising edge, and it rises only
-while ``spi_cs_n`` is high, when MISO is held low, so the paths from
-``clk_core`` registers to ``spi_miso`` are false paths. An assertion in the
-SPI reset testbench checks that the flag rises only while ``spi_cs_n`` is
-high.
+between the fall of ``spi_cs_n`` and the first rising edge. It rises once
+after each release of ``rst_n``, within three core cycles, and the host
+leaves 40 ns after the release before its first edge, so the flag is settled
+long before the host samples the bit, and the paths from ``clk_core``
+registers to ``spi_miso`` are false paths. An assertion in the SPI reset
+testbench checks that the flag rises only while ``spi_sclk`` is stopped and
+``spi_cs_n`` is high, or before the first edge of a transaction whose
+``spi_cs_n`` fell before the release.
 
 sync_out
 ~~~~~~~~
@@ -360,12 +362,8 @@ clock, both ways
 ``set_max_delay 9 -ignore_clock_latency``   function              scan data pins are idle, see Scan pins
 and ``set_false_path -hold`` from the scan                        in the function mode
 pins to the ``SCD`` pins
-``set_max_delay 29 -ignore_clock_latency``  function (29),        the pin feeds the synchronizer that arms
-(19 in shift) and ``set_false_path``        shift (19)            the SPI port, see SPI
-``-hold`` from ``spi_cs_n`` to the
-registers of ``clk_core``
-``set_false_path`` from the registers of    both                  the acceptance flag rises only while
-``clk_core`` to ``spi_miso``                                      MISO is held low, see SPI
+``set_false_path`` from the registers of    both                  the acceptance flag is settled before
+``clk_core`` to ``spi_miso``                                      the host samples MISO, see SPI
 ==========================================  ====================  ==========================================
 
 There is no multicycle path, no false path inside one clock, no clock group

@@ -213,14 +213,14 @@ reset value 0x00.
    * - transmit send logic and dry count
      - ``tx_ref_clk`` and ``clk_core``
      - edge 2 of each, since they follow ``rst_n`` alone
-   * - SPI bridge ``spi_sclk`` side, ``spi_cs_n`` synchronizer
+   * - SPI bridge ``spi_sclk`` side, transaction flag synchronizer
      - ``spi_sclk``, ``clk_core``
      - at once, since ``rst_n`` resets them directly; ``spi_cs_n`` high also
        clears the bit counter and shift register
    * - SPI port armed, so that it accepts a transaction
      - ``clk_core``
-     - edge 3 if ``spi_cs_n`` is high from the release, otherwise within 3
-       edges of ``spi_cs_n`` going high
+     - edge 3, or within 3 edges of ``spi_cs_n`` going high if a transaction
+       had a rising ``spi_sclk`` edge before the release
 
 Counted at the nominal periods, every domain is running within 0.15 us
 after ``rst_n`` rises. This is a count from the RTL, not a measurement. After release a receive port discards beats until the first beat of
@@ -234,8 +234,8 @@ and not counted there.
 
 After the release the SPI host must hold ``spi_cs_n`` high for at least
 40 ns before its first transaction. A transaction during which ``rst_n`` falls
-is ignored from then on, and one that has ``spi_cs_n`` low across the release
-is refused whole and reads 0x00, status byte included, so status bit 0 tells
+is ignored from then on, and one with a rising ``spi_sclk`` edge before the
+release is refused whole and reads 0x00, status byte included, so status bit 0 tells
 the host.
 
 Start-up

@@ -127,10 +127,12 @@ mid-frame                                read side of a transmit buffer. Frames 
                                          once in ``DRY_P0`` or ``DRY_P1``.
 ``rst_n`` asserted during an SPI         The transaction is refused to its end. From the
 transaction                              assertion on, MISO stays 0 and nothing is written.
-                                         A transaction whose ``spi_cs_n`` fell before the
-                                         release and stays low across it, with or without
-                                         ``spi_sclk`` edges before the release, is refused
-                                         whole and reads 0x00, status byte included.
+                                         A transaction with a rising ``spi_sclk`` edge
+                                         before the release is refused whole and reads
+                                         0x00, status byte included. One whose
+                                         ``spi_cs_n`` fell before the release but whose
+                                         first edge comes 40 ns or more after it is
+                                         accepted.
 a ``READ_REG`` stream and a change of a  Each byte is read when it is requested, so the
 multi-byte field                         stream can return old and new bytes of the field
                                          (a counter at a carry, ``ACTIVEn`` at a commit).

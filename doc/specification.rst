@@ -191,7 +191,7 @@ with no synchronizer, because ``spi_sclk`` is stopped and low while
 ``spi_cs_n``, so a write whose last bit arrives just before ``spi_cs_n``
 rises still completes. The bridge's ``spi_sclk`` side is reset by ``rst_n``
 directly, because ``spi_sclk`` is stopped between transactions, and so is the
-``clk_core`` synchronizer that samples ``spi_cs_n`` (see SPI). The rest of the
+``clk_core`` synchronizer of its transaction flag (see SPI). The rest of the
 bridge's ``clk_core`` side leaves reset through the core's two-flop reset
 synchronizer, as the registers do.
 
@@ -492,16 +492,19 @@ bit   meaning
 Bit 7 is a constant 1 gated by the port's acceptance flag, so it reads 1 for a
 transaction that will be accepted and 0 for a refused one.
 
-The core arms the port only once it has seen ``spi_cs_n`` high after the
-release of ``rst_n``. It samples the pin through a two-flop synchronizer in
-``clk_core`` whose stages ``rst_n`` resets directly and which reads
-"selected" in reset, and the acceptance flag rises within three ``clk_core``
-cycles of ``spi_cs_n`` being high after the release. A transaction during
-which ``rst_n`` falls is ignored from the assertion to its end: MISO stays 0
-and nothing more is written. A transaction that is low on ``spi_cs_n`` while
-``rst_n`` is released, with or without ``spi_sclk`` edges before the release,
-is refused whole. A refused transaction writes nothing and shifts out 0x00,
-its status byte included.
+A transaction starts at its first rising edge, which sets a transaction flag
+in ``spi_sclk`` that only ``spi_cs_n`` high clears. The core sees the flag
+through a two-flop synchronizer in ``clk_core``, which ``rst_n`` resets
+directly and which reads the flag as set while ``rst_n`` is low. The core arms
+the port once it has seen the flag clear after the release of ``rst_n``, and
+the acceptance flag then rises within three ``clk_core`` cycles. A transaction
+during which ``rst_n`` falls is ignored from the assertion to its end: MISO
+stays 0 and nothing more is written. A transaction with a rising edge before
+the release of ``rst_n`` is refused whole, and so is every later one until
+``spi_cs_n`` has been high. A refused transaction writes nothing and shifts
+out 0x00, its status byte included. A transaction whose ``spi_cs_n`` fell
+before the release but whose first rising edge comes after it is accepted
+if the port is armed by that edge, which it is 40 ns after the release.
 
 Each byte of a memory command is served, or refused (writing nothing and
 reading 0x00), by the state of ``PIPE`` when the byte reaches the core.

@@ -105,7 +105,7 @@ reason = "the SPI transaction flag into clk_core, where it arms the next transac
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_spi.armed"]
-reason = "acceptance flag taken at the first spi_sclk edge of a transaction, and driven on MISO before it, without a synchronizer: after each release of rst_n it rises once, within three core cycles of the transaction flag being seen low, and the host keeps spi_cs_n high and spi_sclk stopped for 40 ns after the release, so it rises only while spi_cs_n is high and spi_sclk stopped; it falls only with rst_n, which also clears the transaction"
+reason = "acceptance flag taken at the first spi_sclk edge of a transaction, and driven on MISO before it, without a synchronizer: after each release of rst_n it rises once, within three core cycles of the transaction flag being seen low, while spi_sclk is stopped, so it rises only while spi_cs_n is high and spi_sclk stopped when the host keeps spi_cs_n high for 40 ns after the release, and otherwise before the first edge of a transaction whose spi_cs_n fell before the release, which the host starts 40 ns or more after it; it falls only with rst_n, which also clears the transaction"
 
 # scan-in pins
 [[crossing]]

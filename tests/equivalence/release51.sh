@@ -2,7 +2,7 @@
 # usage: tests/equivalence/release51.sh   (from make rtl-equivalence)
 # Proves the RTL at 64 KB equal to release 5.1's with the later mends: the RTL of release commit 40b9066 with
 # the sync rule patch of its metal-only ECO and release61_rtl.patch, which is the diff of rtl/ from release
-# 6.0 to 6.1 (git diff 71ed4bc cf1923b -- rtl; the SPI port's MISO timing and reset, and the transmit read side's
+# 6.0 to 6.1 (git diff 71ed4bc 46c72cd -- rtl; the SPI port's MISO timing and reset, and the transmit read side's
 # clear). Both RTLs are proved against one netlist synthesized from the patched 5.1 RTL, and a copy of
 # today's RTL with release 5.0's sync rule put back must fail that proof.
 set -euo pipefail
