@@ -121,6 +121,67 @@ foreach head [chain_heads] {
   }
 }
 puts "eco: $trimmed hold cells taken out or shortened on scan-in paths"
+
+# A head whose window is too narrow for any hold cell (setup and hold within 0.03 ns of each other, run
+# t61) takes its clock from the input of its leaf buffer. The scan-in bound ignores clock latency, so the
+# earlier clock gives the head hold without costing its setup. The move stands only if no other path of
+# any mode and corner ends up below the worst slack that it had before, or below 0.
+proc worst_slacks {} {
+  set slacks {}
+  foreach mode {func shift} {
+    foreach corner $::scene_corners {
+      lappend slacks [worst_slack -max -scene ${mode}_$corner] [worst_slack -min -scene ${mode}_$corner]
+    }
+  }
+  return $slacks
+}
+
+set reclocked {}
+foreach head [chain_heads] {
+  lassign [path_cells $head/SCD min shift_[lindex $corners end]] hold early
+  if {$hold >= 0} continue
+  set clock_pin [[$block findInst $head] findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq "" || ![string match clkbuf* [$leaf getName]]} {
+    puts [format "eco: %s keeps hold %.3f, its clock comes from no tree buffer" $head $hold]
+    continue
+  }
+  set parent_net [[$leaf findITerm A] getNet]
+
+  set before [worst_slacks]
+  $clock_pin disconnect
+  $clock_pin connect $parent_net
+  lassign [path_cells $head/SCD min shift_[lindex $corners end]] moved_hold moved_cells
+  set after [worst_slacks]
+  set worse 0
+  foreach old $before new $after {
+    if {$new < $old && $new < 0} {
+      set worse 1
+    }
+  }
+  if {$moved_hold <= $hold || $worse} {
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    puts [format "eco: %s keeps its clock, hold %.3f would be %.3f and the worst slacks %s" $head $hold $moved_hold \
+      [lmap slack $after {format %.3f $slack}]]
+    continue
+  }
+  lappend reclocked $leaf_net $parent_net
+  puts [format "eco: %s clocked from the input of %s, hold %.3f before and %.3f after" $head [$leaf getName] \
+    $hold $moved_hold]
+}
+foreach net [lsort -unique $reclocked] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength [lsort -unique $reclocked]] clock nets of moved head clocks to route again"
 set_scene func_[lindex $corners 0]
 detailed_placement
 
