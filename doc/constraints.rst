@@ -237,6 +237,16 @@ Stitching therefore starts each chain at the flop of its clock nearest its
 scan-in pad, so that no wire across the core eats into the window, and the
 flow repairs the chain heads' shift-mode hold with a margin of its own.
 
+After routing, the flow takes hold cells out of a head's scan-in path where
+its setup is short and its hold can spare them. A head whose window is too
+narrow for any hold cell, so that its shift-mode hold stays below 0, takes
+its clock from the input of its leaf clock buffer instead. The scan-in bound
+ignores clock latency, so the earlier clock (about 0.08 ns at the fast
+corner) gives the head hold without costing its setup. The move stands only
+if no path of any mode and corner ends below its worst slack before the move
+or below 0. It moves ``u_bank0.rdata[61]`` on the 64 KB chip of release 6.1
+and no head on the 32 KB chip.
+
 The 9 ns core clock
 -------------------
 

@@ -150,30 +150,33 @@ Port timing as built
 ~~~~~~~~~~~~~~~~~~~~
 
 The table gives the worst slack of each port budget in function mode on the
-routed chip, from ``make port-report`` on the build of run ``full13``, with
-the flow's own extraction scaled by corner and the constraints' derates. The
-receive and transmit budgets are taken against the forwarded clock at its
+routed 64 KB chip, from ``make port-report`` on the build of run ``full17``,
+with the flow's own extraction scaled by corner and the constraints' derates.
+The receive and transmit budgets are taken against the forwarded clock at its
 pad, the SPI budgets against ``spi_sclk`` at its pad. ``sync_out`` and
 ``rst_n`` have no board budget and are bounded to 9 ns.
 
 ==================================  =============  ===========  ===========  ===========  ===========
 ports                               budget         setup slow   hold slow    setup fast   hold fast
 ==================================  =============  ===========  ===========  ===========  ===========
-``p0_rx_data``, ``p0_rx_valid``     2.0 to 5.2 ns  7.724        0.432        9.410        0.110
-``p1_rx_data``, ``p1_rx_valid``     2.0 to 5.2 ns  7.250        0.602        9.205        0.187
-``p0_tx_data``, ``p0_tx_valid``     0.0 to 5.2 ns  7.002        1.529        9.090        0.328
-``p1_tx_data``, ``p1_tx_valid``     0.0 to 5.2 ns  7.102        1.502        9.096        0.323
-``spi_cs_n``, ``spi_mosi``          0 to 20 ns     24.477       1.133        27.757       0.300
-``spi_miso``                        0 to 20 ns     22.849       5.599        26.747       2.163
-``sync_out``                        9 ns bound     1.303                     5.719
-``rst_n``                           9 ns bound     2.907                     6.561
+``p0_rx_data``, ``p0_rx_valid``     2.0 to 5.2 ns  7.680        0.503        9.379        0.175
+``p1_rx_data``, ``p1_rx_valid``     2.0 to 5.2 ns  7.217        0.600        9.220        0.163
+``p0_tx_data``, ``p0_tx_valid``     0.0 to 5.2 ns  7.072        1.525        9.101        0.321
+``p1_tx_data``, ``p1_tx_valid``     0.0 to 5.2 ns  7.027        1.476        9.134        0.283
+``spi_cs_n``, ``spi_mosi``          0 to 20 ns     1.192        0.987        6.130        0.331
+``spi_miso``                        0 to 20 ns     1.192        6.210        6.130        2.374
+``sync_out``                        9 ns bound     0.881                     5.612
+``rst_n``                           9 ns bound     2.448                     6.407
 ==================================  =============  ===========  ===========  ===========  ===========
 
+The worst SPI setup path is the first status bit's, from ``spi_cs_n`` through
+the chip to ``spi_miso``, which has the 10 ns between the two budgets.
 Slacks are in ns. Bits 7:0 of both receive buses also reach the scan chain
-heads, which function mode bounds to 9 ns from the pin. That bound is the
-chip's worst setup path, which sign-off reads as 0.021 ns at the slow corner
-(``p1_rx_data[0]`` to the head ``u_core.u_xbar.g_bank[0].wdata_q[1]``, run
-``full13``).
+heads, which function mode bounds to 9 ns from the pin. That bound is each
+chip's worst setup path, which sign-off reads at the slow corner as 0.013 ns
+on the 64 KB chip (``p1_rx_data[5]`` to the head ``u_core.u_bank0.rdata[61]``)
+and 0.002 ns on the 32 KB chip (``p1_rx_data[6]`` to the head
+``u_core.u_bank0.rdata[63]``), run ``full17``.
 
 Reset
 ~~~~~
