@@ -225,3 +225,14 @@ which counts banks. Figures before the clock tree use ideal clocks.
      - 1,366 tracks (64 KB, ``t60b``), 497 (32 KB, ``k32``)
      - 0 router, 0 at sign-off
      - 985,927 um2, 75.6% (64 KB); 977,073 um2, 62.3% (32 KB)
+   * - :doc:`r23_release_6_1`
+     - 272b439
+     - early sign-off trials ``e61a`` to ``e61c``, layout trials ``t61``,
+       ``t61b``, clean rebuild ``full17`` of both chips with record, release
+       runs, release 6.1
+     - +0.013 (64 KB), +0.002 (32 KB)
+     - 0
+     - +0.025, +0.046 (shift)
+     - not measured
+     - 0 router, 0 at sign-off
+     - 981,215 um2, 75.5% (64 KB); 979,215 um2, 62.3% (32 KB)
